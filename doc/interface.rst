@@ -1,0 +1,583 @@
+Woodrush-PSD interface
+======================
+
+Woodrush-PSD sees the device side of one snooped PCIe link. It takes the
+device's memory requests and the completions returned to the device from the
+capture front end on its west edge, and gives one attribution record for every
+request header to the trace memory writer on its east edge. A byte ring on the
+north edge reaches its registers. This note gives what is seen at the ports and
+in the registers, exactly enough to build a testbench and a reference model
+from it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Notes
+   * - ``cap_g5_clk``
+     - in
+     - capture PLL, 1.0 GHz in Gen5 captures
+   * - ``cap_g4_clk``
+     - in
+     - capture PLL, 500 MHz in Gen4 captures
+   * - ``ring_clk``
+     - in
+     - 100 MHz, asynchronous to the others
+   * - ``scan_clk``
+     - in
+     - 100 MHz tester clock
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 1 selects ``scan_clk`` for the core and bypasses the reset synchronizers
+   * - ``scan_enable``
+     - in
+     - shift enable of the scan chains
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, out
+     - 31 chains on ``core_clk`` and one on ``ring_clk``
+
+Both capture clocks run whenever the block is powered. ``core_clk`` is made
+inside the block by a glitch-free mux of the two capture clocks, selected by
+the ``CLOCK_SELECT`` ring register, and then by a test mux that passes
+``scan_clk`` while ``test_mode`` is 1. Every west and east port is timed by
+``core_clk``; the front end launches on the same capture PLL.
+
+Modes:
+
+* ``gen5``: ``CLOCK_SELECT`` = 0, ``test_mode`` = 0, ``core_clk`` = 1.0 GHz.
+* ``gen4``: ``CLOCK_SELECT`` = 1, ``test_mode`` = 0, ``core_clk`` = 500 MHz.
+* ``shift``: ``test_mode`` = 1, ``scan_enable`` = 1, ``core_clk`` follows
+  ``scan_clk``.
+
+Reset release. Each reset is released through a two-flop synchronizer in its
+own domain. ``req_valid`` and ``cpl_valid`` are ignored at the first two
+``core_clk`` rising edges that sample ``core_rst_n`` high, and are sampled from
+the third such edge on. A header sampled at that third edge gets its record.
+The ring ports follow the same rule on ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` low alone
+     - every valid flop, queue, match entry, tag record, pipeline stage,
+       counter, flag log entry and core register returns to its reset value.
+       Records in the pipeline are lost and no record leaves until a header is
+       sampled after the release. ``CLOCK_SELECT`` and the clock mux keep
+       their branch.
+   * - ``ring_rst_n`` low alone
+     - the ring node restarts: a packet in progress is lost and its response
+       is not sent. ``core_clk``, ``CLOCK_SELECT`` and the core's registers are
+       unchanged. A register access already handed to the core completes
+       there; its response is not sent.
+   * - both low together (power-on)
+     - as both of the above, and ``CLOCK_SELECT`` returns to 0 (Gen5).
+   * - ``CLOCK_SELECT`` written
+     - the core clock moves to the other capture clock within a few cycles of
+       both clocks, with no ``core_clk`` pulse shorter than 500 ps. The
+       register is written only while the west ports are idle; a header or
+       completion beat during the switch has no defined outcome.
+
+Request stream (west)
+---------------------
+
+``req_valid``, ``req_header[127:0]`` and ``req_timestamp[63:0]`` are sampled at
+each ``core_clk`` rising edge. There is no ready signal: every header with
+``req_valid`` high is taken, one per cycle at most. The front end sends only
+the device's own memory requests (MRd and MWr, three or four DW headers).
+
+Header packing, for both streams: DW *i* of the TLP header is
+``header[32*i+31:32*i]``, and each DW keeps the bit numbering of the PCIe base
+specification (the first byte of the DW in bits 31:24).
+
+.. list-table:: Request header fields
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - Fmt
+     - DW0[31:29]
+     - Fmt[1] = 1 marks a write (MWr), Fmt[0] = 1 a four-DW header
+   * - Type
+     - DW0[28:24]
+     - not checked
+   * - T9, T8
+     - DW0[23], DW0[19]
+     - tag bits 9 and 8
+   * - Length
+     - DW0[9:0]
+     - payload or request length in DW, 0 means 1024
+   * - Tag
+     - DW1[15:8]
+     - tag bits 7:0
+   * - Address
+     - DW2[31:2] (3 DW) or DW2, DW3[31:2] (4 DW)
+     - DW address; address bits 63:32 are 0 for a three-DW header
+
+The request's byte range is ``[A, A + 4*Length)``, A being the DW address. A
+request never crosses a 4 KiB page. The byte enables are not used: every
+figure below is in DW.
+
+Completion stream (west)
+------------------------
+
+``cpl_valid``, ``cpl_start``, ``cpl_end``, ``cpl_header[127:0]`` and
+``cpl_payload[511:0]`` are sampled at each ``core_clk`` rising edge. A
+completion comes as one or more beats with ``cpl_valid`` high. Its first beat
+has ``cpl_start`` and carries the header; its last beat has ``cpl_end``; a
+one-beat completion has both. Beats of one completion may have idle cycles
+between them, but completions never interleave. A completion without data
+(Cpl) is one beat whose payload is ignored. ``cpl_header`` is read only with
+``cpl_start``.
+
+Payload byte *i* of a beat is ``cpl_payload[8*i+7:8*i]``. Beat *k* carries
+bytes 64 *k* to 64 *k* + 63 of the completion's data, so the completion's first
+data byte is always in lane 0. Multi-byte fields in the data (NVMe commands,
+PRP entries, SGL descriptors) are little-endian, so PRP entry *j* of a beat is
+``cpl_payload[64*j+63:64*j]`` and SGL descriptor *d* is
+``cpl_payload[128*d+127:128*d]``.
+
+.. list-table:: Completion header fields
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - Fmt
+     - DW0[31:29]
+     - 010 for CplD; any other value carries no data
+   * - T9, T8
+     - DW0[23], DW0[19]
+     - tag bits 9 and 8
+   * - EP
+     - DW0[14]
+     - poisoned
+   * - Length
+     - DW0[9:0]
+     - payload length in DW, 0 means 1024
+   * - Status
+     - DW1[15:13]
+     - 000 is Successful Completion
+   * - Byte Count
+     - DW1[11:0]
+     - bytes left in the request, this completion included; 0 means 4096
+   * - Tag
+     - DW2[15:8]
+     - tag bits 7:0
+   * - Lower Address
+     - DW2[6:0]
+     - address bits 6:0 of the first data byte
+
+A completion ends its request when its status is not Successful, or when its
+Byte Count equals 4 x Length.
+
+Record stream (east)
+--------------------
+
+Every header sampled on the request stream gives exactly one record on
+``rec_valid`` and ``rec_data[127:0]``, in the order of the headers. The record
+of a header sampled at edge 0 is driven from the port register loaded at edge
+6, in Gen5 and in Gen4 alike (latency L = 6 ``core_clk`` cycles). There is no
+ready signal.
+
+.. list-table:: Attribution record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Hit
+     - Miss
+   * - 127:96
+     - offset
+     - byte offset of the request's first DW in the command's data
+     - 0
+   * - 95:86
+     - length
+     - the header's Length field
+     - the same
+   * - 85
+     - write
+     - Fmt[1] of the header
+     - the same
+   * - 84
+     - hit
+     - 1
+     - 0
+   * - 83:80
+     - queue
+     - submission queue range of the command
+     - 0
+   * - 79:64
+     - command ID
+     - CID of the command
+     - 0
+   * - 63:0
+     - timestamp
+     - ``req_timestamp`` sampled with the header
+     - the same
+
+A request hits when an interval entry holds its page and its first DW lies
+within the entry's DW bounds. The offset is then the entry's offset plus 4 x
+(address DW within the page - the entry's start DW), modulo 2^32.
+
+Interval table
+--------------
+
+The table has 256 sets of four ways. A page frame F (address bits 63:12) has
+set index F[7:0] XOR F[15:8] and page tag F[51:8].
+
+.. list-table:: Interval entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:84
+     - page tag
+   * - 83:68
+     - command ID
+   * - 67:64
+     - queue
+   * - 63:56
+     - command slot
+   * - 55:24
+     - offset: the command's byte offset at the start DW
+   * - 23:14
+     - start DW within the page
+   * - 13:4
+     - end DW within the page, inclusive
+   * - 3:0
+     - reserved, 0
+
+Inserts. Every page insert writes one entry, with no read. Its way is
+(P + S[1:0]) mod 4, P being the set's replacement pointer and S the set index,
+and P then advances by one. After a core reset every entry is invalid and
+every pointer is 0. Inserts are written in the order in which their elements
+arrived (chain-fetch order), and pages of one element in address order.
+
+Lookups. A lookup reads all four ways of its set. Where several valid ways hit,
+the one written last wins: with P the pointer value at the lookup, the ways
+are ranked newest first as (P - 1 + S[1:0]), (P - 2 + S[1:0]) and so on, mod 4.
+
+Ordering point. A lookup sees exactly the inserts written before the edge that
+sampled its header. Inserts are written only in cycles whose request port
+register holds no header, up to four in one cycle, in queue order while their
+ways differ. Two bounds let a testbench tell which inserts a lookup must see:
+
+* an insert is never written before the third ``core_clk`` edge after the
+  edge that sampled the completion beat holding its element;
+* an element is in the insert queue by the eighth edge after that beat; from
+  then on, in every cycle whose request port register holds no header, the
+  head of the queue writes at least one page.
+
+A lookup that falls between the bounds may see the insert or not.
+
+Command tracking
+----------------
+
+Configuration. Software sets up to 16 submission-queue ranges (base address,
+64-byte aligned, and number of entries), a 16-entry namespace table (NSID and
+LBA size as a power of two) with a default LBA size, and sets ``CONTROL``
+enable.
+
+Submission-queue fetches. A device read (MRd) whose first byte lies in range
+*q* (base <= A < base + 64 x entries) is an SQ fetch of queue *q*, when enable
+is set. Where ranges overlap, the lowest *q* wins, and an SQ fetch is never
+also taken as a list fetch. Each 64-byte beat of its completions that starts
+64-byte aligned (Lower Address bits 5:0 = 0) holds one command. A beat that is
+not a whole aligned entry is counted (``SQ_PARTIAL``) and skipped.
+
+Commands. Only opcodes 01h (Write) and 02h (Read) are tracked; others are
+counted (``UNTRACKED_OPCODE``). A tracked command takes the next command slot
+round-robin (256 slots) and its fields are: CID (DW0[31:16]), PSDT (DW0[15:14]),
+NSID (DW1), PRP1 (DW7:DW6), PRP2 (DW9:DW8) or SGL1 (DW9:DW6), and NLB
+(DW12[15:0]). Its data length is (NLB + 1) << shift, where shift is the LBA
+size of the first valid namespace entry whose NSID matches, else the default.
+If the slot still holds a list that a match entry tracks, that entry is freed
+and the old command is flagged (``SLOT_REUSED``).
+
+PRP commands (PSDT = 00). With o the page offset of PRP1 and n the length:
+
+* PRP1's page is inserted: start DW o/4, end DW min(1023, (o + n - 1)/4),
+  offset 0.
+* If n > 4096 - o and n <= 8192 - o, PRP2 is a data page: inserted with
+  start DW 0, end DW (n - (4096 - o) - 1)/4, offset 4096 - o.
+* If n > 8192 - o, PRP2 points to a PRP list.
+
+A PRP list holds one entry for each remaining page. Entry *j* of the list
+(counting from its first entry) maps offset (4096 - o) + 4096 *j*; the last
+page's end DW follows from n, every other page ends at DW 1023 and starts at
+DW 0. The last entry of a list page (byte offset 0xFF8) points to the next list
+page only when more than one page is still to be mapped at that entry;
+otherwise it is a data page like the others.
+
+SGL commands (PSDT = 01 or 10). SGL1 is a 16-byte descriptor: address bytes
+0 to 7, length bytes 8 to 11, identifier byte 15 (type in bits 7:4). Types:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Meaning
+     - Outcome
+   * - 0
+     - Data Block
+     - its bytes are inserted page by page, each page with its DW bounds and
+       the command offset of its first DW; the running offset grows by the
+       length
+   * - 1
+     - Bit Bucket
+     - nothing inserted; the running offset grows by the length
+   * - 2, 3
+     - Segment, Last Segment
+     - the address and length give the next segment, a list of descriptors
+   * - other
+     - 
+     - ``BAD_DESCRIPTOR``: the rest of the command is not tracked, flagged
+
+A segment address not 16-byte aligned is left untracked and flagged
+(``BAD_DESCRIPTOR``). A Segment or Last Segment descriptor ends its segment
+and starts the next one.
+
+Lists and the match array. A PRP list or SGL segment pointer takes a free match
+entry (the lowest free one) covering the list's bytes within its page: from the
+pointer to the end of the list or of the page, whichever comes first. An SGL
+segment that runs past its page takes a second entry for the next page; its
+walk starts when the first entry's walk is done and continues its running
+offset. A segment that would need a third entry is tracked for two pages and
+flagged (``LONG_SEGMENT``). With no free entry the list is not tracked and the
+command is flagged (``ARRAY_FULL``). The block has 24 match entries.
+
+List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
+a list fetch of that entry. If it overlaps two or more entries, the lowest
+entry is taken and both commands are flagged (``DOUBLE_HIT``).
+
+Tags. A tracked fetch records its 10-bit tag. Every device read, tracked or
+not, ends a recorded fetch with the same 10-bit tag, which is then flagged
+(``LOST_FETCH``). A tracked fetch whose tag bits 7:0 are recorded for a fetch
+with other tag bits 9:8 is not recorded (``TAG_ALIAS``, counted). The tag
+record has a four-deep write buffer; a tracked fetch that finds it full is not
+recorded (``BUFFER_FULL``, counted). Completions with an unrecorded tag are
+ignored.
+
+Walking a list fetch. A completion finds its first byte as the read's end less
+its Byte Count. It ends its fetch as a drop, freeing the match entry and
+flagging the command (``BAD_COMPLETION``), when its status is not Successful,
+it is poisoned, it carries no data, its Lower Address disagrees with that
+first byte, or it starts or ends inside a list element (8 bytes for PRP, 16 for
+SGL). Elements outside the entry's bytes are ignored.
+
+* PRP: each element's place in the list follows from its address, so split
+  completions of one or several reads may come in any order. The entry is done
+  when every element of its bytes has been walked; a chain pointer then moves
+  the entry to the next list page.
+* SGL: descriptors are walked in order. A completion whose first byte is not
+  the entry's next descriptor ends the fetch as a drop (``OUT_OF_ORDER``).
+
+Insert queue. Walked elements enter a 32-beat insert queue in chain-fetch order,
+one queue beat for each completion beat or command. A beat that finds the
+queue full is dropped with the rest of its list fetch; the match entry is
+freed and the command flagged (``QUEUE_FULL``).
+
+Register ring (north)
+---------------------
+
+``ring_in_valid`` and ``ring_in_data[7:0]`` are sampled, and ``ring_out_valid``
+and ``ring_out_data[7:0]`` driven, at ``ring_clk`` rising edges, one byte a
+cycle, with a budget of 5 ns each way.
+
+Packets. The first byte is a header, {hop[7:4], opcode[3:0]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Bytes
+   * - 1h
+     - write request: header, address, data bits 7:0, 15:8, 23:16, 31:24
+     - 6
+   * - 2h
+     - read request: header, address
+     - 2
+   * - 9h
+     - write response: header, status
+     - 2
+   * - Ah
+     - read response: header, status, data bits 7:0, 15:8, 23:16, 31:24
+     - 6
+   * - other
+     - unknown, forwarded as one byte
+     - 1
+
+A request with hop 0 is for this node. A request with another hop is forwarded
+with hop less one; responses and unknown opcodes are forwarded unchanged. A
+forwarded byte sampled at edge *n* leaves on ``ring_out`` from the register
+loaded at edge *n* + 1. The node answers each of its requests with a response
+of hop 0, which starts after the request's last byte and, for a core register,
+after the core has acknowledged the access. Status 00h is done, 01h refused. A
+byte that arrives for forwarding while the node sends a response is dropped and
+counted (``DROPPED_BYTES``). The ring master sends one request at a time and
+waits for its response.
+
+Core registers. Addresses 00h to EFh are core registers, reached over a mailbox
+that holds the address and data and hands them over with a level request and
+acknowledge. The node refuses (status 01h, counted in ``REFUSED_COUNT``) an
+access to a core register while the core is in reset or a mailbox access is
+still pending. An access pending when the core is reset is carried out after
+the core reset ends.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 00h
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 enable
+   * - 01h
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 5:0 match entries in use, bits 13:8 insert queue beats in use
+   * - 02h
+     - ``DEFAULT_FORMAT``
+     - RW
+     - 9
+     - bits 3:0 default LBA shift
+   * - 04h
+     - ``RECORD_COUNT``
+     - RO
+     - 0
+     - records sent, wrapping
+   * - 05h
+     - ``HIT_COUNT``
+     - RO
+     - 0
+     - records with hit, wrapping
+   * - 06h
+     - ``COMMAND_COUNT``
+     - RO
+     - 0
+     - commands given a slot, wrapping
+   * - 07h
+     - ``FLAG_LOG``
+     - RO, read pops
+     - 0
+     - bit 31 valid, bits 27:24 reason, bits 19:16 queue, bits 15:0 CID
+   * - 10h + 4 *q*
+     - ``SQ_BASE_LOW`` *q*
+     - RW
+     - 0
+     - base address bits 31:6 in bits 31:6
+   * - 11h + 4 *q*
+     - ``SQ_BASE_HIGH`` *q*
+     - RW
+     - 0
+     - base address bits 63:32
+   * - 12h + 4 *q*
+     - ``SQ_SIZE`` *q*
+     - RW
+     - 0
+     - bits 15:0 entries, bit 31 valid
+   * - 50h + 2 *n*
+     - ``NS_ID`` *n*
+     - RW
+     - 0
+     - NSID
+   * - 51h + 2 *n*
+     - ``NS_FORMAT`` *n*
+     - RW
+     - 0
+     - bits 3:0 LBA shift, bit 31 valid
+   * - 70h + *r*
+     - ``EVENT_COUNT`` *r*
+     - RO
+     - 0
+     - events of reason *r* (1 to 13), 16 bits, saturating
+   * - F0h
+     - ``CLOCK_SELECT``
+     - RW
+     - 0 at power-on
+     - bit 0: 0 Gen5, 1 Gen4
+   * - F1h
+     - ``RING_STATUS``
+     - RO
+     - 0
+     - bit 0 core in reset, bit 1 mailbox access pending
+   * - F2h
+     - ``REFUSED_COUNT``
+     - RO
+     - 0
+     - refused core accesses, 16 bits, saturating
+   * - F3h
+     - ``DROPPED_BYTES``
+     - RO
+     - 0
+     - dropped ring bytes, 16 bits, saturating
+
+Writes to read-only or unmapped addresses are done and change nothing; reads of
+unmapped addresses return 0. The flag log holds 16 entries and drops new flags
+when full; every flag is also counted in its ``EVENT_COUNT``.
+
+.. list-table:: Reasons
+   :header-rows: 1
+
+   * - *r*
+     - Name
+     - Flag log
+   * - 1
+     - ``QUEUE_FULL``
+     - yes
+   * - 2
+     - ``ARRAY_FULL``
+     - yes
+   * - 3
+     - ``DOUBLE_HIT``
+     - yes, both commands
+   * - 4
+     - ``BAD_COMPLETION``
+     - yes
+   * - 5
+     - ``OUT_OF_ORDER``
+     - yes
+   * - 6
+     - ``BAD_DESCRIPTOR``
+     - yes
+   * - 7
+     - ``LOST_FETCH``
+     - yes
+   * - 8
+     - ``SLOT_REUSED``
+     - yes, the old command
+   * - 9
+     - ``TAG_ALIAS``
+     - no
+   * - 10
+     - ``BUFFER_FULL``
+     - no
+   * - 11
+     - ``SQ_PARTIAL``
+     - no
+   * - 12
+     - ``UNTRACKED_OPCODE``
+     - no
+   * - 13
+     - ``LONG_SEGMENT``
+     - yes
