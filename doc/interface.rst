@@ -270,10 +270,11 @@ Lookups. A lookup reads all four ways of its set. Where several valid ways hit,
 the one written last wins: with P the pointer value at the lookup, the ways
 are ranked newest first as (P - 1 + S[1:0]), (P - 2 + S[1:0]) and so on, mod 4.
 
-Ordering point. A lookup sees exactly the inserts written before the edge that
-sampled its header. Inserts are written only in cycles whose request port
-register holds no header, up to four in one cycle, in queue order while their
-ways differ. Two bounds let a testbench tell which inserts a lookup must see:
+Ordering point. A lookup sees exactly the inserts written at or before the
+edge that sampled its header. Inserts are written only at the edge that ends a
+cycle whose request port register holds no header, up to four at one edge, in
+queue order while their ways differ. Two bounds let a testbench tell which
+inserts a lookup must see:
 
 * an insert is never written before the third ``core_clk`` edge after the
   edge that sampled the completion beat holding its element;
@@ -315,9 +316,10 @@ PRP commands (PSDT = 00). With o the page offset of PRP1 and n the length:
   start DW 0, end DW (n - (4096 - o) - 1)/4, offset 4096 - o.
 * If n > 8192 - o, PRP2 points to a PRP list.
 
-A PRP list holds one entry for each remaining page. Entry *j* of the list
-(counting from its first entry) maps offset (4096 - o) + 4096 *j*; the last
-page's end DW follows from n, every other page ends at DW 1023 and starts at
+A PRP list holds one entry for each remaining page. Page entry *j* of the list
+(counting from 0 at its first entry, across chained list pages, with chain
+pointers not counted) maps offset (4096 - o) + 4096 *j*; the last page's end
+DW follows from n, every other page ends at DW 1023 and starts at
 DW 0. The last entry of a list page (byte offset 0xFF8) points to the next list
 page only when more than one page is still to be mapped at that entry;
 otherwise it is a data page like the others.

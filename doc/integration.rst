@@ -1,0 +1,256 @@
+Woodrush-PSD integration notes
+==============================
+
+Woodrush-PSD is one flat hard block, ``woodrush_psd``, placed between the
+capture front end on its west edge and the trace memory writer on its east
+edge. Both neighbours abut it. The register ring enters on the north edge and
+the test and reset pins on the south edge. The block's function, floorplan and
+budgets are given in *Woodrush-PSD specification*, and its ports and
+registers in *Woodrush-PSD interface*.
+
+No synthesis or layout run had been made when these notes were written. The
+outline and every budget below are derived by hand in the specification, and
+the hand-off LEF and Liberty models replace them with the built figures.
+
+Outline and abutment
+--------------------
+
+The die is about 182 um wide and 235 um tall (a core of 177.61 x 230.85 um in
+the specification's derivation, with 2.16 um on every side). It is provisional
+until RTL freeze, when the first synthesis has given the cell area. The
+hand-off LEF gives the final size.
+
+* The west edge abuts the front end and the east edge the trace memory
+  writer. Their pins face ours at the same heights, in the order below.
+* Signals use M1 to M7, and M8 and M9 carry the block's supply grid over its
+  whole area. The parent cannot route over the block.
+* The block has no power ring. Its M9 straps run the full height and are its
+  supply pins.
+
+Pin order
+---------
+
+Pins on the west and east edges are on M4, and pins on the north and south
+edges on M5. The rule is the same on every edge:
+
+* Each interface keeps its pins together, in the place given in the table.
+* Within a group, ports follow the order of the table, and each bus runs in
+  bit order from bit 0.
+* Along the west and east edges the order runs from south to north, and along
+  the north and south edges from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 62 18
+
+   * - Edge
+     - Pins
+     - Order
+     - Place
+   * - west
+     - 838
+     - ``cpl_valid``, ``cpl_start``, ``cpl_end``, ``cpl_header[0]`` to
+       ``[127]``, ``cpl_payload[0]`` to ``[511]``
+     - south half
+   * -
+     -
+     - ``cap_g4_clk``, ``cap_g5_clk``
+     - mid-height
+   * -
+     -
+     - ``req_valid``, ``req_header[0]`` to ``[127]``,
+       ``req_timestamp[0]`` to ``[63]``
+     - north half
+   * - east
+     - 129
+     - ``rec_valid``, ``rec_data[0]`` to ``[127]``
+     - mid-height, beside the record path's gap
+   * - north
+     - 19
+     - ``ring_clk``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``,
+       ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
+     - near the ring node, over the west quarter
+   * - south
+     - 69
+     - ``scan_in[c]`` and ``scan_out[c]`` side by side for chain *c*, chains
+       0 to 31 from west to east, with ``scan_clk``, ``scan_enable``,
+       ``test_mode``, ``core_rst_n`` and ``ring_rst_n`` between them
+     - over the full width
+
+The exact positions are set by the flow's pin placement script and are given
+by the hand-off LEF and the pin order file. The neighbours should take them
+from there rather than from this table.
+
+Clocks
+------
+
+* ``cap_g5_clk`` (1.0 GHz) and ``cap_g4_clk`` (500 MHz) come from the capture
+  PLL to the middle of the west edge. Both must run whenever the block is
+  powered, in every mode. Each branch of the clock mux is switched by a
+  synchronizer on its own clock, so a stopped capture clock would stall a mode
+  switch and could leave the core without a clock.
+* ``core_clk`` is made inside the block and is not brought out. The
+  front end launches ``req_*`` and ``cpl_*`` from the same PLL, on the branch
+  that ``CLOCK_SELECT`` selects, and the trace memory writer captures ``rec_*``
+  the same way. Each neighbour's registers at the shared edge must be clocked
+  at the mean arrival of ``core_clk`` at our port registers. That arrival is at
+  most 350 ps after the capture pin in Gen5 and Gen4 (the specification's
+  insertion limit, about 335 ps by estimate), and the Liberty model of each
+  mode gives the built value.
+* ``ring_clk`` (100 MHz) comes with the ring on the north edge and is
+  asynchronous to the others.
+* ``scan_clk`` (100 MHz) comes from the tester on the south edge and reaches
+  the core only while ``test_mode`` is 1.
+
+Port budgets
+------------
+
+Budgets are the share of the period left to the neighbour, counted from the
+mean clock arrival at our port registers. The block meets the rest, less the
+setup uncertainty (3% of the period). The minimum input delay is 0, so hold
+at our port registers is met inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 14 28
+
+   * - Ports
+     - Outside the block
+     - Gen5
+     - Gen4
+     - Inside the block, Gen5
+   * - ``req_*``, ``cpl_*`` in
+     - 40% of the period
+     - 400 ps
+     - 800 ps
+     - 570 ps from pin to port register
+   * - ``rec_*`` out
+     - 45% of the period
+     - 450 ps
+     - 900 ps
+     - 520 ps from clock to pin
+   * - ``ring_in_*``, ``ring_out_*``
+     - 5 ns
+     - 5 ns
+     - 5 ns
+     - 4.7 ns
+   * - ``core_rst_n``, ``scan_enable``, ``test_mode``, chains 0 to 30
+     - 50% of the period
+     - 500 ps
+     - 1 ns
+     - 470 ps
+   * - ``ring_rst_n``, chain 31
+     - 50% of the period
+     - 5 ns
+     - 5 ns
+     - 4.7 ns
+
+The first of these groups is timed against ``core_clk`` and the second against
+``ring_clk``. In ``shift`` every port has 50% of the 10 ns period.
+
+Mode switch
+-----------
+
+The core clock follows ``CLOCK_SELECT`` (ring register F0h, 0 for Gen5 and 1
+for Gen4). A switch is made between captures, while the link is changing
+speed and nothing flows on the west ports.
+
+#. The front end holds ``req_valid`` and ``cpl_valid`` low. The last record
+   leaves six core cycles after the last header, well before a ring write can
+   complete.
+#. The ring master writes ``CLOCK_SELECT`` and waits for the write response.
+   The core runs on the new clock within 10 ns of the register changing
+   (*Woodrush-PSD specification*, section Clocks and modes). The response
+   takes two ``ring_clk`` cycles, so the switch is over when it has arrived.
+#. The neighbours move their own launch and capture clocks to the same
+   branch, then the front end resumes.
+
+Both capture clocks keep running through the switch. Inserts still queued
+inside the block are written on the new clock, and the interval table is kept.
+A header or completion beat sent during the switch has no defined outcome.
+
+Reset sequencing
+----------------
+
+The reset lengths are given in *Woodrush-PSD specification*, section Resets.
+
+Power-on. Both capture clocks and ``ring_clk`` run, ``test_mode`` and
+``scan_enable`` are 0, and both resets are held low together for at least
+100 ns. The resets may be released in either order. The block comes up in
+Gen5, with every table empty and the core registers at their reset values.
+The core takes headers from the third ``core_clk`` edge that samples
+``core_rst_n`` high. For a Gen4 capture, the mode switch above follows.
+
+Core reset alone. The clock stays on its branch and the ring keeps running.
+Ring accesses to core registers are refused (status 01h) and counted while the
+core is in reset, and the configuration must be written again afterwards. The
+west ports may keep sending, because transfers are ignored during the reset.
+Records still in the pipeline are lost, so the trace memory writer receives no
+record for a header sampled in the last six cycles before the reset or during
+it.
+
+Ring reset alone. The core keeps working and keeps its configuration and
+clock. A packet in progress is lost and its response is not sent. An access
+already handed to the core still completes there. The ring master should read
+back before repeating a write, and note that a ``FLAG_LOG`` read whose response
+is lost has still popped its entry.
+
+Supply
+------
+
+VDD and VSS are the block's M9 straps, vertical over the full height. They are
+0.32 um wide, each net repeats every 7.776 um with the other net half a pitch
+away, and the LEF gives them as supply pins. The M8 straps inside the block,
+which lie over the macros only, are not pins.
+
+* The block's static drop limit is 3% of the supply (21 mV at 0.7 V), counted
+  from its M9 pins. The estimate is about 2.3 mV.
+* Any drop before the pins, in the chip's grid or along the straps, adds to
+  the block's. At chip level the limit is shared between the levels, so the
+  chip should feed the straps along their length, from above, rather than
+  only at their north and south ends.
+* The current is estimated at up to about 114 mA per net (80 mW at 0.7 V,
+  with 23 mW in the macros). The power check on the testbench's workload gives
+  the built figure.
+
+Hand-off set
+------------
+
+The Makefile builds these views from the sign-off database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block, with the fakeram macros as empty cells because the
+       kit has no layout for them
+   * - LEF
+     - outline, signal pins in order, M9 supply pins, obstructions on M1 to M9
+   * - Liberty
+     - one model for each mode (``gen5``, ``gen4``, ``shift``) at each
+       sign-off corner, with arcs that run from the capture clock pins and
+       include the clock insertion
+   * - SDC
+     - the block's constraints, one file for each mode
+   * - netlist
+     - the final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed layout, at each sign-off corner
+   * - pin order
+     - the pins of the west and east edges in order with their positions, for
+       the front end and the trace memory writer
+
+Estimates. The SRAMs are the kit's fakeram abstracts, with typical-only
+Liberty views. Every figure that rests on them is an estimate:
+
+* every macro timing arc, derated by 10% at every corner, and therefore every
+  path and every model arc that passes through a macro
+* the macro power of 4, 2 and 1 mW, and the IR drop at and under the macros
+* the macro layout, which is empty in the GDS, and the obstructions, which end
+  at M4 in the LEF
+
+These figures are to be checked again when real SRAM views replace the
+fakeram ones.
