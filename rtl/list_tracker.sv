@@ -31,6 +31,404 @@ module list_tracker
   output logic [5:0]                   queue_beats_used
 );
 
-  // BODY TO FOLLOW
+  localparam int ENTRIES = MATCH_ENTRIES;
+
+  // REQUEST SIDE
+  logic       read_valid;
+  logic [9:0] read_tag;
+  logic       sq_hit;
+  logic [3:0] sq_queue;
+
+  queue_filter u_queue_filter (
+    .clock         (clock),
+    .reset         (reset),
+    .configuration (configuration),
+    .request       (request),
+    .read_valid    (read_valid),
+    .read_tag      (read_tag),
+    .sq_hit        (sq_hit),
+    .sq_queue      (sq_queue)
+  );
+
+  logic                       lookup_hit;
+  logic [4:0]                 lookup_entry;
+  logic [2:0]                 lookup_generation;
+  logic                       lookup_sgl;
+  logic [12:0]                lookup_end_offset;
+  logic                       lookup_double;
+  logic [4:0]                 lookup_second_entry;
+  logic                       alloc_valid;
+  list_pointer_t              alloc;
+  logic                       alloc_granted;
+  logic                       update_write;
+  logic [4:0]                 update_entry;
+  logic                       update_span;
+  logic [51:0]                update_frame;
+  logic [8:0]                 update_start_qword;
+  logic [8:0]                 update_end_qword;
+  logic [31:0]                update_offset;
+  logic [9:0]                 update_walked;
+  logic                       update_chained;
+  logic                       update_moving;
+  logic [9:0]                 update_next_pages;
+  logic [ENTRIES-1:0]         free_mask;
+  logic [ENTRIES-1:0]         walk_free_mask;
+  logic [ENTRIES-1:0]         reuse_free_mask;
+  logic [ENTRIES-1:0]         drop_free_mask;
+  match_entry_t [ENTRIES-1:0] entries;
+
+  match_array #(
+    .ENTRIES (ENTRIES)
+  ) u_match_array (
+    .clock               (clock),
+    .reset               (reset),
+    .scan_enable         (scan_enable),
+    .request             (request),
+    .lookup_hit          (lookup_hit),
+    .lookup_entry        (lookup_entry),
+    .lookup_generation   (lookup_generation),
+    .lookup_sgl          (lookup_sgl),
+    .lookup_end_offset   (lookup_end_offset),
+    .lookup_double       (lookup_double),
+    .lookup_second_entry (lookup_second_entry),
+    .alloc_valid         (alloc_valid),
+    .alloc               (alloc),
+    .alloc_granted       (alloc_granted),
+    .update_write        (update_write),
+    .update_entry        (update_entry),
+    .update_span         (update_span),
+    .update_frame        (update_frame),
+    .update_start_qword  (update_start_qword),
+    .update_end_qword    (update_end_qword),
+    .update_offset       (update_offset),
+    .update_walked       (update_walked),
+    .update_chained      (update_chained),
+    .update_moving       (update_moving),
+    .update_next_pages   (update_next_pages),
+    .free_mask           (free_mask),
+    .entries             (entries),
+    .used                (match_entries_used)
+  );
+
+  // An SQ fetch is never also a list fetch.
+  logic        read_tracked;
+  tag_record_t read_record;
+
+  assign read_tracked = sq_hit | lookup_hit;
+
+  always_comb begin
+    read_record            = '0;
+    read_record.end_offset = lookup_end_offset;
+    if (sq_hit) begin
+      read_record.kind  = FETCH_SQ;
+      read_record.queue = sq_queue;
+    end else begin
+      read_record.kind       = lookup_sgl ? FETCH_SGL : FETCH_PRP;
+      read_record.entry      = lookup_entry;
+      read_record.generation = lookup_generation;
+    end
+  end
+
+  // TAG TABLE
+  logic        tag_lookup_valid;
+  logic [9:0]  tag_lookup_tag;
+  logic        tag_lookup_last;
+  logic        record_valid;
+  tag_record_t record;
+  logic        lost_valid;
+  logic        lost_known;
+  tag_record_t lost_record;
+  logic        alias_pulse;
+  logic        buffer_full_pulse;
+
+  tag_table u_tag_table (
+    .clock             (clock),
+    .reset             (reset),
+    .read_valid        (read_valid),
+    .read_tag          (read_tag),
+    .read_tracked      (read_tracked),
+    .read_record       (read_record),
+    .lookup_valid      (tag_lookup_valid),
+    .lookup_tag        (tag_lookup_tag),
+    .lookup_last       (tag_lookup_last),
+    .record_valid      (record_valid),
+    .record            (record),
+    .lost_valid        (lost_valid),
+    .lost_known        (lost_known),
+    .lost_record       (lost_record),
+    .alias_pulse       (alias_pulse),
+    .buffer_full_pulse (buffer_full_pulse)
+  );
+
+  // COMPLETION SIDE
+  logic         context_read;
+  logic [7:0]   context_read_slot;
+  logic         context_write;
+  logic [7:0]   context_write_slot;
+  logic [127:0] context_write_data;
+  logic [127:0] context_read_data;
+  logic         next_enable;
+  logic         next_write;
+  logic [7:0]   next_address;
+  logic [63:0]  next_write_data;
+  logic [63:0]  next_read_data;
+  logic [511:0] port_payload;
+  logic         sq_command;
+  logic [3:0]   sq_command_queue;
+  logic         sq_partial;
+  logic [511:0] extract_payload;
+  logic         walk_push_valid;
+  queue_beat_t  walk_push_beat;
+  logic [4:0]   walk_push_entry;
+  logic         push_dropped;
+  logic         segment_valid;
+  list_pointer_t segment;
+  flag_t        walk_flag;
+
+  chain_walker #(
+    .ENTRIES (ENTRIES)
+  ) u_chain_walker (
+    .clock           (clock),
+    .reset           (reset),
+    .cpl_valid       (cpl_valid),
+    .cpl_start       (cpl_start),
+    .cpl_header      (cpl_header),
+    .cpl_payload     (cpl_payload),
+    .lookup_valid    (tag_lookup_valid),
+    .lookup_tag      (tag_lookup_tag),
+    .lookup_last     (tag_lookup_last),
+    .record_valid    (record_valid),
+    .record          (record),
+    .entries         (entries),
+    .context_read    (context_read),
+    .context_slot    (context_read_slot),
+    .context_data    (context_read_data),
+    .next_enable     (next_enable),
+    .next_write      (next_write),
+    .next_address    (next_address),
+    .next_write_data (next_write_data),
+    .next_read_data  (next_read_data),
+    .port_payload    (port_payload),
+    .sq_command      (sq_command),
+    .sq_queue        (sq_command_queue),
+    .sq_partial      (sq_partial),
+    .extract_payload (extract_payload),
+    .push_valid      (walk_push_valid),
+    .push_beat       (walk_push_beat),
+    .push_entry      (walk_push_entry),
+    .push_dropped    (push_dropped),
+    .free_mask       (walk_free_mask),
+    .segment_valid   (segment_valid),
+    .segment         (segment),
+    .walk_flag       (walk_flag),
+    .update_write        (update_write),
+    .update_entry        (update_entry),
+    .update_span         (update_span),
+    .update_frame        (update_frame),
+    .update_start_qword  (update_start_qword),
+    .update_end_qword    (update_end_qword),
+    .update_offset       (update_offset),
+    .update_walked       (update_walked),
+    .update_chained      (update_chained),
+    .update_moving       (update_moving),
+    .update_next_pages   (update_next_pages)
+  );
+
+  logic         extract_push_valid;
+  queue_beat_t  extract_push_beat;
+  logic          extract_alloc_valid;
+  list_pointer_t extract_alloc;
+  flag_t        extract_flag;
+  flag_t        reuse_flag;
+  logic         new_command;
+  logic         untracked_pulse;
+
+  entry_extractor #(
+    .ENTRIES (ENTRIES)
+  ) u_entry_extractor (
+    .clock           (clock),
+    .reset           (reset),
+    .configuration   (configuration),
+    .port_payload    (port_payload),
+    .sq_command      (sq_command),
+    .sq_queue        (sq_command_queue),
+    .extract_payload (extract_payload),
+    .entries         (entries),
+    .context_write   (context_write),
+    .context_slot    (context_write_slot),
+    .context_data    (context_write_data),
+    .reuse_free_mask (reuse_free_mask),
+    .reuse_flag      (reuse_flag),
+    .command_pulse   (new_command),
+    .untracked_pulse (untracked_pulse),
+    .push_valid      (extract_push_valid),
+    .push_beat       (extract_push_beat),
+    .alloc_valid     (extract_alloc_valid),
+    .alloc           (extract_alloc),
+    .extract_flag    (extract_flag)
+  );
+
+  // CONTEXT AND NEXT-ADDRESS TABLES
+  // A beat is either an SQ entry or a list beat, so the extractor's write and
+  // the walker's read never fall in the same cycle.
+  sram_256x128 u_context_table (
+    .clock        (clock),
+    .enable       (context_write | context_read),
+    .write_enable (context_write),
+    .address      (context_write ? context_write_slot : context_read_slot),
+    .write_data   (context_write_data),
+    .read_data    (context_read_data)
+  );
+
+  sram_256x64 u_next_address (
+    .clock        (clock),
+    .enable       (next_enable),
+    .write_enable (next_write),
+    .address      (next_address),
+    .write_data   (next_write_data),
+    .read_data    (next_read_data)
+  );
+
+  // STAGE 6: QUEUE PUSH AND ALLOCATION
+  // The walker and the extractor push from the same beat stage, and allocate
+  // from the same stage one later, so at most one of them does so in a cycle.
+  logic          push_valid;
+  logic          push_from_walk;
+  queue_beat_t   push_beat;
+  logic [4:0]    push_entry;
+  logic          queue_full;
+  logic          extract_alloc_ready;
+  list_pointer_t extract_pointer;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      push_valid          <= 1'b0;
+      extract_alloc_ready <= 1'b0;
+    end else begin
+      push_valid          <= walk_push_valid | extract_push_valid;
+      extract_alloc_ready <= extract_alloc_valid;
+    end
+    push_from_walk  <= walk_push_valid;
+    push_beat       <= walk_push_valid ? walk_push_beat : extract_push_beat;
+    push_entry      <= walk_push_entry;
+    extract_pointer <= extract_alloc;
+  end
+
+  assign alloc_valid = segment_valid | extract_alloc_ready;
+  assign alloc       = segment_valid ? segment : extract_pointer;
+
+  logic queue_drop;
+
+  assign queue_drop   = push_valid & queue_full;
+  assign push_dropped = queue_drop & push_from_walk;
+
+  always_comb begin
+    drop_free_mask = '0;
+    if (push_dropped) begin
+      drop_free_mask[push_entry] = 1'b1;
+      if (entries[push_entry].has_successor) begin
+        drop_free_mask[entries[push_entry].successor] = 1'b1;
+      end
+    end
+  end
+
+  assign free_mask = walk_free_mask | reuse_free_mask | drop_free_mask;
+
+  insert_queue u_insert_queue (
+    .clock            (clock),
+    .reset            (reset),
+    .scan_enable      (scan_enable),
+    .push_valid       (push_valid),
+    .push_beat        (push_beat),
+    .full             (queue_full),
+    .insert_candidate (insert_candidate),
+    .insert_accept    (insert_accept),
+    .beats_used       (queue_beats_used)
+  );
+
+  // FLAGS
+  flag_t [7:0] flag_source;
+
+  always_comb begin
+    flag_source = '0;
+
+    flag_source[0].valid      = read_valid & ~sq_hit & lookup_hit & lookup_double;
+    flag_source[0].reason     = REASON_DOUBLE_HIT;
+    flag_source[0].queue      = entries[lookup_entry].queue;
+    flag_source[0].command_id = entries[lookup_entry].command_id;
+    flag_source[1]            = flag_source[0];
+    flag_source[1].queue      = entries[lookup_second_entry].queue;
+    flag_source[1].command_id = entries[lookup_second_entry].command_id;
+
+    // A list record whose entry has a new generation no longer names its
+    // command and is ignored.
+    flag_source[2].reason = REASON_LOST_FETCH;
+    if (lost_valid && !lost_known) begin
+      flag_source[2].valid = 1'b1;
+    end else if (lost_valid && lost_record.kind == FETCH_SQ) begin
+      flag_source[2].valid = 1'b1;
+      flag_source[2].queue = lost_record.queue;
+    end else if (lost_valid) begin
+      flag_source[2].valid      = entries[lost_record.entry].valid
+                                & (entries[lost_record.entry].generation == lost_record.generation);
+      flag_source[2].queue      = entries[lost_record.entry].queue;
+      flag_source[2].command_id = entries[lost_record.entry].command_id;
+    end
+
+    flag_source[3] = reuse_flag;
+    flag_source[4] = walk_flag;
+    flag_source[5] = extract_flag;
+
+    flag_source[6].valid      = queue_drop;
+    flag_source[6].reason     = REASON_QUEUE_FULL;
+    flag_source[6].queue      = push_beat.queue;
+    flag_source[6].command_id = push_beat.command_id;
+
+    flag_source[7].valid      = alloc_valid & (~alloc_granted | alloc.long_segment);
+    flag_source[7].reason     = alloc_granted ? REASON_LONG_SEGMENT : REASON_ARRAY_FULL;
+    flag_source[7].queue      = alloc.queue;
+    flag_source[7].command_id = alloc.command_id;
+  end
+
+  // Two flags a cycle reach the log; a third in the same cycle is counted only.
+  flag_t [1:0] flag_next;
+
+  always_comb begin
+    flag_next = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (flag_source[i].valid) begin
+        flag_next[1] = flag_next[0];
+        flag_next[0] = flag_source[i];
+      end
+    end
+  end
+
+  // EVENTS
+  logic [15:1] event_next;
+
+  always_comb begin
+    event_next = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (flag_source[i].valid) begin
+        event_next[flag_source[i].reason] = 1'b1;
+      end
+    end
+    event_next[REASON_TAG_ALIAS]        = alias_pulse;
+    event_next[REASON_BUFFER_FULL]      = buffer_full_pulse;
+    event_next[REASON_SQ_PARTIAL]       = sq_partial;
+    event_next[REASON_UNTRACKED_OPCODE] = untracked_pulse;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      flag          <= '0;
+      event_pulse   <= '0;
+      command_pulse <= 1'b0;
+    end else begin
+      flag          <= flag_next;
+      event_pulse   <= event_next;
+      command_pulse <= new_command;
+    end
+  end
 
 endmodule

@@ -86,6 +86,79 @@ package woodrush_psd_pkg;
     logic [15:0] command_id;
   } flag_t;
 
+  // TAG RECORD, ONE PER TAG[7:0]
+  typedef enum logic [1:0] {
+    FETCH_NONE = 2'd0,
+    FETCH_SQ   = 2'd1,
+    FETCH_PRP  = 2'd2,
+    FETCH_SGL  = 2'd3
+  } fetch_kind_t;
+
+  typedef struct packed {
+    fetch_kind_t kind;
+    logic [3:0]  queue;         // SQ fetches
+    logic [4:0]  entry;         // list fetches
+    logic [2:0]  generation;
+    logic [12:0] end_offset;    // byte after the read, within its page (1 to 4096)
+  } tag_record_t;
+
+  // MATCH ENTRY: LIST SPAN, OWNER AND WALK STATE
+  typedef struct packed {
+    logic        valid;
+    logic        sgl;
+    logic [2:0]  generation;
+    logic [51:0] frame;
+    logic [8:0]  start_qword;
+    logic [8:0]  end_qword;     // inclusive
+    logic [7:0]  slot;
+    logic [15:0] command_id;
+    logic [3:0]  queue;
+    logic        waiting;       // second page of a segment, walk not started
+    logic        moving;        // list page walked, chain pointer pending
+    logic        chained;       // chain pointer written to the next-address table
+    logic [9:0]  walked;        // qwords walked
+    logic [31:0] offset;        // PRP: command offset of qword 0 of the page; SGL: running offset
+    logic [9:0]  next_pages;    // PRP: list entries left at the chain pointer, at most 512
+    logic        has_successor;
+    logic [4:0]  successor;
+  } match_entry_t;
+
+  // NEW LIST POINTER FOR THE MATCH ARRAY
+  typedef struct packed {
+    logic        pair;          // the next page of a segment too
+    logic        next_only;     // the next page alone, linked after link_entry
+    logic        sgl;
+    logic [7:0]  slot;
+    logic [15:0] command_id;
+    logic [3:0]  queue;
+    logic [51:0] frame;
+    logic [8:0]  start_qword;
+    logic [8:0]  end_qword;
+    logic [8:0]  next_end_qword;
+    logic [31:0] offset;
+    logic [4:0]  link_entry;
+    logic        long_segment;
+  } list_pointer_t;
+
+  // INSERT QUEUE BEAT
+  // PRP: lanes holds eight page frames of 52 bits, lane l at command offset
+  // base_offset + 4096 l from dword 0; lane 0 starts at head_start_dword and
+  // the last valid lane ends at tail_end_dword.
+  // SGL: lanes holds four {length[31:0], address[63:0]} descriptors, lane_valid[3:0]
+  // data or bit bucket, lane_valid[7:4] bit bucket; base_offset is the running
+  // offset at descriptor 0.
+  typedef struct packed {
+    logic         sgl;
+    logic [15:0]  command_id;
+    logic [3:0]   queue;
+    logic [7:0]   slot;
+    logic [7:0]   lane_valid;
+    logic [31:0]  base_offset;
+    logic [9:0]   head_start_dword;
+    logic [9:0]   tail_end_dword;
+    logic [415:0] lanes;
+  } queue_beat_t;
+
   function automatic logic [7:0] set_index_of(input logic [51:0] frame);
     return frame[7:0] ^ frame[15:8];
   endfunction

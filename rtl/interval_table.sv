@@ -1,0 +1,314 @@
+// Four-way page interval table with its lookup pipeline and insert port arbiter.
+module interval_table
+  import woodrush_psd_pkg::*;
+(
+  input  logic                    clock,
+  input  logic                    reset,             // synchronous, active high
+
+  // LOOKUP FROM THE PORT REGISTER
+  input  logic                    lookup_valid,
+  input  logic [7:0]              lookup_set_index,
+  input  logic [43:0]             lookup_page_tag,
+  input  logic [9:0]              lookup_dword,
+
+  // PAGE INSERTS
+  input  insert_candidate_t [3:0] insert_candidate,
+  output logic [2:0]              insert_accept,     // leading candidates written at this edge
+
+  // RESULT AFTER THE FOURTH EDGE
+  output logic                    result_valid,
+  output logic                    result_hit,
+  output logic [15:0]             result_command_id,
+  output logic [3:0]              result_queue,
+  output logic [31:0]             result_offset
+);
+
+  localparam int SETS = 256;
+
+  // TABLE STATE
+  logic [3:0][SETS-1:0]   entry_valid;
+  logic [SETS-1:0][1:0]   replace_pointer;
+
+  // INSERT ACCEPTANCE
+  logic                   insert_enable;
+  logic [3:0]             candidate_pending;   // its set still has a write in flight
+  logic [3:0][1:0]        candidate_way;
+  logic [3:0]             candidate_accepted;
+  logic [3:0]             way_claimed;
+  logic [3:0][7:0]        way_claim_set;
+  logic [3:0][127:0]      way_claim_data;
+
+  // WRITE REGISTERS
+  logic [3:0]             write_valid;
+  logic [3:0][7:0]        write_set;
+  logic [3:0][127:0]      write_data;
+  logic [3:0][SETS-1:0]   write_set_decoded;
+  logic [SETS-1:0]        set_written;
+
+  // WAY PORTS
+  logic [3:0]             way_enable;
+  logic [3:0][7:0]        way_address;
+  logic [3:0][127:0]      way_read_data;
+
+  // STAGE 1: SET INDEX REGISTERED
+  logic                   stage1_valid;
+  logic [7:0]             stage1_set_index;
+  logic [43:0]            stage1_page_tag;
+  logic [9:0]             stage1_dword;
+
+  // STAGE 2: WAYS READ, VALID AND POINTER OF THE SET
+  logic                   stage2_valid;
+  logic [43:0]            stage2_page_tag;
+  logic [9:0]             stage2_dword;
+  logic [3:0]             stage2_entry_valid;
+  logic [1:0]             stage2_newest_way;
+
+  // STAGE 3: READ REGISTERS AT THE WAY PINS
+  logic                   stage3_valid;
+  logic [43:0]            stage3_page_tag;
+  logic [9:0]             stage3_dword;
+  logic [3:0]             stage3_entry_valid;
+  logic [1:0]             stage3_newest_way;
+  interval_entry_t [3:0]  stage3_entry;
+
+  // STAGE 4: COMPARE AND SELECT
+  logic [3:0]             way_hit;
+  logic [3:0][31:0]       way_offset;
+  logic [3:0]             ranked_hit;
+  logic [1:0]             selected_way;
+  logic                   any_hit;
+
+  // INSERT WAYS AND ACCEPTANCE
+  // Pointer updates land one edge after acceptance. A candidate whose set is
+  // still in the write registers counts that write in its way.
+  assign insert_enable = !reset && !lookup_valid;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      candidate_pending[k] = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        candidate_pending[k] |= write_valid[w] && write_set[w] == insert_candidate[k].set_index;
+      end
+      candidate_way[k] = replace_pointer[insert_candidate[k].set_index]
+                       + 2'(candidate_pending[k])
+                       + insert_candidate[k].set_index[1:0];
+    end
+  end
+
+  assign candidate_accepted[0] = insert_enable && insert_candidate[0].valid;
+
+  assign candidate_accepted[1] = candidate_accepted[0] && insert_candidate[1].valid
+                               && candidate_way[1] != candidate_way[0];
+
+  assign candidate_accepted[2] = candidate_accepted[1] && insert_candidate[2].valid
+                               && candidate_way[2] != candidate_way[0]
+                               && candidate_way[2] != candidate_way[1];
+
+  assign candidate_accepted[3] = candidate_accepted[2] && insert_candidate[3].valid
+                               && candidate_way[3] != candidate_way[0]
+                               && candidate_way[3] != candidate_way[1]
+                               && candidate_way[3] != candidate_way[2];
+
+  // The accepted candidates always lead the queue, and the count is decoded
+  // from them without an adder.
+  assign insert_accept[2] = candidate_accepted[3];
+  assign insert_accept[1] = candidate_accepted[1] && !candidate_accepted[3];
+  assign insert_accept[0] = (candidate_accepted[0] && !candidate_accepted[1])
+                         || (candidate_accepted[2] && !candidate_accepted[3]);
+
+  // Accepted candidates lead the queue and have distinct ways. The first
+  // candidate aiming at a way is therefore the accepted one whenever that way
+  // is claimed, and the data select waits only for the way.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_claimed[w]    = 1'b0;
+      way_claim_set[w]  = insert_candidate[3].set_index;
+      way_claim_data[w] = insert_candidate[3].entry;
+      for (int k = 3; k >= 0; k--) begin
+        if (candidate_way[k] == 2'(w)) begin
+          way_claim_set[w]  = insert_candidate[k].set_index;
+          way_claim_data[w] = insert_candidate[k].entry;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        way_claimed[w] |= candidate_accepted[k] && candidate_way[k] == 2'(w);
+      end
+    end
+  end
+
+  // WRITE REGISTERS
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= way_claimed;
+    end
+    write_set  <= way_claim_set;
+    write_data <= way_claim_data;
+  end
+
+  // WAY PORTS
+  // An insert accepted at edge e is written at e + 1, and a lookup sampled at
+  // edge h reads at h + 2. Nothing is accepted while the port register holds
+  // a header, so the two never meet on a port.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_enable[w]  = stage1_valid || write_valid[w];
+      way_address[w] = stage1_valid ? stage1_set_index : write_set[w];
+    end
+  end
+
+  sram_256x128 u_way0 (
+    .clock        (clock),
+    .enable       (way_enable[0]),
+    .write_enable (write_valid[0]),
+    .address      (way_address[0]),
+    .write_data   (write_data[0]),
+    .read_data    (way_read_data[0])
+  );
+
+  sram_256x128 u_way1 (
+    .clock        (clock),
+    .enable       (way_enable[1]),
+    .write_enable (write_valid[1]),
+    .address      (way_address[1]),
+    .write_data   (write_data[1]),
+    .read_data    (way_read_data[1])
+  );
+
+  sram_256x128 u_way2 (
+    .clock        (clock),
+    .enable       (way_enable[2]),
+    .write_enable (write_valid[2]),
+    .address      (way_address[2]),
+    .write_data   (write_data[2]),
+    .read_data    (way_read_data[2])
+  );
+
+  sram_256x128 u_way3 (
+    .clock        (clock),
+    .enable       (way_enable[3]),
+    .write_enable (write_valid[3]),
+    .address      (way_address[3]),
+    .write_data   (write_data[3]),
+    .read_data    (way_read_data[3])
+  );
+
+  // VALID FLOPS AND REPLACEMENT POINTERS
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      write_set_decoded[w] = write_valid[w] ? (SETS'(1) << write_set[w]) : '0;
+    end
+  end
+
+  assign set_written = write_set_decoded[0] | write_set_decoded[1] | write_set_decoded[2] | write_set_decoded[3];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      entry_valid     <= '0;
+      replace_pointer <= '0;
+    end else begin
+      for (int w = 0; w < 4; w++) begin
+        entry_valid[w] <= entry_valid[w] | write_set_decoded[w];
+      end
+      for (int s = 0; s < SETS; s++) begin
+        replace_pointer[s] <= replace_pointer[s] + 2'(set_written[s]);
+      end
+    end
+  end
+
+  // STAGE 1
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= lookup_valid;
+    end
+    stage1_set_index <= lookup_set_index;
+    stage1_page_tag  <= lookup_page_tag;
+    stage1_dword     <= lookup_dword;
+  end
+
+  // STAGE 2
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+    stage2_page_tag   <= stage1_page_tag;
+    stage2_dword      <= stage1_dword;
+    stage2_newest_way <= replace_pointer[stage1_set_index] + stage1_set_index[1:0] - 2'd1;
+    for (int w = 0; w < 4; w++) begin
+      stage2_entry_valid[w] <= entry_valid[w][stage1_set_index];
+    end
+  end
+
+  // STAGE 3
+  // The macro output holds only in the cycle after the read. It is captured
+  // here and used nowhere else.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+    stage3_page_tag    <= stage2_page_tag;
+    stage3_dword       <= stage2_dword;
+    stage3_entry_valid <= stage2_entry_valid;
+    stage3_newest_way  <= stage2_newest_way;
+    for (int w = 0; w < 4; w++) begin
+      stage3_entry[w] <= way_read_data[w];
+    end
+  end
+
+  // STAGE 4: TAG COMPARES, BOUNDS CHECKS, NEWEST HIT
+  // The offset is summed as three terms to let synthesis use a carry-save
+  // stage. The start DW never exceeds the request DW on a hit.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_hit[w] = stage3_valid
+                && stage3_entry_valid[w]
+                && stage3_entry[w].page_tag == stage3_page_tag
+                && stage3_entry[w].start_dword <= stage3_dword
+                && stage3_dword <= stage3_entry[w].end_dword;
+      way_offset[w] = stage3_entry[w].offset + {20'd0, stage3_dword, 2'b00} - {20'd0, stage3_entry[w].start_dword, 2'b00};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      ranked_hit[i] = way_hit[stage3_newest_way - 2'(i)];
+    end
+  end
+
+  always_comb begin
+    selected_way = stage3_newest_way;
+    for (int i = 3; i >= 0; i--) begin
+      if (ranked_hit[i]) begin
+        selected_way = stage3_newest_way - 2'(i);
+      end
+    end
+  end
+
+  assign any_hit = |way_hit;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= stage3_valid;
+    end
+    result_hit <= any_hit;
+    if (any_hit) begin
+      result_command_id <= stage3_entry[selected_way].command_id;
+      result_queue      <= stage3_entry[selected_way].queue;
+      result_offset     <= way_offset[selected_way];
+    end else begin
+      result_command_id <= '0;
+      result_queue      <= '0;
+      result_offset     <= '0;
+    end
+  end
+
+endmodule

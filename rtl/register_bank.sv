@@ -1,0 +1,260 @@
+// Core registers, counters and flag log behind the core side of the ring mailbox.
+module register_bank
+  import woodrush_psd_pkg::*;
+(
+  input  logic              clock,
+  input  logic              reset,               // synchronous, active high
+
+  // MAILBOX, HELD BY THE RING NODE
+  input  logic              mailbox_request,     // ring_clk domain
+  input  logic [7:0]        mailbox_address,
+  input  logic [31:0]       mailbox_data,
+  input  logic              mailbox_write,
+  output logic              mailbox_acknowledge,
+  output logic [31:0]       mailbox_read_data,   // stable while acknowledged
+
+  // EVENTS AND STATUS
+  input  logic              record_valid,
+  input  logic              record_hit,
+  input  logic              command_pulse,
+  input  logic [15:1]       event_pulse,
+  input  flag_t [1:0]       flag,
+  input  logic [5:0]        match_entries_used,
+  input  logic [5:0]        queue_beats_used,
+
+  // CONFIGURATION
+  output config_t           configuration
+);
+
+  localparam int EVENTS = 13;
+
+  typedef struct packed {
+    reason_t     reason;
+    logic [3:0]  queue;
+    logic [15:0] command_id;
+  } logged_flag_t;
+
+  // MAILBOX
+  logic                                request_seen;
+  logic                                access_active;
+  logic [7:0]                          access_address;
+  logic [31:0]                         access_data;
+  logic                                access_write;
+  logic                                access_start;
+  logic [255:0]                        write_select;
+  logic                                read_strobe;
+
+  // REGISTERS
+  logic                                control_enable;
+  logic [3:0]                          default_shift;
+  logic [SQ_RANGES-1:0][63:6]          sq_base;
+  logic [SQ_RANGES-1:0][15:0]          sq_entries;
+  logic [SQ_RANGES-1:0]                sq_valid;
+  logic [NAMESPACES-1:0][31:0]         namespace_id;
+  logic [NAMESPACES-1:0][3:0]          namespace_shift;
+  logic [NAMESPACES-1:0]               namespace_valid;
+
+  // COUNTERS
+  logic                                record_pulse;
+  logic                                hit_pulse;
+  logic [31:0]                         record_count;
+  logic [31:0]                         hit_count;
+  logic [31:0]                         command_count;
+  logic [EVENTS:1][15:0]               event_count;
+
+  // FLAG LOG
+  logged_flag_t [FLAG_LOG_DEPTH-1:0]   log_entry;
+  logic [3:0]                          log_read_pointer;
+  logic [3:0]                          log_write_pointer;
+  logic [4:0]                          log_count;
+  logic                                log_push_first;
+  logic                                log_push_second;
+  logic                                log_pop;
+  logic [31:0]                         log_head;
+
+  // READ MUX
+  logic [255:0][31:0]                  register_view;
+
+  // MAILBOX HANDSHAKE
+  // The ring node holds address, data and direction while its request is
+  // high. They are captured here one cycle after the request is seen.
+  synchronizer u_request_sync (
+    .clock    (clock),
+    .reset    (1'b0),
+    .data_in  (mailbox_request),
+    .data_out (request_seen)
+  );
+
+  assign access_start = request_seen && !mailbox_acknowledge && !access_active;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      access_active       <= 1'b0;
+      mailbox_acknowledge <= 1'b0;
+    end else begin
+      access_active       <= access_start;
+      mailbox_acknowledge <= access_active || (mailbox_acknowledge && request_seen);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (access_start) begin
+      access_address <= mailbox_address;
+      access_data    <= mailbox_data;
+      access_write   <= mailbox_write;
+    end
+  end
+
+  assign write_select = (access_active && access_write) ? (256'd1 << access_address) : '0;
+  assign read_strobe  = access_active && !access_write;
+
+  always_ff @(posedge clock) begin
+    if (read_strobe) begin
+      mailbox_read_data <= register_view[access_address];
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      control_enable  <= 1'b0;
+      default_shift   <= 4'd9;
+      sq_base         <= '0;
+      sq_entries      <= '0;
+      sq_valid        <= '0;
+      namespace_id    <= '0;
+      namespace_shift <= '0;
+      namespace_valid <= '0;
+    end else begin
+      if (write_select[8'h00]) begin
+        control_enable <= access_data[0];
+      end
+      if (write_select[8'h02]) begin
+        default_shift <= access_data[3:0];
+      end
+      for (int q = 0; q < SQ_RANGES; q++) begin
+        if (write_select['h10 + 4*q]) begin
+          sq_base[q][31:6] <= access_data[31:6];
+        end
+        if (write_select['h11 + 4*q]) begin
+          sq_base[q][63:32] <= access_data;
+        end
+        if (write_select['h12 + 4*q]) begin
+          sq_entries[q] <= access_data[15:0];
+          sq_valid[q]   <= access_data[31];
+        end
+      end
+      for (int n = 0; n < NAMESPACES; n++) begin
+        if (write_select['h50 + 2*n]) begin
+          namespace_id[n] <= access_data;
+        end
+        if (write_select['h51 + 2*n]) begin
+          namespace_shift[n] <= access_data[3:0];
+          namespace_valid[n] <= access_data[31];
+        end
+      end
+    end
+  end
+
+  assign configuration.enable          = control_enable;
+  assign configuration.sq_valid        = sq_valid;
+  assign configuration.sq_base         = sq_base;
+  assign configuration.sq_entries      = sq_entries;
+  assign configuration.namespace_valid = namespace_valid;
+  assign configuration.namespace_id    = namespace_id;
+  assign configuration.namespace_shift = namespace_shift;
+  assign configuration.default_shift   = default_shift;
+
+  // COUNTERS
+  // The record port sits at the far edge of the block. Its pulses are
+  // registered here first and counted one cycle later.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      record_pulse <= 1'b0;
+      hit_pulse    <= 1'b0;
+    end else begin
+      record_pulse <= record_valid;
+      hit_pulse    <= record_valid && record_hit;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      record_count  <= '0;
+      hit_count     <= '0;
+      command_count <= '0;
+      event_count   <= '0;
+    end else begin
+      if (record_pulse) begin
+        record_count <= record_count + 32'd1;
+      end
+      if (hit_pulse) begin
+        hit_count <= hit_count + 32'd1;
+      end
+      if (command_pulse) begin
+        command_count <= command_count + 32'd1;
+      end
+      for (int r = 1; r <= EVENTS; r++) begin
+        event_count[r] <= event_count[r] + 16'(event_pulse[r] && event_count[r] != 16'hFFFF);
+      end
+    end
+  end
+
+  // FLAG LOG
+  // Two flags can arrive in one cycle. The first in port order is taken
+  // first, and a pop in the same cycle makes no room until the next one.
+  assign log_push_first  = flag[0].valid && log_count != 5'(FLAG_LOG_DEPTH);
+  assign log_push_second = flag[1].valid && (log_count + 5'(log_push_first)) != 5'(FLAG_LOG_DEPTH);
+  assign log_pop         = read_strobe && access_address == 8'h07 && log_count != '0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      log_read_pointer  <= '0;
+      log_write_pointer <= '0;
+      log_count         <= '0;
+    end else begin
+      log_read_pointer  <= log_read_pointer + 4'(log_pop);
+      log_write_pointer <= log_write_pointer + 4'(log_push_first) + 4'(log_push_second);
+      log_count         <= log_count + 5'(log_push_first) + 5'(log_push_second) - 5'(log_pop);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (log_push_first) begin
+      log_entry[log_write_pointer] <= {flag[0].reason, flag[0].queue, flag[0].command_id};
+    end
+    if (log_push_second) begin
+      log_entry[log_write_pointer + 4'(log_push_first)] <= {flag[1].reason, flag[1].queue, flag[1].command_id};
+    end
+  end
+
+  assign log_head = (log_count != '0)
+                  ? {1'b1, 3'd0, log_entry[log_read_pointer].reason, 4'd0,
+                     log_entry[log_read_pointer].queue, log_entry[log_read_pointer].command_id}
+                  : '0;
+
+  // REGISTER MAP
+  always_comb begin
+    register_view        = '0;
+    register_view[8'h00] = {31'd0, control_enable};
+    register_view[8'h01] = {18'd0, queue_beats_used, 2'd0, match_entries_used};
+    register_view[8'h02] = {28'd0, default_shift};
+    register_view[8'h04] = record_count;
+    register_view[8'h05] = hit_count;
+    register_view[8'h06] = command_count;
+    register_view[8'h07] = log_head;
+    for (int q = 0; q < SQ_RANGES; q++) begin
+      register_view['h10 + 4*q] = {sq_base[q][31:6], 6'd0};
+      register_view['h11 + 4*q] = sq_base[q][63:32];
+      register_view['h12 + 4*q] = {sq_valid[q], 15'd0, sq_entries[q]};
+    end
+    for (int n = 0; n < NAMESPACES; n++) begin
+      register_view['h50 + 2*n] = namespace_id[n];
+      register_view['h51 + 2*n] = {namespace_valid[n], 27'd0, namespace_shift[n]};
+    end
+    for (int r = 1; r <= EVENTS; r++) begin
+      register_view['h70 + r] = {16'd0, event_count[r]};
+    end
+  end
+
+endmodule

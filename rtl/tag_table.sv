@@ -1,0 +1,241 @@
+// Tag records of tracked fetches, looked up by the completions.
+module tag_table
+  import woodrush_psd_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset,
+
+  // REQUEST SIDE
+  input  logic        read_valid,
+  input  logic [9:0]  read_tag,
+  input  logic        read_tracked,
+  input  tag_record_t read_record,
+
+  // COMPLETION SIDE, AT THE PORT REGISTER
+  input  logic        lookup_valid,
+  input  logic [9:0]  lookup_tag,
+  input  logic        lookup_last,     // completion ends its request
+
+  // TWO CYCLES AFTER THE LOOKUP
+  output logic        record_valid,
+  output tag_record_t record,
+
+  // LOST FETCHES
+  output logic        lost_valid,
+  output logic        lost_known,      // lost_record holds the record
+  output tag_record_t lost_record,
+
+  // COUNTED EVENTS
+  output logic        alias_pulse,
+  output logic        buffer_full_pulse
+);
+
+  localparam int BUFFER_DEPTH = 4;
+  localparam int RECORD_BITS  = $bits(tag_record_t);
+
+  // VALID AND TAG[9:8] FLOPS
+  logic [255:0]      tag_valid;
+  logic [255:0][1:0] tag_high;
+
+  // WRITE BUFFER, ENTRY 0 OLDEST
+  logic [2:0]                          buffer_count;
+  logic [BUFFER_DEPTH-1:0][7:0]        buffer_address;
+  tag_record_t [BUFFER_DEPTH-1:0]      buffer_record;
+
+  // REQUEST SIDE CHECKS
+  logic [7:0] read_index;
+  logic       read_same;
+  logic       read_lost;
+  logic       read_alias;
+  logic       read_full;
+  logic       read_store;
+
+  assign read_index = read_tag[7:0];
+  assign read_same  = tag_valid[read_index] & (tag_high[read_index] == read_tag[9:8]);
+  assign read_lost  = read_valid & read_same;
+  assign read_alias = read_valid & read_tracked & tag_valid[read_index] & ~read_same;
+  assign read_full  = read_valid & read_tracked & ~read_alias & (buffer_count == 3'(BUFFER_DEPTH));
+  assign read_store = read_valid & read_tracked & ~read_alias & ~read_full;
+
+  // COMPLETION SIDE CHECKS
+  logic [7:0] lookup_index;
+  logic       lookup_hit;
+
+  assign lookup_index = lookup_tag[7:0];
+  assign lookup_hit   = lookup_valid
+                      & tag_valid[lookup_index]
+                      & (tag_high[lookup_index] == lookup_tag[9:8]);
+
+  // BUFFER FORWARDING, YOUNGEST MATCH
+  logic        lookup_forward;
+  tag_record_t lookup_forward_record;
+  logic        lost_forward;
+  tag_record_t lost_forward_record;
+
+  always_comb begin
+    lookup_forward        = 1'b0;
+    lookup_forward_record = buffer_record[0];
+    lost_forward          = 1'b0;
+    lost_forward_record   = buffer_record[0];
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (3'(i) < buffer_count && buffer_address[i] == lookup_index) begin
+        lookup_forward        = 1'b1;
+        lookup_forward_record = buffer_record[i];
+      end
+      if (3'(i) < buffer_count && buffer_address[i] == read_index) begin
+        lost_forward        = 1'b1;
+        lost_forward_record = buffer_record[i];
+      end
+    end
+  end
+
+  // LOST RECORD READS
+  // A lost fetch whose record is only in the SRAM waits here for a free port
+  // cycle. A second one arriving meanwhile is flagged without its record.
+  logic       lost_pending;
+  logic [7:0] lost_address;
+  logic       lost_reading;
+  logic       lost_wait;
+  logic       lost_issue;
+
+  assign lost_wait = read_lost & ~lost_forward;
+
+  // PORT ARBITRATION: COMPLETION READ, LOST READ, BUFFER DRAIN
+  logic        port_read;
+  logic        lookup_read;
+  logic        drain;
+  logic        pop;
+  logic [7:0]  port_address;
+  logic [31:0] port_read_data;
+
+  assign lookup_read  = lookup_hit & ~lookup_forward;
+  assign lost_issue   = lost_pending & ~lookup_read;
+  assign drain        = ~lookup_read & ~lost_issue & (buffer_count != '0);
+  assign pop          = drain;
+  assign port_read    = lookup_read | lost_issue;
+  assign port_address = lookup_read ? lookup_index
+                      : lost_issue  ? lost_address
+                      : buffer_address[0];
+
+  sram_256x32 u_sram (
+    .clock        (clock),
+    .enable       (port_read | drain),
+    .write_enable (drain),
+    .address      (port_address),
+    .write_data   ({{(32 - RECORD_BITS){1'b0}}, buffer_record[0]}),
+    .read_data    (port_read_data)
+  );
+
+  // VALID FLOPS
+  logic lookup_clear;
+
+  assign lookup_clear = lookup_hit & lookup_last;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tag_valid <= '0;
+    end else begin
+      if (lookup_clear) begin
+        tag_valid[lookup_index] <= 1'b0;
+      end
+      if (read_lost) begin
+        tag_valid[read_index] <= 1'b0;
+      end
+      if (read_store) begin
+        tag_valid[read_index] <= 1'b1;
+      end
+    end
+    if (read_store) begin
+      tag_high[read_index] <= read_tag[9:8];
+    end
+  end
+
+  // WRITE BUFFER
+  logic [2:0] buffer_count_next;
+  logic [2:0] push_slot;
+
+  assign buffer_count_next = buffer_count - 3'(pop) + 3'(read_store);
+  assign push_slot         = buffer_count - 3'(pop);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      buffer_count <= '0;
+    end else begin
+      buffer_count <= buffer_count_next;
+    end
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (read_store && push_slot == 3'(i)) begin
+        buffer_address[i] <= read_index;
+        buffer_record[i]  <= read_record;
+      end else if (pop) begin
+        if (i < BUFFER_DEPTH - 1) begin
+          buffer_address[i] <= buffer_address[i+1];
+          buffer_record[i]  <= buffer_record[i+1];
+        end
+      end
+    end
+  end
+
+  // LOST READ STATE
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lost_pending <= 1'b0;
+      lost_reading <= 1'b0;
+    end else begin
+      lost_pending <= (lost_pending & ~lost_issue) | (lost_wait & (~lost_pending | lost_issue));
+      lost_reading <= lost_issue;
+    end
+    if (lost_wait && (!lost_pending || lost_issue)) begin
+      lost_address <= read_index;
+    end
+  end
+
+  // LOST OUTPUT
+  // The SRAM read returns after the edge that issued it and is registered at
+  // the next one; a forwarded or unknown lost fetch is reported at once.
+  logic lost_dropped;
+
+  assign lost_dropped = lost_wait & lost_pending & ~lost_issue;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lost_valid <= 1'b0;
+      lost_known <= 1'b0;
+    end else begin
+      lost_valid <= lost_reading | (read_lost & lost_forward) | lost_dropped;
+      lost_known <= lost_reading | (read_lost & lost_forward);
+    end
+    lost_record <= lost_reading ? tag_record_t'(port_read_data[RECORD_BITS-1:0]) : lost_forward_record;
+  end
+
+  // COMPLETION RECORD
+  logic        lookup_hit_delayed;
+  logic        lookup_forward_delayed;
+  tag_record_t lookup_forward_record_delayed;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lookup_hit_delayed <= 1'b0;
+      record_valid       <= 1'b0;
+    end else begin
+      lookup_hit_delayed <= lookup_hit;
+      record_valid       <= lookup_hit_delayed;
+    end
+    lookup_forward_delayed        <= lookup_forward;
+    lookup_forward_record_delayed <= lookup_forward_record;
+    record <= lookup_forward_delayed ? lookup_forward_record_delayed
+                                     : tag_record_t'(port_read_data[RECORD_BITS-1:0]);
+  end
+
+  // EVENTS
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      alias_pulse       <= 1'b0;
+      buffer_full_pulse <= 1'b0;
+    end else begin
+      alias_pulse       <= read_alias;
+      buffer_full_pulse <= read_full;
+    end
+  end
+
+endmodule
