@@ -359,7 +359,7 @@ segment that runs past its page takes a second entry for the next page; its
 walk starts when the first entry's walk is done and continues its running
 offset. A segment that would need a third entry is tracked for two pages and
 flagged (``LONG_SEGMENT``). With no free entry the list is not tracked and the
-command is flagged (``ARRAY_FULL``). The block has 24 match entries.
+command is flagged (``ARRAY_FULL``). The block has 16 match entries.
 
 List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
 a list fetch of that entry. If it overlaps two or more entries, the lowest

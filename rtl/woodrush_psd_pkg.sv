@@ -2,7 +2,7 @@
 package woodrush_psd_pkg;
 
   // SIZES
-  localparam int MATCH_ENTRIES      = 24;
+  localparam int MATCH_ENTRIES      = 16;
   localparam int INSERT_QUEUE_BEATS = 32;
   localparam int SQ_RANGES          = 16;
   localparam int NAMESPACES         = 16;
