@@ -1,0 +1,47 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+
+# DESIGN
+export DESIGN_NAME = woodrush_psd
+export DESIGN_NICKNAME = woodrush_psd
+export PLATFORM = asap7
+export VERILOG_FILES = $(PROJECT_ROOT)/build/synth/woodrush_psd.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/flow.sdc
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops and the default cells are LVT. SLVT is left for
+# the clock tree's buffer list and for repairs.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline holds cells and macros at 54% on a core 1.3 times as tall as
+# wide. scripts/outline.py derives it from a netlist; the numbers below come
+# from 11,300 um2 of cells (scan flops counted as SDFHx1) and 8,076 um2 of
+# macros, and stay fixed from RTL freeze on.
+export DIE_AREA = 0 0 170.424 220.32
+export CORE_AREA = 2.16 2.16 168.264 218.16
+
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(FLOW_ROOT)/clock_mux_place.tcl
+export PDN_TCL = $(FLOW_ROOT)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/layer_rc.tcl

@@ -1,0 +1,65 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+-include $(PROJECT_DIR)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_WORK ?= /var/cache/woodrush_pnr
+LAYOUT_NETLIST ?= $(PROJECT_DIR)/build/synth/woodrush_psd.v
+LAYOUT_SDC ?= $(or $(FLOW_SDC),$(PROJECT_DIR)/constraints/flow.sdc)
+LAYOUT_THREADS ?= 8
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/woodrush_psd/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/woodrush_psd/base
+
+# The platform's own list is repeated here because a command-line value
+# replaces it. DFFHQx4 has no scan twin, so the netlist must not use it.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis runs outside this flow, so its two outputs are marked old. The
+# flow's SDC sources the committed one, which then finds its neighbours.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(LAYOUT_WORK) \
+  SDC_FILE=$(LAYOUT_SDC) VERILOG_FILES=$(LAYOUT_NETLIST) \
+  NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: layout-netlist layout-floorplan layout-place layout-defs layout-picture layout-check layout-elapsed
+
+layout-netlist:
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	echo 'source $(LAYOUT_SDC)' > $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) do-1_synth
+
+layout-floorplan:
+	$(LAYOUT_MAKE) do-floorplan
+	$(MAKE) -f $(FLOW_DIR)/flow.mk layout-defs LAYOUT_STAGES="$(FLOORPLAN_STAGES)"
+
+layout-place:
+	$(LAYOUT_MAKE) do-place
+	$(MAKE) -f $(FLOW_DIR)/flow.mk layout-defs LAYOUT_STAGES="$(PLACE_STAGES)"
+
+LAYOUT_STAGES ?= $(FLOORPLAN_STAGES) $(PLACE_STAGES)
+layout-defs:
+	for stage in $(LAYOUT_STAGES); do \
+	  STAGE_ODB=$(LAYOUT_RESULTS)/$$stage.odb STAGE_DEF=$(LAYOUT_RESULTS)/$$stage.def \
+	    $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl || exit 1; \
+	done
+
+layout-picture:
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/3_5_place_dp.def \
+	  LAYOUT_IMAGE=$(LAYOUT_WORK)/woodrush_psd_placed.png \
+	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl
+
+LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_5_place_dp.def
+LAYOUT_CHECK_STAGE ?= placed
+layout-check:
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(LAYOUT_CHECK_DEF) LAYOUT_STAGE=$(LAYOUT_CHECK_STAGE) \
+	  LAYOUT_CONFIG=$(FLOW_DIR)/config.mk openroad -no_init -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+layout-elapsed:
+	$(LAYOUT_MAKE) elapsed

@@ -1,0 +1,104 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set core_middle [expr {($core_bottom + $core_top) / 2.0}]
+
+# Macro corners snap to 0.432 um in x (8 sites, 9 M5 tracks) and 2.16 um in y
+# (8 rows, 45 M4 tracks), so the left-edge M4 pins land on tracks and the rows
+# are cut cleanly at the halo.
+set x_step 0.432
+set y_step 2.16
+set middle_gap 18.0
+
+proc snap_to {value origin step} {
+  return [format %.3f [expr {$origin + round(($value - $origin) / $step) * $step}]]
+}
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "expected one macro matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# MACRO COLUMNS
+# Each entry: instance pattern, share of the core width at the column's west
+# edge, orientation, and the macro's bottom edge.
+set way [string map {/ {[./]}} {u_interval_table/u_way%d/u_macro$}]
+set context_table {u_list_tracker[./]u_context_table[./]u_macro$}
+set next_address {u_list_tracker[./]u_next_address[./]u_macro$}
+set tag_table {u_list_tracker[./]u_tag_table[./]u_sram[./]u_macro$}
+
+set way_height 84.0
+set south_bottom [snap_to [expr {$core_middle - $middle_gap / 2.0 - $way_height}] $core_bottom $y_step]
+set north_bottom [snap_to [expr {$core_middle + $middle_gap / 2.0}] $core_bottom $y_step]
+set next_address_bottom [snap_to [expr {$south_bottom + $way_height - 42.0}] $core_bottom $y_step]
+set tag_table_bottom [snap_to [expr {$next_address_bottom - 6.48 - 42.0}] $core_bottom $y_step]
+
+set placements [list \
+  [list $tag_table                0.27 R0 $tag_table_bottom] \
+  [list $next_address             0.27 R0 $next_address_bottom] \
+  [list $context_table            0.27 R0 $north_bottom] \
+  [list [format $way 0]           0.53 MY $south_bottom] \
+  [list [format $way 1]           0.53 MY $north_bottom] \
+  [list [format $way 2]           0.78 R0 $south_bottom] \
+  [list [format $way 3]           0.78 R0 $north_bottom]]
+
+foreach placement $placements {
+  lassign $placement pattern share orientation bottom
+  set inst [find_macro $pattern]
+  set x [snap_to [expr {$core_left + $share * $core_width}] $core_left $x_step]
+  place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# PINS
+# The capture clocks sit together at mid-height on the west edge. The record
+# stream leaves through column B's gap, so its pins take that stretch of the
+# east edge.
+set way2 [[find_macro [format $way 2]] getBBox]
+set way3 [[find_macro [format $way 3]] getBBox]
+set gap_bottom [expr {[$way2 yMax] / double($dbu)}]
+set gap_top [expr {[$way3 yMin] / double($dbu)}]
+set die_left [expr {[[$block getDieArea] xMin] / double($dbu)}]
+set die_bottom [expr {[[$block getDieArea] yMin] / double($dbu)}]
+
+place_pin -pin_name cap_g5_clk -layer M4 -location [list $die_left [expr {$core_middle + 0.48}]] -force_to_die_boundary
+place_pin -pin_name cap_g4_clk -layer M4 -location [list $die_left [expr {$core_middle - 0.48}]] -force_to_die_boundary
+
+# Scan ports spread west to east in chain order, so each chain starts and ends
+# below its own strip.
+set pitch [expr {$core_width / 32.0}]
+for {set chain 0} {$chain < 32} {incr chain} {
+  set x [expr {$core_left + ($chain + 0.5) * $pitch}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.48}] $die_bottom] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.48}] $die_bottom] -force_to_die_boundary
+}
+
+set clock_window [list [expr {$core_middle - 4.0}] [expr {$core_middle + 4.0}]]
+set_io_pin_constraint -pin_names [get_ports {cpl_*}] \
+  -region "left:[expr {$core_bottom + 2.0}]-[lindex $clock_window 0]"
+set_io_pin_constraint -pin_names [get_ports {req_*}] \
+  -region "left:[lindex $clock_window 1]-[expr {$core_top - 2.0}]"
+set_io_pin_constraint -pin_names [get_ports {rec_*}] -region "right:$gap_bottom-$gap_top"
+set_io_pin_constraint -pin_names [get_ports {ring_clk ring_in_* ring_out_*}] -region "top:*"
+set_io_pin_constraint -pin_names [get_ports {scan_clk scan_enable test_mode *_rst_n}] -region "bottom:*"
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Pin order is part of the neighbours' hand-off, so every pin is fixed here.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
