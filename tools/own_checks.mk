@@ -12,7 +12,7 @@ SLVT_INPUT ?= build/synth/woodrush_psd.v
 CLOCK_TREE_MODES ?= gen5 gen4 shift
 CLOCK_TREE_SDC_DIR ?= constraints
 
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MACRO_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
 
 # Poppy runs every simulation in four states, with the kit's zero-delay cell
@@ -51,7 +51,7 @@ mode-switch:
 		tests/mode_switch/clock_mux_tb.sv --top clock_mux_tb)
 
 # X PROPAGATION
-xprop: XPROP_SOURCES = $(if $(XPROP_NETLIST),$(XPROP_NETLIST),$(RTL_FILES))
+xprop: XPROP_SOURCES = $(if $(XPROP_NETLIST),$(XPROP_NETLIST),$(CHECK_RTL_FILES))
 xprop:
 	@mkdir -p $(CHECKS_DIR)/xprop
 	tclsh tests/mode_switch/kit_cells.tcl $(CHECKS_DIR)/xprop/cells.v \
