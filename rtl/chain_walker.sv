@@ -412,7 +412,7 @@ module chain_walker
   logic [9:0]       prp_next_pages;
 
   assign prp_base      = entry.offset + {10'd0, qword5, 12'd0};
-  assign prp_left      = command_length - prp_base;
+  assign prp_left      = command_length - entry.offset - {10'd0, qword5, 12'd0};
   assign prp_left_last = prp_left - 32'd1;
 
   always_comb begin
@@ -460,7 +460,6 @@ module chain_walker
   always_comb begin
     logic ended;
     ended           = 1'b0;
-    sgl_offset      = entry.offset;
     sgl_count       = '0;
     sgl_segment     = 1'b0;
     sgl_bad_type    = 1'b0;
@@ -478,9 +477,6 @@ module chain_walker
       sgl_taken[d]   = sgl_in_span[d] & ~ended;
       sgl_content[d] = sgl_taken[d] & ~sgl_end[d];
       sgl_bucket[d]  = sgl_content[d] & (sgl_type[d] == 4'd1);
-      if (sgl_content[d]) begin
-        sgl_offset = sgl_offset + sgl_length[d];
-      end
       sgl_count = sgl_count + 4'(sgl_taken[d]);
       if (sgl_taken[d] && sgl_end[d]) begin
         sgl_segment     = sgl_type[d] <= 4'd3;
@@ -491,6 +487,21 @@ module chain_walker
       ended = ended | sgl_end[d];
     end
   end
+
+  // The lengths are summed as a tree, and the entry offset, which may come
+  // from the update bypass, is added last.
+  logic [3:0][31:0] sgl_content_length;
+  logic [31:0]      sgl_length_sum;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      sgl_content_length[d] = sgl_content[d] ? sgl_length[d] : '0;
+    end
+  end
+
+  assign sgl_length_sum = (sgl_content_length[0] + sgl_content_length[1])
+                        + (sgl_content_length[2] + sgl_content_length[3]);
+  assign sgl_offset     = entry.offset + sgl_length_sum;
 
   // WALK RESULT
   logic [9:0] walked_next;

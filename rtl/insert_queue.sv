@@ -18,8 +18,8 @@ module insert_queue
   output logic [5:0]               beats_used
 );
 
-  // The beat in expansion counts as one of the queue's beats, so the storage
-  // holds one beat fewer.
+  // Every beat out of the storage still counts as one of the queue's beats,
+  // so the storage holds one beat fewer.
   localparam int DEPTH = INSERT_QUEUE_BEATS - 1;
 
   // STORAGE
@@ -31,7 +31,7 @@ module insert_queue
   logic              take;
   logic              load;
 
-  assign beats_used = stored + 6'(active);
+  assign beats_used = stored + beats_out;
   assign full       = beats_used == 6'(INSERT_QUEUE_BEATS);
   assign take       = push_valid & ~full;
 
@@ -92,7 +92,7 @@ module insert_queue
   logic [7:0]         beat_slot;
   logic [415:0]       beat_lanes;       // PRP frames, or SGL descriptors in the low 384 bits
   logic [7:0]         beat_valid;       // PRP lanes; SGL descriptors left and bit buckets
-  logic [3:0]         lane_cursor;      // PRP lane of the first candidate
+  logic [3:0]         lane_cursor;      // PRP lane of the first page
   logic [2:0]         lane_last;        // PRP last valid lane
   logic [31:0]        lane_offset;      // PRP: offset at dword 0 of the cursor lane; SGL: running offset
   logic [31:0]        lane_first_offset;
@@ -100,6 +100,7 @@ module insert_queue
   logic [9:0]         lane_end;
 
   logic               block_valid;
+  logic               block_beat_last;  // last block of its beat
   logic [15:0]        block_command_id;
   logic [3:0]         block_queue;
   logic [7:0]         block_slot;
@@ -110,72 +111,187 @@ module insert_queue
   logic [31:0]        block_offset;     // offset at dword 0 of block_frame
   logic [31:0]        block_first_offset;
 
-  // CANDIDATES
-  logic             from_lanes;
-  logic [3:0][51:0] candidate_frame;
-  logic [3:0]       candidate_valid;
-  logic [3:0]       candidate_last;
-  logic [31:0]      candidate_offset;
+  // PAGES OF THIS CYCLE
+  // The expansion gives the window as many pages as fit before any accept, up
+  // to four, so its steps never wait for the accept. With six places the
+  // first candidate is never empty while pages are left.
+  typedef struct packed {
+    logic              beat_last;       // last page of its queue beat
+    insert_candidate_t candidate;
+  } window_slot_t;
 
-  assign from_lanes       = ~block_valid & active & ~beat_sgl;
-  assign candidate_offset = block_valid ? block_offset : lane_offset;
+  localparam int WINDOW = 6;
 
-  // ACCEPTED PAGES
-  // The accept comes late in the cycle, so it only selects among results that
-  // are ready without it, one for each count of pages taken.
-  logic [2:0]       accept;
-  logic [4:0][3:0]  accept_lane;
-  logic [4:0][31:0] accept_offset;
-  logic [4:0][51:0] accept_frame;
-  logic [4:0][20:0] accept_pages;
-  logic [4:0]       accept_lanes_done;
-  logic [4:0]       accept_block_done;
-  logic             block_free;
-  logic             lanes_done;
+  window_slot_t [WINDOW-1:0] window;
+  logic [WINDOW-1:0]         window_valid;
+  logic [3:0]                window_count;
+  logic                      room;
+  logic                      from_lanes;
+  logic                      give_lanes;
+  logic                      give_block;
+  logic [3:0][51:0]          page_frame;
+  logic [3:0]                page_valid;
+  logic [3:0]                page_last;
+  logic [3:0][31:0]          page_offset;
+  window_slot_t [3:0]        page;
+  logic [2:0]                page_count;
+  logic                      lanes_done;
+  logic                      block_done;
+  logic                      block_free;
 
-  always_comb begin
-    for (int a = 0; a <= 4; a++) begin
-      accept_lane[a]       = lane_cursor + 4'(a);
-      accept_offset[a]     = candidate_offset + {20'(a), 12'd0};
-      accept_frame[a]      = block_frame + 52'(a);
-      accept_pages[a]      = block_pages - 21'(a);
-      accept_lanes_done[a] = accept_lane[a][3] | ~beat_valid[accept_lane[a][2:0]];
-      accept_block_done[a] = block_pages == 21'(a - 1);
-    end
-  end
-
-  assign accept     = insert_accept;
-  assign block_free = ~block_valid | ((accept != '0) & accept_block_done[accept]);
-  assign lanes_done = from_lanes & accept_lanes_done[accept];
+  assign room       = window_count < 4'(WINDOW);
+  assign from_lanes = ~block_valid & active & ~beat_sgl;
+  assign give_lanes = from_lanes & room;
+  assign give_block = block_valid & room;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [3:0] lane;
       lane = lane_cursor + 4'(k);
       if (block_valid) begin
-        candidate_valid[k] = block_pages >= 21'(k);
-        candidate_frame[k] = accept_frame[k];
-        candidate_last[k]  = block_pages == 21'(k);
+        page_valid[k] = give_block & (block_pages >= 21'(k)) & (window_count < 4'(WINDOW - k));
+        page_frame[k] = block_frame + 52'(k);
+        page_last[k]  = block_pages == 21'(k);
+        page_offset[k] = (k == 0) ? block_first_offset : block_offset + {20'(k), 12'd0};
       end else begin
-        candidate_valid[k] = from_lanes & ~lane[3] & beat_valid[lane[2:0]];
-        candidate_frame[k] = beat_lanes[52*lane[2:0] +: 52];
-        candidate_last[k]  = lane[2:0] == lane_last;
+        page_valid[k] = give_lanes & ~lane[3] & beat_valid[lane[2:0]] & (window_count < 4'(WINDOW - k));
+        page_frame[k] = beat_lanes[52*lane[2:0] +: 52];
+        page_last[k]  = lane[2:0] == lane_last;
+        page_offset[k] = (k == 0) ? lane_first_offset : lane_offset + {20'(k), 12'd0};
       end
 
-      insert_candidate[k].valid             = candidate_valid[k];
-      insert_candidate[k].set_index         = set_index_of(candidate_frame[k]);
-      insert_candidate[k].entry.page_tag    = candidate_frame[k][51:8];
-      insert_candidate[k].entry.command_id  = block_valid ? block_command_id : beat_command_id;
-      insert_candidate[k].entry.queue       = block_valid ? block_queue : beat_queue;
-      insert_candidate[k].entry.slot        = block_valid ? block_slot : beat_slot;
-      insert_candidate[k].entry.offset      = (k != 0) ? accept_offset[k]
-                                            : block_valid ? block_first_offset
-                                            : lane_first_offset;
-      insert_candidate[k].entry.start_dword = (k != 0) ? 10'd0 : block_valid ? block_start : lane_start;
-      insert_candidate[k].entry.end_dword   = ~candidate_last[k] ? 10'd1023
-                                            : block_valid ? block_end
-                                            : lane_end;
-      insert_candidate[k].entry.reserved    = '0;
+      page[k].beat_last                       = page_last[k] & (~block_valid | block_beat_last);
+      page[k].candidate.valid                 = page_valid[k];
+      page[k].candidate.set_index             = set_index_of(page_frame[k]);
+      page[k].candidate.entry.page_tag        = page_frame[k][51:8];
+      page[k].candidate.entry.command_id      = block_valid ? block_command_id : beat_command_id;
+      page[k].candidate.entry.queue           = block_valid ? block_queue : beat_queue;
+      page[k].candidate.entry.slot            = block_valid ? block_slot : beat_slot;
+      page[k].candidate.entry.offset          = page_offset[k];
+      page[k].candidate.entry.start_dword     = (k != 0) ? 10'd0 : block_valid ? block_start : lane_start;
+      page[k].candidate.entry.end_dword       = ~page_last[k] ? 10'd1023
+                                              : block_valid ? block_end
+                                              : lane_end;
+      page[k].candidate.entry.reserved        = '0;
+    end
+  end
+
+  // Pages are contiguous from the first, so the count is a thermometer decode.
+  always_comb begin
+    case (page_valid)
+      4'b0001: page_count = 3'd1;
+      4'b0011: page_count = 3'd2;
+      4'b0111: page_count = 3'd3;
+      4'b1111: page_count = 3'd4;
+      default: page_count = 3'd0;
+    endcase
+  end
+
+  assign lanes_done = from_lanes & |(page_valid & page_last);
+  assign block_done = block_valid & |(page_valid & page_last);
+  assign block_free = ~block_valid | block_done;
+
+  // CANDIDATE WINDOW
+  // The accept arrives late, so it only picks one of five shifts that are
+  // ready without it. The new pages are placed behind the pages held.
+  window_slot_t [WINDOW-1:0]      filled;
+  logic [WINDOW-1:0]               filled_valid;
+  window_slot_t [4:0][WINDOW-1:0]  shifted;
+  logic [4:0][WINDOW-1:0]          shifted_valid;
+  logic [4:0][3:0]                 count_after;
+  logic [4:0][2:0]                 beats_after;  // window beats released by each accept
+
+  always_comb begin
+    for (int i = 0; i < WINDOW; i++) begin
+      filled[i]       = window[i];
+      filled_valid[i] = window_valid[i];
+      for (int k = 0; k < 4; k++) begin
+        if (i >= k && window_count == 4'(i - k)) begin
+          filled[i]       = page[k];
+          filled_valid[i] = page_valid[k];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a <= 4; a++) begin
+      for (int j = 0; j < WINDOW; j++) begin
+        shifted[a][j]       = (j + a < WINDOW) ? filled[(j + a) % WINDOW] : filled[WINDOW - 1];
+        shifted_valid[a][j] = (j + a < WINDOW) & filled_valid[(j + a) % WINDOW];
+      end
+      count_after[a] = window_count + 4'(page_count) - 4'(a);
+      beats_after[a] = '0;
+      for (int k = 0; k < a; k++) begin
+        beats_after[a] = beats_after[a] + 3'(window[k].beat_last);
+      end
+    end
+  end
+
+  // Only the valid bits and the count are reset.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      window_count <= '0;
+      window_valid <= '0;
+    end else begin
+      case (insert_accept)
+        3'd0:    window_count <= count_after[0];
+        3'd1:    window_count <= count_after[1];
+        3'd2:    window_count <= count_after[2];
+        3'd3:    window_count <= count_after[3];
+        default: window_count <= count_after[4];
+      endcase
+      for (int j = 0; j < WINDOW; j++) begin
+        case (insert_accept)
+          3'd0:    window_valid[j] <= shifted_valid[0][j];
+          3'd1:    window_valid[j] <= shifted_valid[1][j];
+          3'd2:    window_valid[j] <= shifted_valid[2][j];
+          3'd3:    window_valid[j] <= shifted_valid[3][j];
+          default: window_valid[j] <= shifted_valid[4][j];
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int j = 0; j < WINDOW; j++) begin
+      case (insert_accept)
+        3'd0:    window[j] <= shifted[0][j];
+        3'd1:    window[j] <= shifted[1][j];
+        3'd2:    window[j] <= shifted[2][j];
+        3'd3:    window[j] <= shifted[3][j];
+        default: window[j] <= shifted[4][j];
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      insert_candidate[k]       = window[k].candidate;
+      insert_candidate[k].valid = window_valid[k];
+    end
+  end
+
+  // BEATS OUT OF THE STORAGE
+  // A beat counts against the queue from its load until the cycle after its
+  // last page is accepted. The release is registered first, to keep the late
+  // accept away from the counter.
+  logic [5:0] beats_out;
+  logic [2:0] beats_released;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      beats_out      <= '0;
+      beats_released <= '0;
+    end else begin
+      beats_out <= beats_out + 6'(load) - 6'(beats_released);
+      case (insert_accept)
+        3'd0:    beats_released <= beats_after[0];
+        3'd1:    beats_released <= beats_after[1];
+        3'd2:    beats_released <= beats_after[2];
+        3'd3:    beats_released <= beats_after[3];
+        default: beats_released <= beats_after[4];
+      endcase
     end
   end
 
@@ -325,13 +441,11 @@ module insert_queue
         lane_first_offset <= head_offset + {20'd0, head_start, 2'b00};
         lane_start        <= head_start;
       end
-    end else if (from_lanes) begin
-      lane_cursor <= accept_lane[accept];
-      lane_offset <= accept_offset[accept];
-      if (accept != '0) begin
-        lane_first_offset <= accept_offset[accept];
-        lane_start        <= '0;
-      end
+    end else if (give_lanes) begin
+      lane_cursor       <= lane_cursor + 4'(page_count);
+      lane_offset       <= lane_offset + {17'd0, page_count, 12'd0};
+      lane_first_offset <= lane_offset + {17'd0, page_count, 12'd0};
+      lane_start        <= '0;
     end else if (step_beat) begin
       beat_valid  <= beat_step.valid_after;
       lane_offset <= beat_step.running_after;
@@ -341,6 +455,7 @@ module insert_queue
   // Block registers
   always_ff @(posedge clock) begin
     if (step_beat || step_head) begin
+      block_beat_last    <= step_head ? ~head_step.more : ~beat_step.more;
       block_command_id   <= step_head ? head.command_id : beat_command_id;
       block_queue        <= step_head ? head.queue      : beat_queue;
       block_slot         <= step_head ? head.slot       : beat_slot;
@@ -350,14 +465,12 @@ module insert_queue
       block_end          <= step_head ? head_step.end_dword    : beat_step.end_dword;
       block_offset       <= step_head ? head_step.page_offset  : beat_step.page_offset;
       block_first_offset <= step_head ? head_step.first_offset : beat_step.first_offset;
-    end else if (block_valid) begin
-      block_frame  <= accept_frame[accept];
-      block_pages  <= accept_pages[accept];
-      block_offset <= accept_offset[accept];
-      if (accept != '0) begin
-        block_first_offset <= accept_offset[accept];
-        block_start        <= '0;
-      end
+    end else if (give_block) begin
+      block_frame        <= block_frame + 52'(page_count);
+      block_pages        <= block_pages - 21'(page_count);
+      block_offset       <= block_offset + {17'd0, page_count, 12'd0};
+      block_first_offset <= block_offset + {17'd0, page_count, 12'd0};
+      block_start        <= '0;
     end
   end
 

@@ -20,20 +20,22 @@ module interval_table
   output logic                    result_hit,
   output logic [15:0]             result_command_id,
   output logic [3:0]              result_queue,
-  output logic [31:0]             result_offset
+  output logic [31:0]             result_base_offset,  // entry offset at its start DW
+  output logic [9:0]              result_dword_delta   // request DW less the start DW
 );
 
   localparam int SETS = 256;
 
   // TABLE STATE
   logic [3:0][SETS-1:0]   entry_valid;
-  logic [SETS-1:0][1:0]   replace_pointer;
+  logic [SETS-1:0][1:0]   next_way;            // replacement pointer plus set index bits 1:0
 
   // INSERT ACCEPTANCE
   logic                   insert_enable;
-  logic [3:0]             candidate_pending;   // its set still has a write in flight
   logic [3:0][1:0]        candidate_way;
   logic [3:0]             candidate_accepted;
+  logic [3:0][SETS-1:0]   candidate_set_decoded;
+  logic [SETS-1:0]        set_accepted;
   logic [3:0]             way_claimed;
   logic [3:0][7:0]        way_claim_set;
   logic [3:0][127:0]      way_claim_data;
@@ -43,7 +45,6 @@ module interval_table
   logic [3:0][7:0]        write_set;
   logic [3:0][127:0]      write_data;
   logic [3:0][SETS-1:0]   write_set_decoded;
-  logic [SETS-1:0]        set_written;
 
   // WAY PORTS
   logic [3:0]             way_enable;
@@ -72,26 +73,26 @@ module interval_table
   interval_entry_t [3:0]  stage3_entry;
 
   // STAGE 4: COMPARE AND SELECT
+  logic [3:0][3:0]        way_newer;           // [w][v]: way v was written after way w
   logic [3:0]             way_hit;
-  logic [3:0][31:0]       way_offset;
-  logic [3:0]             ranked_hit;
-  logic [1:0]             selected_way;
+  logic [3:0][9:0]        way_dword_delta;
+  logic [3:0]             way_selected;
   logic                   any_hit;
+  logic [15:0]            selected_command_id;
+  logic [3:0]             selected_queue;
+  logic [31:0]            selected_offset;
+  logic [9:0]             selected_dword_delta;
 
   // INSERT WAYS AND ACCEPTANCE
-  // Pointer updates land one edge after acceptance. A candidate whose set is
-  // still in the write registers counts that write in its way.
+  // The pointers move at the edge that accepts, one edge ahead of the write.
+  // A lookup reads them two edges after its header and nothing is accepted in
+  // between, so it still sees the pointers that match the ways it reads.
+  // Candidates of one set get one way, and only the first of them is taken.
   assign insert_enable = !reset && !lookup_valid;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      candidate_pending[k] = 1'b0;
-      for (int w = 0; w < 4; w++) begin
-        candidate_pending[k] |= write_valid[w] && write_set[w] == insert_candidate[k].set_index;
-      end
-      candidate_way[k] = replace_pointer[insert_candidate[k].set_index]
-                       + 2'(candidate_pending[k])
-                       + insert_candidate[k].set_index[1:0];
+      candidate_way[k] = next_way[insert_candidate[k].set_index];
     end
   end
 
@@ -104,10 +105,9 @@ module interval_table
                                && candidate_way[2] != candidate_way[0]
                                && candidate_way[2] != candidate_way[1];
 
+  // Once three ways differ, the fourth candidate is free only on the way left.
   assign candidate_accepted[3] = candidate_accepted[2] && insert_candidate[3].valid
-                               && candidate_way[3] != candidate_way[0]
-                               && candidate_way[3] != candidate_way[1]
-                               && candidate_way[3] != candidate_way[2];
+                               && candidate_way[3] == (candidate_way[0] ^ candidate_way[1] ^ candidate_way[2]);
 
   // The accepted candidates always lead the queue, and the count is decoded
   // from them without an adder.
@@ -132,6 +132,31 @@ module interval_table
       end
       for (int k = 0; k < 4; k++) begin
         way_claimed[w] |= candidate_accepted[k] && candidate_way[k] == 2'(w);
+      end
+    end
+  end
+
+  // POINTER ADVANCE
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      candidate_set_decoded[k] = SETS'(1) << insert_candidate[k].set_index;
+    end
+    for (int s = 0; s < SETS; s++) begin
+      set_accepted[s] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        set_accepted[s] |= candidate_accepted[k] && candidate_set_decoded[k][s];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int s = 0; s < SETS; s++) begin
+        next_way[s] <= 2'(s);
+      end
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        next_way[s] <= next_way[s] + 2'(set_accepted[s]);
       end
     end
   end
@@ -194,25 +219,19 @@ module interval_table
     .read_data    (way_read_data[3])
   );
 
-  // VALID FLOPS AND REPLACEMENT POINTERS
+  // VALID FLOPS
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       write_set_decoded[w] = write_valid[w] ? (SETS'(1) << write_set[w]) : '0;
     end
   end
 
-  assign set_written = write_set_decoded[0] | write_set_decoded[1] | write_set_decoded[2] | write_set_decoded[3];
-
   always_ff @(posedge clock) begin
     if (reset) begin
-      entry_valid     <= '0;
-      replace_pointer <= '0;
+      entry_valid <= '0;
     end else begin
       for (int w = 0; w < 4; w++) begin
         entry_valid[w] <= entry_valid[w] | write_set_decoded[w];
-      end
-      for (int s = 0; s < SETS; s++) begin
-        replace_pointer[s] <= replace_pointer[s] + 2'(set_written[s]);
       end
     end
   end
@@ -238,7 +257,7 @@ module interval_table
     end
     stage2_page_tag   <= stage1_page_tag;
     stage2_dword      <= stage1_dword;
-    stage2_newest_way <= replace_pointer[stage1_set_index] + stage1_set_index[1:0] - 2'd1;
+    stage2_newest_way <= next_way[stage1_set_index] - 2'd1;
     for (int w = 0; w < 4; w++) begin
       stage2_entry_valid[w] <= entry_valid[w][stage1_set_index];
     end
@@ -263,8 +282,8 @@ module interval_table
   end
 
   // STAGE 4: TAG COMPARES, BOUNDS CHECKS, NEWEST HIT
-  // The offset is summed as three terms to let synthesis use a carry-save
-  // stage. The start DW never exceeds the request DW on a hit.
+  // The DW distance from the entry's start is taken for every way alongside
+  // the compares. The offset sum waits for the record stage.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_hit[w] = stage3_valid
@@ -272,26 +291,34 @@ module interval_table
                 && stage3_entry[w].page_tag == stage3_page_tag
                 && stage3_entry[w].start_dword <= stage3_dword
                 && stage3_dword <= stage3_entry[w].end_dword;
-      way_offset[w] = stage3_entry[w].offset + {20'd0, stage3_dword, 2'b00} - {20'd0, stage3_entry[w].start_dword, 2'b00};
+      way_dword_delta[w] = stage3_dword - stage3_entry[w].start_dword;
     end
   end
 
+  // Way v is newer than way w when it is fewer steps back from the newest.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      ranked_hit[i] = way_hit[stage3_newest_way - 2'(i)];
-    end
-  end
-
-  always_comb begin
-    selected_way = stage3_newest_way;
-    for (int i = 3; i >= 0; i--) begin
-      if (ranked_hit[i]) begin
-        selected_way = stage3_newest_way - 2'(i);
+    for (int w = 0; w < 4; w++) begin
+      for (int v = 0; v < 4; v++) begin
+        way_newer[w][v] = 2'(stage3_newest_way - 2'(v)) < 2'(stage3_newest_way - 2'(w));
       end
+      way_selected[w] = way_hit[w] && (way_hit & way_newer[w]) == '0;
     end
   end
 
   assign any_hit = |way_hit;
+
+  always_comb begin
+    selected_command_id  = '0;
+    selected_queue       = '0;
+    selected_offset      = '0;
+    selected_dword_delta = '0;
+    for (int w = 0; w < 4; w++) begin
+      selected_command_id  |= {16{way_selected[w]}} & stage3_entry[w].command_id;
+      selected_queue       |= {4{way_selected[w]}}  & stage3_entry[w].queue;
+      selected_offset      |= {32{way_selected[w]}} & stage3_entry[w].offset;
+      selected_dword_delta |= {10{way_selected[w]}} & way_dword_delta[w];
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -299,16 +326,11 @@ module interval_table
     end else begin
       result_valid <= stage3_valid;
     end
-    result_hit <= any_hit;
-    if (any_hit) begin
-      result_command_id <= stage3_entry[selected_way].command_id;
-      result_queue      <= stage3_entry[selected_way].queue;
-      result_offset     <= way_offset[selected_way];
-    end else begin
-      result_command_id <= '0;
-      result_queue      <= '0;
-      result_offset     <= '0;
-    end
+    result_hit         <= any_hit;
+    result_command_id  <= selected_command_id;
+    result_queue       <= selected_queue;
+    result_base_offset <= selected_offset;
+    result_dword_delta <= selected_dword_delta;
   end
 
 endmodule

@@ -292,6 +292,8 @@ module list_tracker
   // STAGE 6: QUEUE PUSH AND ALLOCATION
   // The walker and the extractor push from the same beat stage, and allocate
   // from the same stage one later, so at most one of them does so in a cycle.
+  // The beat is chosen by the extractor's early valid rather than the walk
+  // result, which settles late.
   logic          push_valid;
   logic          push_from_walk;
   queue_beat_t   push_beat;
@@ -309,7 +311,7 @@ module list_tracker
       extract_alloc_ready <= extract_alloc_valid;
     end
     push_from_walk  <= walk_push_valid;
-    push_beat       <= walk_push_valid ? walk_push_beat : extract_push_beat;
+    push_beat       <= extract_push_valid ? extract_push_beat : walk_push_beat;
     push_entry      <= walk_push_entry;
     extract_pointer <= extract_alloc;
   end

@@ -15,7 +15,8 @@ module record_egress
   input  logic         result_hit,
   input  logic [15:0]  result_command_id,
   input  logic [3:0]   result_queue,
-  input  logic [31:0]  result_offset,
+  input  logic [31:0]  result_base_offset,
+  input  logic [9:0]   result_dword_delta,
 
   // RECORD STREAM
   output logic         rec_valid,
@@ -31,9 +32,11 @@ module record_egress
   } side_fields_t;
 
   side_fields_t [SIDE_STAGES-1:0] side_pipe;  // edges 1 to 4
+  logic [12:0]                    offset_low;
   record_t                        record;
   logic                           assembled_valid;
   logic [127:0]                   assembled_data;
+  logic                           assembled_carry;    // into offset bit 12
 
   // HEADER FIELDS ALONGSIDE THE LOOKUP
   always_ff @(posedge clock) begin
@@ -45,8 +48,14 @@ module record_egress
     end
   end
 
+  // OFFSET
+  // The DW distance only reaches the low 12 bits. Their sum is taken here, on
+  // the run across the ways, and the carry into the upper bits is added at the
+  // port register, which sits beside this one. A miss brings both terms as zero.
+  assign offset_low = {1'b0, result_base_offset[11:0]} + {1'b0, result_dword_delta, 2'b00};
+
   // ASSEMBLY
-  assign record.offset        = result_offset;
+  assign record.offset        = {result_base_offset[31:12], offset_low[11:0]};
   assign record.length_dwords = side_pipe[SIDE_STAGES-1].length_dwords;
   assign record.write         = side_pipe[SIDE_STAGES-1].write;
   assign record.hit           = result_hit;
@@ -61,7 +70,8 @@ module record_egress
     end else begin
       assembled_valid <= result_valid;
     end
-    assembled_data <= result_valid ? record : '0;
+    assembled_data  <= result_valid ? record : '0;
+    assembled_carry <= result_valid && offset_low[12];
   end
 
   // EAST PORT REGISTER
@@ -71,7 +81,7 @@ module record_egress
       rec_data  <= '0;
     end else begin
       rec_valid <= assembled_valid;
-      rec_data  <= assembled_data;
+      rec_data  <= {assembled_data[127:108] + 20'(assembled_carry), assembled_data[107:0]};
     end
   end
 

@@ -57,6 +57,9 @@ module register_bank
   // COUNTERS
   logic                                record_pulse;
   logic                                hit_pulse;
+  logic [2:0]                          count_pulse;
+  logic [2:0][31:0]                    wide_count;
+  logic [2:0]                          low_half_full;   // low 16 bits of wide_count all ones
   logic [31:0]                         record_count;
   logic [31:0]                         hit_count;
   logic [31:0]                         command_count;
@@ -178,22 +181,33 @@ module register_bank
     end
   end
 
+  // Each 32-bit count is kept as two 16-bit halves. The carry into the upper
+  // half comes from a flag registered one cycle ahead, so neither half sees
+  // a 32-bit carry chain and the sum read back is the same.
+  assign count_pulse = {command_pulse, hit_pulse, record_pulse};
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      record_count  <= '0;
-      hit_count     <= '0;
-      command_count <= '0;
-      event_count   <= '0;
+      wide_count    <= '0;
+      low_half_full <= '0;
     end else begin
-      if (record_pulse) begin
-        record_count <= record_count + 32'd1;
+      for (int c = 0; c < 3; c++) begin
+        wide_count[c][15:0]  <= wide_count[c][15:0] + 16'(count_pulse[c]);
+        wide_count[c][31:16] <= wide_count[c][31:16] + 16'(count_pulse[c] && low_half_full[c]);
+        low_half_full[c]     <= count_pulse[c] ? wide_count[c][15:0] == 16'hFFFE
+                                               : wide_count[c][15:0] == 16'hFFFF;
       end
-      if (hit_pulse) begin
-        hit_count <= hit_count + 32'd1;
-      end
-      if (command_pulse) begin
-        command_count <= command_count + 32'd1;
-      end
+    end
+  end
+
+  assign record_count  = wide_count[0];
+  assign hit_count     = wide_count[1];
+  assign command_count = wide_count[2];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      event_count <= '0;
+    end else begin
       for (int r = 1; r <= EVENTS; r++) begin
         event_count[r] <= event_count[r] + 16'(event_pulse[r] && event_count[r] != 16'hFFFF);
       end

@@ -80,7 +80,8 @@ module woodrush_psd
   logic                    result_hit;
   logic [15:0]             result_command_id;
   logic [3:0]              result_queue;
-  logic [31:0]             result_offset;
+  logic [31:0]             result_base_offset;
+  logic [9:0]              result_dword_delta;
 
   // CLOCK MUX
   clock_mux u_clock_mux (
@@ -189,19 +190,20 @@ module woodrush_psd
 
   // INTERVAL TABLE
   interval_table u_interval_table (
-    .clock             (core_clk),
-    .reset             (core_reset),
-    .lookup_valid      (lookup_valid),
-    .lookup_set_index  (lookup_set_index),
-    .lookup_page_tag   (lookup_page_tag),
-    .lookup_dword      (lookup_dword),
-    .insert_candidate  (insert_candidate),
-    .insert_accept     (insert_accept),
-    .result_valid      (result_valid),
-    .result_hit        (result_hit),
-    .result_command_id (result_command_id),
-    .result_queue      (result_queue),
-    .result_offset     (result_offset)
+    .clock              (core_clk),
+    .reset              (core_reset),
+    .lookup_valid       (lookup_valid),
+    .lookup_set_index   (lookup_set_index),
+    .lookup_page_tag    (lookup_page_tag),
+    .lookup_dword       (lookup_dword),
+    .insert_candidate   (insert_candidate),
+    .insert_accept      (insert_accept),
+    .result_valid       (result_valid),
+    .result_hit         (result_hit),
+    .result_command_id  (result_command_id),
+    .result_queue       (result_queue),
+    .result_base_offset (result_base_offset),
+    .result_dword_delta (result_dword_delta)
   );
 
   // RECORD EGRESS
@@ -215,7 +217,8 @@ module woodrush_psd
     .result_hit           (result_hit),
     .result_command_id    (result_command_id),
     .result_queue         (result_queue),
-    .result_offset        (result_offset),
+    .result_base_offset   (result_base_offset),
+    .result_dword_delta   (result_dword_delta),
     .rec_valid            (rec_valid),
     .rec_data             (rec_data)
   );
