@@ -37,10 +37,10 @@ set_output_delay {*}$ring_arrival -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 
 # SOUTH: TEST AND RESET
-# Chains 0 to 30 shift on core_clk and chain 31 on ring_clk.
+# Chains 0 to 34 shift on core_clk and chain 35 on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -56,10 +56,10 @@ set_input_delay {*}$core_arrival -max [expr {$test_mode_share * $core_period}] [
 set_input_delay {*}$core_arrival -min 0 [get_ports test_mode]
 
 set ring_test_delay [expr {$test_share * 10000}]
-set_input_delay {*}$ring_arrival -max $ring_test_delay [get_ports {scan_in[31]}]
-set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$ring_arrival -max $ring_test_delay [get_ports {scan_out[31]}]
-set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[31]}]
+set_input_delay {*}$ring_arrival -max $ring_test_delay [get_ports {scan_in[35]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$ring_arrival -max $ring_test_delay [get_ports {scan_out[35]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[35]}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through a two-flop

@@ -47,13 +47,13 @@ set next_address_bottom [snap_to [expr {$south_bottom + $way_height - 42.0}] $co
 set tag_table_bottom [snap_to [expr {$next_address_bottom - 6.48 - 42.0}] $core_bottom $y_step]
 
 set placements [list \
-  [list $tag_table                0.27 R0 $tag_table_bottom] \
-  [list $next_address             0.27 R0 $next_address_bottom] \
-  [list $context_table            0.27 R0 $north_bottom] \
-  [list [format $way 0]           0.53 MY $south_bottom] \
-  [list [format $way 1]           0.53 MY $north_bottom] \
-  [list [format $way 2]           0.78 R0 $south_bottom] \
-  [list [format $way 3]           0.78 R0 $north_bottom]]
+  [list $tag_table                0.23 R0 $tag_table_bottom] \
+  [list $next_address             0.23 R0 $next_address_bottom] \
+  [list $context_table            0.23 R0 $north_bottom] \
+  [list [format $way 0]           0.64 MY $south_bottom] \
+  [list [format $way 1]           0.64 MY $north_bottom] \
+  [list [format $way 2]           0.85 R0 $south_bottom] \
+  [list [format $way 3]           0.85 R0 $north_bottom]]
 
 foreach placement $placements {
   lassign $placement pattern share orientation bottom
@@ -79,8 +79,8 @@ place_pin -pin_name cap_g4_clk -layer M4 -location [list $die_left [expr {$core_
 
 # Scan ports spread west to east in chain order, so each chain starts and ends
 # below its own strip.
-set pitch [expr {$core_width / 32.0}]
-for {set chain 0} {$chain < 32} {incr chain} {
+set pitch [expr {$core_width / 36.0}]
+for {set chain 0} {$chain < 36} {incr chain} {
   set x [expr {$core_left + ($chain + 0.5) * $pitch}]
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$x - 0.48}] $die_bottom] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.48}] $die_bottom] -force_to_die_boundary

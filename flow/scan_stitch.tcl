@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set core_chains 31
-set ring_chain 31
+set core_chains 35
+set ring_chain 35
 set max_length 1000
 set enable_group 40
 

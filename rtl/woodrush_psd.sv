@@ -32,8 +32,8 @@ module woodrush_psd
   // TEST AND RESET, SOUTH
   input  logic         scan_clk,
   input  logic         scan_enable,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out,
+  input  logic [35:0]  scan_in,
+  output logic [35:0]  scan_out,
   input  logic         test_mode,
   input  logic         core_rst_n,
   input  logic         ring_rst_n

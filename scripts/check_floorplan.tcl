@@ -104,13 +104,13 @@ if {$utilization < 51.0 || $utilization > $utilization_high} {
 # MACROS
 # Each entry: pattern, master, band (shares of the core width), orientation, half.
 set macros {
-  {u_list_tracker[./]u_tag_table[./]u_sram[./]u_macro$   fakeram7_256x32 0.27 0.37 R0 south}
-  {u_list_tracker[./]u_next_address[./]u_macro$          fakeram_256x64  0.27 0.37 R0 south}
-  {u_list_tracker[./]u_context_table[./]u_macro$         fakeram_256x128 0.27 0.37 R0 north}
-  {u_interval_table[./]u_way0[./]u_macro$                fakeram_256x128 0.53 0.63 MY south}
-  {u_interval_table[./]u_way1[./]u_macro$                fakeram_256x128 0.53 0.63 MY north}
-  {u_interval_table[./]u_way2[./]u_macro$                fakeram_256x128 0.78 0.88 R0 south}
-  {u_interval_table[./]u_way3[./]u_macro$                fakeram_256x128 0.78 0.88 R0 north}
+  {u_list_tracker[./]u_tag_table[./]u_sram[./]u_macro$   fakeram7_256x32 0.23 0.35 R0 south}
+  {u_list_tracker[./]u_next_address[./]u_macro$          fakeram_256x64  0.23 0.35 R0 south}
+  {u_list_tracker[./]u_context_table[./]u_macro$         fakeram_256x128 0.23 0.35 R0 north}
+  {u_interval_table[./]u_way0[./]u_macro$                fakeram_256x128 0.64 0.76 MY south}
+  {u_interval_table[./]u_way1[./]u_macro$                fakeram_256x128 0.64 0.76 MY north}
+  {u_interval_table[./]u_way2[./]u_macro$                fakeram_256x128 0.85 0.97 R0 south}
+  {u_interval_table[./]u_way3[./]u_macro$                fakeram_256x128 0.85 0.97 R0 north}
 }
 set halo_x [config_value MACRO_ROWS_HALO_X]
 set halo_y [config_value MACRO_ROWS_HALO_Y]
@@ -504,7 +504,7 @@ if {!$stitched && $stage eq "floorplan"} {
 } else {
   set chained 0
   set lengths {}
-  for {set chain 0} {$chain < 32} {incr chain} {
+  for {set chain 0} {$chain < 36} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set inversions 0
@@ -541,11 +541,11 @@ if {!$stitched && $stage eq "floorplan"} {
     if {$inversions % 2} {
       lappend problems "inverts from scan_in to scan_out"
     }
-    set expected [expr {$chain == 31 ? "ring_clk" : "core_clk"}]
+    set expected [expr {$chain == 35 ? "ring_clk" : "core_clk"}]
     if {[dict keys $domains] ne $expected} {
       lappend problems "clocks [dict keys $domains], $expected expected"
     }
-    if {$chain == 31 && $length != $ring_flops} {
+    if {$chain == 35 && $length != $ring_flops} {
       lappend problems "$length of the $ring_flops ring_clk flops"
     }
     if {$last ne "" && [regexp {sync[^./]*[./]stage1} [plain [$last getName]]]} {
@@ -558,9 +558,9 @@ if {!$stitched && $stage eq "floorplan"} {
   if {$chained != $scan_flops} {
     fail "$chained of $scan_flops scan flops are on a chain"
   } else {
-    set core_lengths [lrange $lengths 0 30]
-    pass "32 chains hold all $scan_flops scan flops; core chains [tcl::mathfunc::min {*}$core_lengths] to\
-      [tcl::mathfunc::max {*}$core_lengths] flops, ring_clk chain [lindex $lengths 31]"
+    set core_lengths [lrange $lengths 0 34]
+    pass "36 chains hold all $scan_flops scan flops; core chains [tcl::mathfunc::min {*}$core_lengths] to\
+      [tcl::mathfunc::max {*}$core_lengths] flops, ring_clk chain [lindex $lengths 35]"
   }
 
   set loose 0

@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 32;
+  localparam int CHAINS = 36;
   localparam int PERIOD_PS = 10_000;     // scan_clk and ring_clk, 100 MHz
   localparam int EXTRA_CYCLES = 100;     // compared bits after the longest chain fills
 
@@ -12,8 +12,8 @@ module scan_shift_tb;
   always #(PERIOD_PS / 2) scan_clk = !scan_clk;
   wire ring_clk = scan_clk;
 
-  logic [31:0] scan_in = '0;
-  wire  [31:0] scan_out;
+  logic [35:0] scan_in = '0;
+  wire  [35:0] scan_out;
 
   woodrush_psd u_dut (
     .cap_g5_clk     (1'b0),

@@ -16,11 +16,11 @@ foreach {direction width names} {
   input 64 {req_timestamp}
   input 512 {cpl_payload}
   input 8 {ring_in_data}
-  input 32 {scan_in}
+  input 36 {scan_in}
   output 1 {rec_valid ring_out_valid}
   output 128 {rec_data}
   output 8 {ring_out_data}
-  output 32 {scan_out}
+  output 36 {scan_out}
 } {
   set range [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}]
   foreach name $names {
@@ -38,11 +38,11 @@ foreach port {rec_valid ring_out_valid} {
 }
 
 # CHAINS
-# Chain 0 has exactly the specification's 1,000 flops, chain 31 runs on
+# Chain 0 has exactly the specification's 1,000 flops, chain 35 runs on
 # ring_clk, and every fourth chain starts with two falling-edge flops as the
 # layout flow orders them. The faulty variants give chain 5 a flop too many, tie one scan
 # enable of chain 7 low, or build chain 0 in SLVT cells.
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 36} {incr chain} {
   set length [expr {$chain == 0 ? 1000 : 2 + (37 * $chain) % 29}]
   if {$variant eq "long" && $chain == 5} {
     set length 1001
@@ -51,7 +51,7 @@ for {set chain 0} {$chain < 32} {incr chain} {
   if {$variant eq "slvt" && $chain == 0} {
     set flop SDFHx1_ASAP7_75t_SL
   }
-  set clock [expr {$chain == 31 ? "ring_clk" : "core_clk"}]
+  set clock [expr {$chain == 35 ? "ring_clk" : "core_clk"}]
   set previous "scan_in\[$chain\]"
   for {set stage 0} {$stage < $length} {incr stage} {
     set name "chain${chain}_stage$stage"

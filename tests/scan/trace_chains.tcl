@@ -8,7 +8,7 @@ foreach name {NETLIST TOP OUT} {
     fail "$name is not set"
   }
 }
-set chains 32
+set chains 36
 set max_length 1000
 
 # LIBRARIES

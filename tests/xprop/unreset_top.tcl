@@ -43,8 +43,8 @@ puts $handle [string map [list @RECORD_VALID@ $record_valid] {module woodrush_ps
   output logic [7:0]   ring_out_data,
   input  logic         scan_clk,
   input  logic         scan_enable,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out,
+  input  logic [35:0]  scan_in,
+  output logic [35:0]  scan_out,
   input  logic         test_mode,
   input  logic         core_rst_n,
   input  logic         ring_rst_n

@@ -24,7 +24,7 @@ module xprop_tb;
   wire [127:0] rec_data;
   wire         ring_out_valid;
   wire [7:0]   ring_out_data;
-  wire [31:0]  scan_out;
+  wire [35:0]  scan_out;
 
   woodrush_psd u_dut (
     .cap_g5_clk     (cap_g5_clk),
@@ -46,7 +46,7 @@ module xprop_tb;
     .ring_out_data  (ring_out_data),
     .scan_clk       (scan_clk),
     .scan_enable    (1'b0),
-    .scan_in        (32'd0),
+    .scan_in        (36'd0),
     .scan_out       (scan_out),
     .test_mode      (1'b0),
     .core_rst_n     (core_rst_n),
@@ -93,7 +93,7 @@ module xprop_tb;
   // VERDICT
   initial begin
     #(END_PS);
-    $display("xprop: %0d checks of rec_valid, ring_out_valid and scan_out[31:0] from %0d to %0d ps",
+    $display("xprop: %0d checks of rec_valid, ring_out_valid and scan_out[35:0] from %0d to %0d ps",
              checks, CHECK_FROM_PS, END_PS);
     if (faults != 0 || checks == 0) begin
       $fatal(1, "xprop: FAIL, %0d unknown samples", faults);
