@@ -51,3 +51,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]
 
 # test_mode has no hold check, because it is static in operation.
 set_false_path -hold -from [get_ports test_mode]
+
+# SCAN ENABLE
+# scan_enable changes only between shift and capture, and shift runs on
+# scan_clk at 10 ns, as the shift mode times it. Here it would be held to the
+# Gen5 period on its way to every scan flop, so its paths get the ten Gen5
+# periods of one shift cycle.
+set_multicycle_path 10 -setup -from [get_ports scan_enable]
+set_multicycle_path 9 -hold -from [get_ports scan_enable]

@@ -18,16 +18,17 @@ export CORNERS = slow fast
 MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The constraints drive every input from an RVT buffer, so the RVT buffer
+# library is read for timing alone. No RVT cell is placed.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # FLOORPLAN
 # The outline holds cells and macros at 54% on a core 1.3 times as tall as
-# wide. scripts/outline.py derives it from a netlist; the numbers below come
-# from 11,300 um2 of cells (scan flops counted as SDFHx1) and 8,076 um2 of
-# macros, and stay fixed from RTL freeze on.
-export DIE_AREA = 0 0 170.424 220.32
-export CORE_AREA = 2.16 2.16 168.264 218.16
+# wide. scripts/outline.py derives it from the synthesized netlist: 18,493 um2
+# of cells (scan flops counted as SDFHx1) and 8,076 um2 of macros.
+export DIE_AREA = 0 0 198.882 257.31
+export CORE_AREA = 2.16 2.16 196.722 255.15
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl

@@ -4,7 +4,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 -include $(PROJECT_DIR)/tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_WORK ?= /var/cache/woodrush_pnr
+LAYOUT_WORK ?= $(PROJECT_DIR)/build/pnr
 LAYOUT_NETLIST ?= $(PROJECT_DIR)/build/synth/woodrush_psd.v
 LAYOUT_SDC ?= $(or $(FLOW_SDC),$(PROJECT_DIR)/constraints/flow.sdc)
 LAYOUT_THREADS ?= 8
@@ -13,7 +13,7 @@ LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/woodrush_psd/base
 
 # The platform's own list is repeated here because a command-line value
 # replaces it. DFFHQx4 has no scan twin, so the netlist must not use it.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # Synthesis runs outside this flow, so its two outputs are marked old. The
 # flow's SDC sources the committed one, which then finds its neighbours.
@@ -42,6 +42,9 @@ layout-floorplan:
 layout-place:
 	$(LAYOUT_MAKE) do-place
 	$(MAKE) -f $(FLOW_DIR)/flow.mk layout-defs LAYOUT_STAGES="$(PLACE_STAGES)"
+	STAGE_ODB=$(LAYOUT_RESULTS)/3_5_place_dp.odb STAGE_DEF=$(LAYOUT_RESULTS)/3_5_place_dp.def \
+	  STAGE_NETLIST=$(LAYOUT_RESULTS)/3_place.v \
+	  $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl
 
 LAYOUT_STAGES ?= $(FLOORPLAN_STAGES) $(PLACE_STAGES)
 layout-defs:
@@ -51,9 +54,8 @@ layout-defs:
 	done
 
 layout-picture:
-	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_RESULTS)/3_5_place_dp.def \
-	  LAYOUT_IMAGE=$(LAYOUT_WORK)/woodrush_psd_placed.png \
-	  openroad -no_init -exit $(FLOW_DIR)/picture.tcl
+	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(LAYOUT_RESULTS)/3_5_place_dp.def \
+	  $(LAYOUT_WORK)/woodrush_psd_placed.png 400
 
 LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_5_place_dp.def
 LAYOUT_CHECK_STAGE ?= placed
