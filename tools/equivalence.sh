@@ -34,7 +34,7 @@ import re, sys
 text = open(sys.argv[1]).read()
 head_end = text.index(');')
 head = re.sub(r'\s*,\s*scan_out\b|\bscan_out\s*,\s*', '', text[:head_end], count=1)
-body = re.sub(r'\boutput\s+(\[31:0\]\s+)?scan_out\s*;', r'wire \1scan_out;', text[head_end:], count=1)
+body = re.sub(r'\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;', r'wire \1scan_out;', text[head_end:], count=1)
 open(sys.argv[2], 'w').write(head + body)
 PY
 
