@@ -8,22 +8,24 @@ the test and reset pins on the south edge. The block's function, floorplan and
 budgets are given in *Woodrush-PSD specification*, and its ports and
 registers in *Woodrush-PSD interface*.
 
-No synthesis or layout run had been made when these notes were written. The
-outline and every budget below are derived by hand in the specification, and
-the hand-off LEF and Liberty models replace them with the built figures.
+The outline below comes from the synthesized netlist. The other budgets are
+derived by hand in the specification, because the layout has not yet passed
+the clock tree. The hand-off LEF and Liberty models replace them with the built
+figures.
 
 Outline and abutment
 --------------------
 
-The die is about 182 um wide and 235 um tall (a core of 177.61 x 230.85 um in
-the specification's derivation, with 2.16 um on every side). It is provisional
-until RTL freeze, when the first synthesis has given the cell area. The
-hand-off LEF gives the final size.
+The die is 198.882 um wide and 257.31 um tall, a core of 194.562 x 252.99 um
+with 2.16 um on every side. The specification derives it from the synthesized
+netlist. It is provisional until RTL freeze, which has not been declared, and
+the hand-off LEF gives the final size.
 
 * The west edge abuts the front end and the east edge the trace memory
   writer. Their pins face ours at the same heights, in the order below.
-* Signals use M1 to M7, and M8 and M9 carry the block's supply grid over its
-  whole area. The parent cannot route over the block.
+* Signals use M1 to M7. M9 carries the block's supply straps over its whole
+  area and M8 ties them over the macros. The parent cannot route over the
+  block.
 * The block has no power ring. Its M9 straps run the full height and are its
   supply pins.
 
@@ -71,9 +73,9 @@ edges on M5. The rule is the same on every edge:
        ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
      - near the ring node, over the west quarter
    * - south
-     - 69
+     - 77
      - ``scan_in[c]`` and ``scan_out[c]`` side by side for chain *c*, chains
-       0 to 31 from west to east, with ``scan_clk``, ``scan_enable``,
+       0 to 35 from west to east, with ``scan_clk``, ``scan_enable``,
        ``test_mode``, ``core_rst_n`` and ``ring_rst_n`` between them
      - over the full width
 
@@ -95,8 +97,9 @@ Clocks
   the same way. Each neighbour's registers at the shared edge must be clocked
   at the mean arrival of ``core_clk`` at our port registers. That arrival is at
   most 350 ps after the capture pin in Gen5 and Gen4 (the specification's
-  insertion limit, about 335 ps by estimate), and the Liberty model of each
-  mode gives the built value.
+  insertion limit). The estimate for the synthesized outline is about 334 ps
+  to the farthest flops, and the Liberty model of each mode gives the built
+  value.
 * ``ring_clk`` (100 MHz) comes with the ring on the north edge and is
   asynchronous to the others.
 * ``scan_clk`` (100 MHz) comes from the tester on the south edge and reaches
@@ -134,12 +137,12 @@ at our port registers is met inside the block.
      - 5 ns
      - 5 ns
      - 4.7 ns
-   * - ``core_rst_n``, ``scan_enable``, ``test_mode``, chains 0 to 30
+   * - ``core_rst_n``, ``scan_enable``, ``test_mode``, chains 0 to 34
      - 50% of the period
      - 500 ps
      - 1 ns
      - 470 ps
-   * - ``ring_rst_n``, chain 31
+   * - ``ring_rst_n``, chain 35
      - 50% of the period
      - 5 ns
      - 5 ns
@@ -160,8 +163,10 @@ speed and nothing flows on the west ports.
    complete.
 #. The ring master writes ``CLOCK_SELECT`` and waits for the write response.
    The core runs on the new clock within 10 ns of the register changing
-   (*Woodrush-PSD specification*, section Clocks and modes). The response
-   takes two ``ring_clk`` cycles, so the switch is over when it has arrived.
+   (*Woodrush-PSD specification*, section Clocks and modes). ``CLOCK_SELECT``
+   is a ring register, so its two-byte response starts two ``ring_clk``
+   edges after the request's last byte. The switch is over when the response
+   has arrived.
 #. The neighbours move their own launch and capture clocks to the same
    branch, then the front end resumes.
 
@@ -182,8 +187,11 @@ The core takes headers from the third ``core_clk`` edge that samples
 ``core_rst_n`` high. For a Gen4 capture, the mode switch above follows.
 
 Core reset alone. The clock stays on its branch and the ring keeps running.
-Ring accesses to core registers are refused (status 01h) and counted while the
-core is in reset, and the configuration must be written again afterwards. The
+Ring accesses to core registers are refused (status 01h, read data 0) and
+counted while the core is in reset, and the configuration must be written
+again afterwards. An access already pending at the reset is carried out after
+it, and can run twice if the ring node had not yet seen the acknowledge, so
+the ring master should read back rather than count on a single write. The
 west ports may keep sending, because transfers are ignored during the reset.
 Records still in the pipeline are lost, so the trace memory writer receives no
 record for a header sampled in the last six cycles before the reset or during
@@ -204,12 +212,13 @@ away, and the LEF gives them as supply pins. The M8 straps inside the block,
 which lie over the macros only, are not pins.
 
 * The block's static drop limit is 3% of the supply (21 mV at 0.7 V), counted
-  from its M9 pins. The estimate is about 2.3 mV.
+  from its M9 pins. The estimate is about 2.3 mV. Both nets pass the grid
+  connectivity check at floorplan.
 * Any drop before the pins, in the chip's grid or along the straps, adds to
   the block's. At chip level the limit is shared between the levels, so the
   chip should feed the straps along their length, from above, rather than
   only at their north and south ends.
-* The current is estimated at up to about 114 mA per net (80 mW at 0.7 V,
+* The current is estimated at up to about 117 mA per net (82 mW at 0.7 V,
   with 23 mW in the macros). The power check on the testbench's workload gives
   the built figure.
 

@@ -42,9 +42,9 @@ Clocks, resets and modes
    * - ``scan_enable``
      - in
      - shift enable of the scan chains
-   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, out
-     - 31 chains on ``core_clk`` and one on ``ring_clk``
+     - chains 0 to 34 on ``core_clk``, chain 35 on ``ring_clk``
 
 Both capture clocks run whenever the block is powered. ``core_clk`` is made
 inside the block by a glitch-free mux of the two capture clocks, selected by
@@ -82,7 +82,8 @@ The ring ports follow the same rule on ``ring_clk``.
        unchanged. A register access already handed to the core completes
        there; its response is not sent.
    * - both low together (power-on)
-     - as both of the above, and ``CLOCK_SELECT`` returns to 0 (Gen5).
+     - as both of the above, and ``CLOCK_SELECT`` returns to 0 (Gen5). Both
+       must be low together for at least three ``ring_clk`` edges.
    * - ``CLOCK_SELECT`` written
      - the core clock moves to the other capture clock within a few cycles of
        both clocks, with no ``core_clk`` pulse shorter than 500 ps. The
@@ -190,7 +191,7 @@ Every header sampled on the request stream gives exactly one record on
 ``rec_valid`` and ``rec_data[127:0]``, in the order of the headers. The record
 of a header sampled at edge 0 is driven from the port register loaded at edge
 6, in Gen5 and in Gen4 alike (latency L = 6 ``core_clk`` cycles). There is no
-ready signal.
+ready signal. ``rec_data`` is 0 while ``rec_valid`` is low.
 
 .. list-table:: Attribution record
    :header-rows: 1
@@ -263,24 +264,25 @@ set index F[7:0] XOR F[15:8] and page tag F[51:8].
 Inserts. Every page insert writes one entry, with no read. Its way is
 (P + S[1:0]) mod 4, P being the set's replacement pointer and S the set index,
 and P then advances by one. After a core reset every entry is invalid and
-every pointer is 0. Inserts are written in the order in which their elements
+every pointer is 0. An entry is never invalidated except by a core reset, and
+stays until an insert replaces it. Inserts are written in the order in which their elements
 arrived (chain-fetch order), and pages of one element in address order.
 
 Lookups. A lookup reads all four ways of its set. Where several valid ways hit,
 the one written last wins: with P the pointer value at the lookup, the ways
 are ranked newest first as (P - 1 + S[1:0]), (P - 2 + S[1:0]) and so on, mod 4.
 
-Ordering point. A lookup sees exactly the inserts written at or before the
-edge that sampled its header. Inserts are written only at the edge that ends a
-cycle whose request port register holds no header, up to four at one edge, in
-queue order while their ways differ. Two bounds let a testbench tell which
+Ordering point. A lookup sees exactly the inserts accepted at or before the
+edge that sampled its header. Inserts are accepted only at the edge that ends
+a cycle whose request port register holds no header, up to four at one edge,
+in queue order while their ways differ. Two bounds let a testbench tell which
 inserts a lookup must see:
 
-* an insert is never written before the third ``core_clk`` edge after the
+* an insert is never accepted before the third ``core_clk`` edge after the
   edge that sampled the completion beat holding its element;
 * an element is in the insert queue by the eighth edge after that beat; from
   then on, in every cycle whose request port register holds no header, the
-  head of the queue writes at least one page.
+  head of the queue has at least one page accepted.
 
 A lookup that falls between the bounds may see the insert or not.
 
@@ -290,23 +292,27 @@ Command tracking
 Configuration. Software sets up to 16 submission-queue ranges (base address,
 64-byte aligned, and number of entries), a 16-entry namespace table (NSID and
 LBA size as a power of two) with a default LBA size, and sets ``CONTROL``
-enable.
+enable. Enable gates only the detection of SQ fetches.
 
 Submission-queue fetches. A device read (MRd) whose first byte lies in range
 *q* (base <= A < base + 64 x entries) is an SQ fetch of queue *q*, when enable
 is set. Where ranges overlap, the lowest *q* wins, and an SQ fetch is never
-also taken as a list fetch. Each 64-byte beat of its completions that starts
-64-byte aligned (Lower Address bits 5:0 = 0) holds one command. A beat that is
-not a whole aligned entry is counted (``SQ_PARTIAL``) and skipped.
+also taken as a list fetch. A beat of its completions holds one command when
+the completion's Lower Address bits 5:0 are 0 and all 64 bytes of the beat lie
+within the completion's data. Any other beat is counted (``SQ_PARTIAL``) and
+skipped. A completion of an SQ fetch that is not Successful, is poisoned or
+carries no data is skipped without a count or flag, because it names no
+command.
 
 Commands. Only opcodes 01h (Write) and 02h (Read) are tracked; others are
 counted (``UNTRACKED_OPCODE``). A tracked command takes the next command slot
-round-robin (256 slots) and its fields are: CID (DW0[31:16]), PSDT (DW0[15:14]),
-NSID (DW1), PRP1 (DW7:DW6), PRP2 (DW9:DW8) or SGL1 (DW9:DW6), and NLB
-(DW12[15:0]). Its data length is (NLB + 1) << shift, where shift is the LBA
-size of the first valid namespace entry whose NSID matches, else the default.
-If the slot still holds a list that a match entry tracks, that entry is freed
-and the old command is flagged (``SLOT_REUSED``).
+round-robin (256 slots, starting at 0 after a core reset) and its fields are:
+CID (DW0[31:16]), PSDT (DW0[15:14]), NSID (DW1), PRP1 (DW7:DW6), PRP2
+(DW9:DW8) or SGL1 (DW9:DW6), and NLB (DW12[15:0]). Its data length is
+((NLB + 1) << shift) mod 2^32, where shift is the LBA size of the first valid
+namespace entry whose NSID matches, else the default. If the slot still holds
+a list that a match entry tracks, that entry is freed and the old command is
+flagged (``SLOT_REUSED``).
 
 PRP commands (PSDT = 00). With o the page offset of PRP1 and n the length:
 
@@ -314,7 +320,11 @@ PRP commands (PSDT = 00). With o the page offset of PRP1 and n the length:
   offset 0.
 * If n > 4096 - o and n <= 8192 - o, PRP2 is a data page: inserted with
   start DW 0, end DW (n - (4096 - o) - 1)/4, offset 4096 - o.
-* If n > 8192 - o, PRP2 points to a PRP list.
+* If n > 8192 - o, PRP2 points to a PRP list of (n + o - 1) >> 12 page
+  entries. Its first list page's bytes run from PRP2 bits 11:3 for that many
+  entries, up to qword 511 at most.
+
+PRP1 bits 1:0, list pointer bits 2:0 and list entry bits 11:0 are ignored.
 
 A PRP list holds one entry for each remaining page. Page entry *j* of the list
 (counting from 0 at its first entry, across chained list pages, with chain
@@ -324,8 +334,9 @@ DW 0. The last entry of a list page (byte offset 0xFF8) points to the next list
 page only when more than one page is still to be mapped at that entry;
 otherwise it is a data page like the others.
 
-SGL commands (PSDT = 01 or 10). SGL1 is a 16-byte descriptor: address bytes
-0 to 7, length bytes 8 to 11, identifier byte 15 (type in bits 7:4). Types:
+SGL commands (PSDT = 01 or 10; 11 is treated as SGL). SGL1 is a 16-byte
+descriptor: address bytes 0 to 7, length bytes 8 to 11, identifier byte 15
+(type in bits 7:4). Types:
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +348,7 @@ SGL commands (PSDT = 01 or 10). SGL1 is a 16-byte descriptor: address bytes
      - Data Block
      - its bytes are inserted page by page, each page with its DW bounds and
        the command offset of its first DW; the running offset grows by the
-       length
+       length. A block of length 0 inserts nothing.
    * - 1
      - Bit Bucket
      - nothing inserted; the running offset grows by the length
@@ -345,12 +356,13 @@ SGL commands (PSDT = 01 or 10). SGL1 is a 16-byte descriptor: address bytes
      - Segment, Last Segment
      - the address and length give the next segment, a list of descriptors
    * - other
-     - 
-     - ``BAD_DESCRIPTOR``: the rest of the command is not tracked, flagged
+     -
+     - ``BAD_DESCRIPTOR``: the rest of the command is not tracked and the
+       command is flagged. The descriptors before it are still walked.
 
-A segment address not 16-byte aligned is left untracked and flagged
-(``BAD_DESCRIPTOR``). A Segment or Last Segment descriptor ends its segment
-and starts the next one.
+A Segment or Last Segment descriptor ends its segment and starts the next one.
+A segment address that is not 16-byte aligned, or a segment length of 0, is
+flagged (``BAD_DESCRIPTOR``) and frees the match entry.
 
 Lists and the match array. A PRP list or SGL segment pointer takes a free match
 entry (the lowest free one) covering the list's bytes within its page: from the
@@ -359,45 +371,64 @@ segment that runs past its page takes a second entry for the next page; its
 walk starts when the first entry's walk is done and continues its running
 offset. A segment that would need a third entry is tracked for two pages and
 flagged (``LONG_SEGMENT``). With no free entry the list is not tracked and the
-command is flagged (``ARRAY_FULL``). The block has 16 match entries.
+command is flagged (``ARRAY_FULL``). An SGL1 segment that crosses its page
+needs two free entries. A walked Segment descriptor moves its own entry on to
+the next segment, so only a next segment that crosses a page needs a free
+entry. The block has 16 match entries.
 
 List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
 a list fetch of that entry. If it overlaps two or more entries, the lowest
-entry is taken and both commands are flagged (``DOUBLE_HIT``).
+entry is taken and the commands of the lowest two entries are flagged
+(``DOUBLE_HIT``). An SQ fetch never flags a double hit.
 
 Tags. A tracked fetch records its 10-bit tag. Every device read, tracked or
 not, ends a recorded fetch with the same 10-bit tag, which is then flagged
-(``LOST_FETCH``). A tracked fetch whose tag bits 7:0 are recorded for a fetch
-with other tag bits 9:8 is not recorded (``TAG_ALIAS``, counted). The tag
-record has a four-deep write buffer; a tracked fetch that finds it full is not
-recorded (``BUFFER_FULL``, counted). Completions with an unrecorded tag are
-ignored.
+(``LOST_FETCH``). A lost list fetch keeps its match entry, and a lost SQ fetch
+is flagged with its queue and CID 0. A tracked fetch whose tag bits 7:0 are
+recorded for a fetch with other tag bits 9:8 is not recorded (``TAG_ALIAS``,
+counted). The tag record has a four-deep write buffer; a tracked fetch that
+finds all four places in use in its cycle is not recorded (``BUFFER_FULL``,
+counted). When a request and a completion use the same tag in the same cycle,
+the request sees the records as they were before the cycle, and a new record
+wins over the completion clearing the old one. Completions with an unrecorded
+tag are ignored.
 
-Walking a list fetch. A completion finds its first byte as the read's end less
-its Byte Count. It ends its fetch as a drop, freeing the match entry and
-flagging the command (``BAD_COMPLETION``), when its status is not Successful,
-it is poisoned, it carries no data, its Lower Address disagrees with that
-first byte, or it starts or ends inside a list element (8 bytes for PRP, 16 for
+Walking a list fetch. A completion is checked on its first beat, and finds its
+first byte as the read's end less its Byte Count. Its data length is the
+smaller of its Byte Count and 4 x Length. It ends its fetch as a drop, freeing
+the match entry and flagging the command (``BAD_COMPLETION``), when its status
+is not Successful, it is poisoned, it carries no data, its Byte Count exceeds
+the read's end offset, its Lower Address bits 6:0 disagree with its first
+byte, or its start or end falls inside a list element (8 bytes for PRP, 16 for
 SGL). Elements outside the entry's bytes are ignored.
 
 * PRP: each element's place in the list follows from its address, so split
   completions of one or several reads may come in any order. The entry is done
   when every element of its bytes has been walked; a chain pointer then moves
-  the entry to the next list page.
+  the entry to the next list page. Reads of a page that is fully walked and
+  waits for its chain pointer to be moved are ignored. An element read twice
+  is counted twice, so such a page can be taken as done before all its
+  elements have been walked.
 * SGL: descriptors are walked in order. A completion whose first byte is not
-  the entry's next descriptor ends the fetch as a drop (``OUT_OF_ORDER``).
+  the entry's next descriptor ends the fetch as a drop (``OUT_OF_ORDER``). So
+  does a completion for a segment's second page before the first page is
+  done.
 
 Insert queue. Walked elements enter a 32-beat insert queue in chain-fetch order,
-one queue beat for each completion beat or command. A beat that finds the
-queue full is dropped with the rest of its list fetch; the match entry is
-freed and the command flagged (``QUEUE_FULL``).
+one queue beat for each completion beat or command. A walked beat that finds
+the queue full is dropped with the rest of its list fetch. Its match entry,
+and the entry of a segment's second page, are freed and the command is
+flagged (``QUEUE_FULL``). A command's first inserts that find the queue full are
+dropped and the command is flagged (``QUEUE_FULL``), but its list pointer
+stays tracked.
 
 Register ring (north)
 ---------------------
 
 ``ring_in_valid`` and ``ring_in_data[7:0]`` are sampled, and ``ring_out_valid``
 and ``ring_out_data[7:0]`` driven, at ``ring_clk`` rising edges, one byte a
-cycle, with a budget of 5 ns each way.
+cycle, with a budget of 5 ns each way. ``ring_out_data`` is 0 while
+``ring_out_valid`` is low.
 
 Packets. The first byte is a header, {hop[7:4], opcode[3:0]}.
 
@@ -427,18 +458,28 @@ A request with hop 0 is for this node. A request with another hop is forwarded
 with hop less one; responses and unknown opcodes are forwarded unchanged. A
 forwarded byte sampled at edge *n* leaves on ``ring_out`` from the register
 loaded at edge *n* + 1. The node answers each of its requests with a response
-of hop 0, which starts after the request's last byte and, for a core register,
-after the core has acknowledged the access. Status 00h is done, 01h refused. A
-byte that arrives for forwarding while the node sends a response is dropped and
-counted (``DROPPED_BYTES``). The ring master sends one request at a time and
-waits for its response.
+of hop 0. Status 00h is done, 01h refused, and a refused read returns data 0.
+
+* For a ring register or a refused access, with the request's last byte
+  sampled at edge *n*, the response's first byte leaves from the register
+  loaded at edge *n* + 3.
+* For a core register the response is sent after the whole four-phase
+  handshake, when the acknowledge is back low.
+* Once started, a response holds ``ring_out`` to its last byte. A byte sampled
+  at edge *m* for forwarding is dropped and counted (``DROPPED_BYTES``) when the
+  register loaded at edge *m* + 1 holds a response byte.
+* A request that completes while the node still serves an earlier one gets no
+  response and is not counted.
+
+The ring master sends one request at a time and waits for its response.
 
 Core registers. Addresses 00h to EFh are core registers, reached over a mailbox
 that holds the address and data and hands them over with a level request and
 acknowledge. The node refuses (status 01h, counted in ``REFUSED_COUNT``) an
 access to a core register while the core is in reset or a mailbox access is
 still pending. An access pending when the core is reset is carried out after
-the core reset ends.
+the core reset ends. It runs a second time if the ring node had not yet seen
+the acknowledge.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -535,8 +576,14 @@ the core reset ends.
      - dropped ring bytes, 16 bits, saturating
 
 Writes to read-only or unmapped addresses are done and change nothing; reads of
-unmapped addresses return 0. The flag log holds 16 entries and drops new flags
-when full; every flag is also counted in its ``EVENT_COUNT``.
+unmapped addresses return 0. ``RECORD_COUNT`` and ``HIT_COUNT`` count a record
+one cycle after it leaves.
+
+The flag log holds 16 entries and drops new flags when full. The two flags of a
+double hit enter in one cycle, the command of the lower entry first. A read of
+an empty ``FLAG_LOG`` returns 0 and pops nothing. Every event is counted in its
+``EVENT_COUNT``, whether or not its flag is logged. A counter adds at most one
+in a cycle, so a ``DOUBLE_HIT`` counts once although it logs two flags.
 
 .. list-table:: Reasons
    :header-rows: 1

@@ -10,17 +10,17 @@ command ID, the queue and the byte offset of the transfer, a fixed six core
 cycles after the header came in.
 
 The block is one flat hard block in ASAP7 with seven fakeram macros and about
-64,000 standard cells. It runs at 1.0 GHz in Gen5 captures and at 500 MHz in
+95,000 standard cells. It runs at 1.0 GHz in Gen5 captures and at 500 MHz in
 Gen4 captures. We keep it flat because no path gets easier across a partition,
 while a partition would add abstract views, a shared IR budget and flat timing
 scripts. The level, the top module and the sign-off configuration are all named
 ``woodrush_psd``.
 
 Ports, registers and every outcome that a testbench checks are given in
-*Woodrush-PSD interface* and are not repeated here. Unless a figure names a
-run, it is derived by hand from the kit's LEF and Liberty files and the planned
-cell count, because no synthesis or layout run exists yet. The figures are
-replaced by measured ones as the runs land.
+*Woodrush-PSD interface* and are not repeated here. Each measured figure names
+the run that made it. The others are derived by hand from the kit's LEF and
+Liberty files and the synthesized netlist, and are replaced as the layout runs
+land.
 
 Data flow
 ---------
@@ -56,20 +56,22 @@ completions returned to the device.
   the last entry of a list page when more than one page is still unmapped
   there, and for SGL a Segment or Last Segment descriptor.
 * The insert engine expands each queued element into page inserts, one
-  interval entry per page. In each cycle in which no lookup holds the way ports
-  it writes up to four inserts, one per way, in queue order while their ways
-  differ.
+  interval entry per page, and offers the interval table four candidates a
+  cycle. In each cycle whose request port register holds no header the table
+  accepts a leading run of them, one per way, in queue order while their ways
+  differ, and writes them one edge later.
 
 Nothing can push back on the valid-only west ports. Every overflow and every
 conflict therefore has a defined outcome, flagged on the
 command or counted against its queue. The exact rules and reasons are in
 *Woodrush-PSD interface*, section Command tracking. In outline:
 
-* A beat that finds the insert queue full is dropped with the rest of its list
-  fetch.
+* A walked beat that finds the insert queue full is dropped with the rest of
+  its list fetch. A command's first inserts that find it full are dropped, but
+  the command's list pointer stays tracked.
 * A list pointer that finds no free match entry leaves its list untracked.
-* A read that overlaps two entries takes the lower one and flags both
-  commands.
+* A read that overlaps two or more entries takes the lowest one and flags
+  the commands of the lowest two.
 * A tracked read whose tag bits 7:0 are recorded with other bits 9:8, or that
   finds the tag write buffer full, is not recorded.
 * A bad completion (status, poison, Lower Address, an element cut at either
@@ -85,8 +87,8 @@ Units
 -----
 
 The top module instantiates the units below. The six tracking units sit
-under ``list_tracker``, which offers the interval table up to four insert
-candidates a cycle in queue order and is told how many were written.
+under ``list_tracker``, which offers the interval table four insert
+candidates a cycle in queue order and is told how many were accepted.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +127,8 @@ candidates a cycle in queue order and is told how many were written.
      - command fields, slot allocation, first inserts, list pointers
    * - ``match_array``
      - ``core_clk``
-     - ``MATCH_ENTRIES`` entries (frame, first and last qword, slot, kind,
-       generation, walk state) and the span compare on every request
+     - ``MATCH_ENTRIES`` = 16 entries (frame, first and last qword, slot,
+       kind, generation, walk state) and the span compare on every request
    * - ``tag_table``
      - ``core_clk``
      - 256x32 SRAM, 256 valid flops with tag bits 9:8 beside them, 4-entry
@@ -136,11 +138,12 @@ candidates a cycle in queue order and is told how many were written.
      - completion checks, 8 PRP lanes, 4 SGL lanes, chain pointer write-back
    * - ``insert_queue``
      - ``core_clk``
-     - 32 beats in flops, drop on full, page expansion
+     - 32 beats in flops, drop on full, page expansion, six-place candidate
+       window
    * - ``interval_table``
      - ``core_clk``
-     - four 256x128 ways, 4x256 valid flops, 256x2 replacement pointers, port
-       arbiter, way compare, bounds check, newest-hit select, offset add
+     - four 256x128 ways, 4x256 valid flops, 256x2 next-way flops, insert
+       acceptance, way compare, bounds check, newest-hit select, offset add
    * - ``record_egress``
      - ``core_clk``
      - record assembly and the east port register
@@ -198,7 +201,79 @@ in the view). Figures that rest on these views are estimates.
 
 Validity is held in flops for the interval ways and the tag table. A core
 reset therefore empties every table in one cycle, and no SRAM word is read
-before it has been written.
+before it has been written. An interval entry is never invalidated otherwise.
+It stays valid until an insert replaces it.
+
+Size
+----
+
+The synthesized netlist of the timing-closed RTL has 95,062 cells, 31,978 of
+them registers, and 24,074 um2 including the macros (``make synth``, slow
+corner, LVT read first). That is within the specification's limit of 100,000
+cells. The split by unit below comes from the synthesis before the last timing
+changes, which is why it adds up to about 98,100 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share of cells
+   * - ``insert_queue``
+     - 41,808
+     - 17,543
+     - 43%
+   * - ``interval_table``
+     - 12,936
+     - 2,811
+     - 13%
+   * - ``register_bank``
+     - 10,031
+     - 2,577
+     - 10%
+   * - ``chain_walker``
+     - 9,889
+     - 3,468
+     - 10%
+   * - ``match_array`` (16 entries)
+     - 8,339
+     - 2,836
+     - 9%
+   * - ``tag_table``
+     - 4,960
+     - 995
+     - 5%
+   * - ``list_tracker`` glue
+     - 4,162
+     - 725
+     - 4%
+   * - ``queue_filter``
+     - 2,713
+     - 154
+     - 3%
+   * - ``record_egress``
+     - 1,177
+     - 558
+     - 1%
+   * - ``entry_extractor``
+     - 1,081
+     - 178
+     - 1%
+   * - ``ring_node``
+     - 718
+     - 186
+     - 1%
+   * - ``request_ingress``
+     - 286
+     - 222
+     - 0.3%
+
+The insert queue dominates. Its 32 beats of 505 bits hold about 16,200 storage
+flops, and its head select and page expansion add most of the rest. The queue
+has this depth because of the second review's SR-5 fix (see *Woodrush-PSD
+design review*).
 
 Request pipeline and latency
 ----------------------------
@@ -211,36 +286,51 @@ so L = 6 in both modes, against the specification's limit of 9.
    :header-rows: 1
    :widths: 10 90
 
-   * - Cycle
-     - Work
+   * - Edge
+     - Registered at the edge
+   * - 0
+     - request port register
    * - 1
-     - decode, page frame and set index, way ports granted to the lookup,
-       match array and queue filter compares on their own address copies
+     - set index, page tag and DW of the request
    * - 2
-     - SRAM read clocked at edge 1 (240 ps) and registered at each way's
-       pins, valid and pointer flops read with the registered index
+     - the four ways are read from the registered set index, and the set's
+       valid bits and next-way pointer are registered
    * - 3
-     - four tag compares and four bounds checks in parallel
+     - read registers at the way pins
    * - 4
-     - newest-hit select (one-hot) and the 32-bit offset add
+     - four tag compares and bounds checks, one-hot newest-hit select, then
+       the chosen entry's offset and the DW distance (request DW less the
+       entry's start DW)
    * - 5
-     - record assembly and the first half of the run to the east edge
+     - record assembly, with the low 12 bits of the offset sum
    * - 6
-     - east port register
+     - east port register, which adds the carry into offset bits 31:12
 
 Every stage is one core cycle in both modes, and the latency in cycles does
 not change with the clock. The three cycles left under the limit are kept in
-reserve.
+reserve. The offset add is kept out of the compare stage and split over edges
+5 and 6, because the compare, select and add together did not fit 1.0 GHz in
+the first full synthesis.
 
-Ordering point. An insert is clocked into a way at the end of a cycle whose
-request port register holds no header. The lookup of a header sampled at edge
-*e* is clocked at edge *e* + 1, and an insert never meets a lookup on a port.
-The lookup sees every insert clocked at edge *e* or earlier and none clocked
-later, and the valid and pointer flops, read in cycle 2, agree with the SRAM
-data. This is the ordering point of *Woodrush-PSD interface*, section Interval
-table. The same section bounds the time from a completion beat to its inserts
-(none before the third edge, the element queued by the eighth), which leaves
-the walker room for the tag and context reads.
+Each set stores its next way, the replacement pointer plus set index bits 1:0,
+so a candidate's way is one flop read. The pointer moves at the edge that
+accepts the insert.
+
+Inserts and the ordering point. The list tracker drives four insert
+candidates straight from a six-place window register. The interval table
+accepts a leading run of them, in queue order while their ways differ, only in
+a cycle whose request port register holds no header, and writes them one edge
+later. A lookup sampled at edge *h* therefore sees every insert accepted at
+edge *h* or earlier and none accepted later. An insert accepted at *h* is
+written at *h* + 1, before the ways are read at *h* + 2. No insert is
+accepted at *h* + 1, because the port register holds the header through the
+cycle that ends there. This is the ordering point of *Woodrush-PSD interface*,
+section Interval table.
+
+The same section bounds the time from a completion beat to its inserts (none
+accepted before the third edge, the element queued by the eighth). With an
+idle request stream, a beat sampled at edge 0 has its first page accepted by
+edge 9 at the latest.
 
 Insert queue
 ------------
@@ -248,9 +338,11 @@ Insert queue
 The queue holds 32 beats in flops, each 505 bits in the RTL package: eight
 52-bit PRP frames or four SGL descriptors in 416 bits, with their common
 fields (kind, CID, queue, slot, lane valid bits, base offset, first and last
-DW). A queue beat is filled from one completion beat,
-or from one command's first inserts, and leaves when its last page has been
-written. Its drain rate depends on the ways that its pages need. Consecutive
+DW). The 32 beats are 31 stored beats and the one being expanded, whose pages
+sit in the six-place candidate window. A queue beat is filled from one
+completion beat, or from one command's first inserts, and leaves when its last
+page has been accepted. The four candidates never span two beats or two SGL
+blocks. Its drain rate depends on the ways that its pages need. Consecutive
 pages usually differ in the low bits of their set index and drain at up to four
 a cycle. Pages that all need the same way (for example pages four frames
 apart in fresh sets) drain at one a cycle.
@@ -262,8 +354,8 @@ whole beat. Both figures start from an empty queue, and a command's own beat
 counts while it is still queued. Completion beats reach the block at most one
 a core cycle in both modes, and the figures hold in Gen5 and Gen4 alike.
 
-Full request load. With a header in every cycle the way ports never fall
-free, so no insert is written and the queue only fills. It takes 32 beats.
+Full request load. With a header in every cycle no insert is accepted, and
+the queue only fills. It takes 32 beats.
 
 * A PRP list passes when it has at most 256 entries. A 1 MiB command (255
   entries) passes.
@@ -273,14 +365,20 @@ free, so no insert is written and the queue only fills. It takes 32 beats.
 * An SGL segment list passes with at most 128 descriptors, whatever their
   block sizes.
 
-Idle request stream. Here the head writes at least one page in every cycle
-once its beat is queued, which *Woodrush-PSD interface* bounds at the eighth
-edge after the completion beat. With the first list beat sampled at edge 0 and
-one beat a cycle, beat *j* is queued no earlier than edge *j* + 2, and at the
-slowest drain (one page a cycle, eight pages a beat) beat *k* has left by
-edge 16 + 8 *k*. The beats ahead of beat *j* are then at most *j* less the
-number of beats *k* with 16 + 8 *k* <= *j* + 2. That first reaches 32 at
-*j* = 35, so beats 0 to 34 pass.
+When a walked beat finds the queue full, its match entry, and the entry of
+a segment's second page, are freed. When a command's first-insert beat finds
+it full, the command is flagged ``QUEUE_FULL`` and its list pointer stays
+tracked.
+
+Idle request stream. Here the head has at least one page accepted in every
+cycle once its beat is queued, which *Woodrush-PSD interface* bounds at the
+eighth edge after the completion beat. With the first list beat sampled at
+edge 0 and one beat a cycle, beat *j* is queued no earlier than edge *j* + 2.
+Beat 0 has its first page accepted by edge 9, so at the slowest drain (one page
+a cycle, eight pages a beat) beat *k* has left by edge 16 + 8 *k*. The beats
+ahead of beat *j* are then at most *j* less the number of beats *k* with
+16 + 8 *k* <= *j* + 2. That first reaches 32 at *j* = 35, so beats 0 to 34
+pass.
 
 * A list of 35 beats passes at any drain rate: 280 PRP entries, or 140 SGL
   descriptors of at most two pages each.
@@ -290,33 +388,48 @@ number of beats *k* with 16 + 8 *k* <= *j* + 2. That first reaches 32 at
   an idle stream. SGL descriptors of more than two pages hold the head longer,
   and only the full-load figure of 32 beats holds for them.
 
-The testbench checks these lengths: a 255-entry list passes at full load, a
-511-entry list drops at entry 256 at full load, and a 35-beat list of pages
-four frames apart passes on an idle stream.
+The testbench's limits run checks two of these cases. A 255-entry list of
+pages four frames apart passes on an idle stream, and at full request load a
+255-entry list fills the queue with 32 beats and the next list's beat is
+dropped and flagged. The 511-entry list and the 35-beat idle figure are not
+run.
 
 Match array
 -----------
 
-The array has ``MATCH_ENTRIES`` = 24 entries, and 16 to 32 are accepted after
-trial synthesis. An entry is held from the time a list pointer is registered
-until its list is walked or dropped, or its slot is taken again. The array
-therefore bounds how many commands can wait for a list fetch at once, and a
-page-crossing SGL segment holds two entries. A list pointer that finds the
-array full leaves its list untracked (``ARRAY_FULL``).
+The array has ``MATCH_ENTRIES`` = 16 entries, the low end of the 16 to 32
+accepted in the plan (see Revision notes). An entry is held from the time a
+list pointer is registered until its list is walked or dropped, or its slot is
+taken again. The array therefore bounds how many commands can wait for a list
+fetch at once, and a page-crossing SGL segment holds two entries. A list
+pointer that finds the array full leaves its list untracked (``ARRAY_FULL``).
 
 A page-aligned PRP command has a list only above 8 KiB. With data moving in
 one direction at about 64 GB/s, the link carries at most about 7.8 such
-commands per microsecond, so 24 entries cover about 3 us from a command's
+commands per microsecond, so 16 entries cover about 2 us from a command's
 fetch to the end of its list fetch (half that with reads and writes mixed). A
 device that fetches commands further ahead of their lists will see
 ``ARRAY_FULL``.
 
-Each entry costs 164 flops in the RTL package and about 300 cells. The scan
-chains cap the size at about 30 entries (see Test). The entry count also sets
-the fanout of the request address into the span compares. ``request_ingress``
-keeps one address copy for each group of entries and one for the queue filter,
-and the hit vector is registered before it is encoded. ``STATUS`` bits 5:0
-hold up to 63 entries in use, enough for any accepted size.
+Each entry holds 164 flops in the RTL package and costs about 520 cells in
+synthesis (8,339 cells for 16 entries). The entry count also sets the fanout
+of the request address into the span compares. ``request_ingress`` keeps one
+address copy for each group of entries and one for the queue filter, and the
+hit vector is registered before it is encoded. ``STATUS`` bits 5:0 hold up to
+63 entries in use.
+
+Walk state. These rules are internal and follow from the rules of
+*Woodrush-PSD interface*, section Command tracking.
+
+* A PRP entry whose page is fully walked waits for its chain move, and reads
+  of its page are ignored meanwhile. The chain move retargets the entry to the
+  next list page with a new generation, so a tag record of the old page no
+  longer matches it.
+* A walked SGL Segment descriptor retargets the current entry in place. Only a
+  next segment that crosses a page takes a second, free entry.
+* A PRP element is counted each time it is walked. A list page whose elements
+  are read twice can therefore be counted as done before all of them have
+  been read. This is a known limit.
 
 Clocks and modes
 ----------------
@@ -375,9 +488,10 @@ edges of its clock once the old one is closed. Allowing one more period in
 each for synchronizer resolution, and half a period of the new clock to its
 first rising edge, ``core_clk`` runs on the new clock within 10 ns in either
 direction (3 x 1 ns plus 3 x 2 ns plus 1 ns). No ``core_clk`` pulse is
-shorter than 500 ps during the switch. This is shown by the mode-switch
-gate-level simulation of the final netlist in both phase orders. The test
-states its delay model. With cell delays, Gen5's own half-period differs from
+shorter than 500 ps during the switch. The mode-switch simulation shows this
+in zero delay on the RTL mux and on the synthesized netlist. The run with cell
+delays, in both phase orders on the final netlist, is still to be made. The
+test states its delay model. With cell delays, Gen5's own half-period differs from
 500 ps by the rise and fall mismatch of the OR and test mux, so the check
 compares switch pulses against the steady Gen5 half-period of the same run,
 and the output stage is chosen to keep that mismatch small. The procedure for
@@ -389,8 +503,11 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a two-flop synchronizer in their own domain. The functional flops use
 the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The outcomes seen at the ports are given in
-*Woodrush-PSD interface*, section Clocks, resets and modes.
+asynchronous reset. The synchronizer's ``test_mode`` bypass is placed in the
+RTL as cells (an inverter and an AO22). Written as a mux, it lets synthesis add
+a consensus term, which would keep a path from the reset pin into every
+functional reset with ``test_mode`` at 0. The outcomes seen at the ports are
+given in *Woodrush-PSD interface*, section Clocks, resets and modes.
 
 * A core reset alone clears every valid flop, queue, match entry, tag record,
   pipeline stage and core register. It leaves ``CLOCK_SELECT`` and the mux on
@@ -405,6 +522,8 @@ asynchronous reset. The outcomes seen at the ports are given in
 * The ring node sees the core's synchronized reset state. It refuses and
   counts an access to a core register while the core is in reset or a mailbox
   access is pending, and accepts no ring transfer while it is itself in reset.
+* A mailbox access pending at a core reset is carried out after it. It runs a
+  second time if the ring node had not yet seen the acknowledge.
 
 Reset lengths, with the clocks of the domain running:
 
@@ -460,7 +579,7 @@ mean clock arrival at the port registers.
      - 5 ns
    * - test and reset
      - south
-     - ``scan_clk``, ``scan_enable``, ``scan_in[31:0]``, ``scan_out[31:0]``,
+     - ``scan_clk``, ``scan_enable``, ``scan_in[35:0]``, ``scan_out[35:0]``,
        ``test_mode``, ``core_rst_n``, ``ring_rst_n``
      - own clock
      - 50% of its period
@@ -473,9 +592,9 @@ Floorplan
 ---------
 
 Outline. The outline follows from 54% utilization on a rectangle 1.3 times as
-tall as wide, counting macros and standard cells. The macro sizes come from
-the kit's fakeram LEF files, and the flop area from the kit's SDFHx1
-(1.35 x 0.27 um).
+tall as wide, counting macros and standard cells. ``scripts/outline.py``
+derives it from the synthesized netlist, with the flops counted as the kit's
+SDFHx1 scan flops (1.35 x 0.27 um) that replace them after the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -493,40 +612,31 @@ the kit's fakeram LEF files, and the flop area from the kit's SDFHx1
    * - ``fakeram7_256x32``, 8.36 x 42.0
      - 1
      - 351.1
-   * - scan flops at 0.3645 um2
-     - 30,200
-     - 11,007.9
-   * - other cells at about 0.09 um2
-     - 34,000
-     - 3,060.0
+   * - standard cells, scan flops as SDFHx1
+     - 95,062
+     - 18,493
    * - total
      -
-     - 22,143.7
+     - 26,569
 
-The flop count takes the queue beat and match entry widths from the RTL
-package. The main groups are the insert queue (32 x 505 = 16,160), the match
-array (24 x 164 = 3,936), the interval valid and pointer flops (1,536), the tag
-valid flops and tag bits 9:8 (768), configuration, counters, flag log and ring
-node (about 2,800), and port registers, the lookup pipeline, walker, extractor
-and write buffer (about 5,000). The other cells are taken at 34,000, the count
-estimated before the queue grew, at about 0.09 um2 (a mix of NAND2xp5 at
-0.058, AOI22xp5 at 0.087 and AO22x1 at 0.131). The queue's
-wider head select is not in that count.
+The core area is 26,569 / 0.54 = 49,202 um2. With height 1.3 times the width,
+the width is the square root of 49,202 / 1.3, which is 194.5 um. On the
+placement grid the core is 194.562 um (3,603 sites) by 252.99 um (937 rows),
+at 54.0% and an aspect of 1.30. It runs from 2.16 to 196.722 um in x and from
+2.16 to 255.15 um in y. The die adds 2.16 um (8 rows) on every side, which
+makes it 198.882 by 257.31 um. The floorplan run reports 26,562 um2 at 54%
+after the scan flops are swapped in.
 
-The core area is 22,143.7 / 0.54 = 41,007 um2. With height 1.3 times the
-width, the width is the square root of 41,007 / 1.3, which is 177.6 um, and the
-height is 230.9 um. On the placement grid this is 177.61 um (3,289 sites) by
-230.85 um (855 rows), at 54.0% and an aspect of 1.30. The die adds 2.16 um (8
-rows) on every side, which makes it 181.93 by 235.17 um.
+The outline is provisional until RTL freeze, which has not been declared. Band
+edges are shares of the width and move with it. The figures in um below are
+from the west core edge for a width of 194.562 um.
 
-The outline is provisional. The first synthesis gives the cell area, which
-replaces this estimate, and the outline is fixed at RTL freeze. Band edges are
-shares of the width and move with it. The figures in um below are for a
-width of 177.61 um.
-
-Bands. The data runs west to east through three macro columns. Each column
-is 12% of the width (21.3 um), which leaves about 2.3 um on each side of a
-16.72 um macro. The logic bands are sized from the cells they hold.
+Bands. The data runs west to east through three macro columns. Each macro's
+west edge is placed at a share of the width, snapped to 0.432 um: column W at
+23% (pins west), column A at 64% (mirrored, pins east) and column B at 85%
+(pins west). The insert queue band lies between columns W and A. Flops and
+cell area are taken from the unit split under Size, with flops at 0.3645 um2
+and other cells at the netlist's mean of 0.108 um2.
 
 .. list-table::
    :header-rows: 1
@@ -539,63 +649,65 @@ is 12% of the width (21.3 um), which leaves about 2.3 um on each side of a
      - Cell area (um2)
      - Density
    * - 0 to 23%
-     - 0 to 40.8
+     - 0 to 44.9
      - port registers, decode, queue filter, match array, extractor, tag
        control and walker lanes, with the register bank and ring node at the
        north end
-     - 9,860
-     - 5,280
-     - 56%
-   * - 23 to 35%
-     - 40.8 to 62.2
+     - 11,340
+     - 7,470
+     - 66%
+   * - 23 to 32%
+     - 44.9 to 61.6
      - column W, pins west: tag table and next-address in the south half,
        context table in the north half
      -
      -
      -
-   * - 35 to 64%
-     - 62.2 to 113.7
+   * - 32 to 64%
+     - 61.6 to 124.4
      - insert queue and insert engine
-     - 16,800
-     - 6,890
-     - 58%
-   * - 64 to 76%
-     - 113.7 to 135.0
+     - 17,540
+     - 9,020
+     - 57%
+   * - 64 to 73%
+     - 124.4 to 141.1
      - column A, mirrored so its pins face east: way 0 south, way 1 north
      -
      -
      -
-   * - 76 to 85%
-     - 135.0 to 151.0
-     - lookup channel: arbiter, read registers, compares, select, valid and
-       pointer flops
-     - 2,950
-     - 1,530
-     - 42%
-   * - 85 to 97%
-     - 151.0 to 172.3
+   * - 73 to 85%
+     - 141.1 to 165.5
+     - lookup channel: insert acceptance, read registers, compares, select,
+       valid and next-way flops
+     - 2,810
+     - 2,120
+     - 34%
+   * - 85 to 94%
+     - 165.5 to 182.2
      - column B, pins west: way 2 south, way 3 north
      -
      -
      -
-   * - 97 to 100%
-     - 172.3 to 177.6
+   * - 94 to 100%
+     - 182.2 to 194.6
      - record assembly and east port register
      - 560
-     - 360
-     - 29%
+     - 270
+     - 9%
 
-The queue band is the widest, because the 32-beat queue alone is about 5,900
-um2 of flops. The spare height of the macro columns (about 2,100 um2 each)
-takes the cells that overflow a neighbouring band.
+The west band is the densest. The rows of column W beside, between and around
+its macros (about 1,770 um2) take the cells that overflow it, and columns A
+and B have about 1,420 um2 of rows each. Routability of these densities has
+not been checked yet.
 
 Macros. Every macro is unrotated (R0) or mirrored about the vertical axis
 (MY) to keep its M4 pins on the horizontal M4 tracks. The fakeram pins are on
 the macro's west edge in R0. Columns W and B are therefore placed R0 and
 column A MY.
-Every pin edge faces the logic that uses it. Each column has an 18 um gap at
-mid-height, with 84 um of macros above and below it (the tag table below the
-next-address in column W). The columns run from about 22.4 um to 208.4 um in y.
+Every pin edge faces the logic that uses it. Each column has a gap of about
+18 um at mid-height (17.5 um on the 2.16 um grid), with 84 um of macros above
+and below it (the tag table below the next-address in column W). The columns
+run from 36.7 um to 222.2 um in y on the die, and the tag table from 30.2 um.
 The record leaves the lookup channel through the gap in column B. Signals may
 also cross a macro on M5 to M7, because the fakeram obstructions end at M4.
 
@@ -609,9 +721,10 @@ north and south pins on M5.
   column B.
 * North: the ring ports, which the pin placer puts next to the ring node in
   the west band.
-* South: ``scan_in`` and ``scan_out`` of each chain side by side, the chains in
-  order from west to east over the width, so that each chain starts and ends
-  below its own strip. The other test and reset ports sit between them.
+* South: ``scan_in`` and ``scan_out`` of each of the 36 chains side by side,
+  the chains in order from west to east over the width, so that each chain
+  starts and ends below its own strip. The other test and reset ports sit
+  between them.
 
 Each bus is in bit order along its edge. The exact order is given by the pin
 placement script and the hand-off LEF, and *Woodrush-PSD integration notes*
@@ -634,9 +747,12 @@ horizontal straps on M8 over the macros.
 * The M9 straps are the block's supply pins. The estimate of the static drop
   is under Budgets and margins.
 
+Both nets pass ``check_power_grid`` in the floorplan run.
+
 Clock. The capture clock pins sit on the west edge at mid-height, with the mux
-right behind them. The tree root sits at the flop-weighted centroid. From the
-band flop counts above it is at 41% of the width (73 um from the west edge),
+right behind them (the placement run puts the mux cells within about 2 um of
+the west core edge). The tree root sits at the flop-weighted centroid. From the band flop
+counts above it is at about 39% of the width (75 um from the west core edge),
 at mid-height. Macro clock pins hang on the register tree, which gives each
 way and its read registers the same edge. Flops are LVT, and the tree
 builder's buffer list holds SLVT buffers only, wired on M5 and above.
@@ -644,19 +760,18 @@ builder's buffer list holds SLVT buffers only, wired on M5 and above.
 Test
 ----
 
-Full scan with 32 chains of at most 1,000 flops. Chains 0 to 30 are on
-``core_clk`` and are stitched by placement, and chain 31 is on ``ring_clk``.
-With about 29,950 core flops the core chains hold about 970 flops each, and
-the ring chain about 250. The core chains reach 1,000 flops at 31,000 core
-flops, which leaves only about 3% for growth. Each match entry adds 164 flops,
-so the chains hold at most about 30 entries, and 32 entries would need about
-1,010 flops a chain. The first synthesis must confirm the count before the
-entry number is fixed.
+Full scan with 36 chains of at most 1,000 flops. Chains 0 to 34 are on
+``core_clk`` and are stitched by placement, and chain 35 is on ``ring_clk``.
+The synthesized netlist has 31,978 registers, of which 31,970 are scanned.
+The 31,784 core flops give about 908 flops a core chain, and the ring chain
+holds about 186. Each core chain can take about 90 more flops before it
+reaches the limit.
 
-The clock-mux and reset synchronizers are the only flops left out of the
-chains. The clock-mux synchronizers run on falling edges of the capture clocks,
-which the tester does not drive, and the reset synchronizers are bypassed by
-``test_mode``. Clock gates take ``scan_enable`` on their test enable.
+The clock-mux and reset synchronizers (8 flops) are the only flops left out of
+the chains. The clock-mux synchronizers run on falling edges of the capture
+clocks, which the tester does not drive, and the reset synchronizers are
+bypassed by ``test_mode``. Clock gates take ``scan_enable`` on their test
+enable.
 
 Budgets and margins
 -------------------
@@ -685,19 +800,21 @@ run into the macros in cycle 1 and the read in cycle 2.
    * - address select, set index, port mux
      - 100
      -
-   * - wire (130 um buffered to column B, or at the pins)
-     - 130
+   * - wire (165 um buffered to column B, or at the pins)
+     - 165
      - 15
    * - setup (macro with 10% derate, or SDFHx1)
      - 55
      - 35
    * - margin
-     - 495
+     - 460
      - 550
 
 Gen4 has twice the period and the same paths, and Gen5 bounds it. The tight
-stages are cycles 3 and 4 (compares and select), which start and end in flops
-and are checked by the first synthesis.
+paths start and end in flops. ``make synth`` meets the 1,000 ps period with
+25 ps to spare by its estimate of the layout (wires, clock tree, port buffers),
+and its latest path runs inside the insert queue's candidate window. This is
+an estimate before placement, not a timing result.
 
 Hold. The 55 ps hold of about 800 macro data inputs is met with LVT delay
 cells, two or three for each input (about 2,000 cells, 150 um2). Hold is
@@ -715,25 +832,29 @@ Clock insertion, SS, from either capture pin through the mux.
      - 5
    * - mux: clock gate, OR, test mux (SLVT)
      - 80
-   * - trunk to the root, 73 um
-     - 60
-   * - root to the farthest sink, 220 um, about six buffer levels
-     - 190
+   * - trunk to the root, 75 um
+     - 62
+   * - root to the farthest corner, 246 um, about six buffer levels
+     - 212
    * - total, against 350
-     - 335
+     - 359
 
-The margin of 15 ps is thin. The tree builder is therefore held to 200 ps from
-the root, and the root must not move east of the centroid. Skew is at most
+On the synthesized outline this estimate is over the limit by about 9 ps. The
+far corners of the east bands hold few flops, though. The record flops sit
+beside the gap of column B, about 115 um from the root, and the farthest
+lookup-channel flops are about 217 um away (about 187 ps, 334 ps in all). The
+tree builder is held to 200 ps from the root, the root must not move east of
+the centroid, and the insertion is measured after the clock tree. Skew is at most
 80 ps in each mode. The tree after the mux is the same in every mode, and the
 Gen4 insertion equals the Gen5 one. In ``shift`` the extra wire from the
 ``scan_clk`` pin is not budgeted.
 
 Static IR drop, against 3% of 0.7 V (21 mV). The macros take 4, 2 and 1 mW
-each, 23 mW in all. For the cells we take 57 mW as an upper estimate: about
-32 mW for 30,200 flop clock pins at about 1.05 fJ a cycle (kit TT Liberty of
+each, 23 mW in all. For the cells we take 59 mW as an upper estimate: about
+34 mW for 31,970 flop clock pins at about 1.05 fJ a cycle (kit TT Liberty of
 SDFHx1, no clock gating counted), 15 mW for the tree and 10 mW for logic. That
-is 81 mA of cell current over the 32,900 um2 outside the macros, or
-2.5 uA/um2, and 114 mA per net in all. Resistances are those of the platform's
+is 84 mA of cell current over the 41,150 um2 outside the macros, or
+2.0 uA/um2, and 117 mA per net in all. Resistances are those of the platform's
 RC settings, single cuts per via level.
 
 .. list-table::
@@ -743,15 +864,15 @@ RC settings, single cuts per via level.
    * - Path to the worst point
      - Drop (mV)
      - Share of 0.7 V
-   * - cell rail: via stack from M9 (98 ohm, 10.4 uA every 7.776 um)
-     - 1.02
+   * - cell rail: via stack from M9 (98 ohm, 8.4 uA every 7.776 um)
+     - 0.82
      -
    * - cell rail: M1 and M2 rail between stacks (28 ohm/um)
-     - 0.28
+     - 0.23
      -
    * - cell rows, total
-     - 1.30
-     - 0.19%
+     - 1.05
+     - 0.15%
    * - way macro: stacks to M4 (46 ohm, 26 uA each on 218 stacks)
      - 1.21
      -
@@ -776,56 +897,150 @@ workload's power with the macros' figures added. The estimate leaves about
 nine tenths of the 3% unused. The drop inside the macros is not modelled by
 the fakeram abstract.
 
-SLVT share. SLVT is used for the clock tree (about 1,600 buffers for 30,200
-sinks at a fanout near 20), the mux cells and repairs in the lookup
-channel (about 2,000 cells at most). That is about 3,600 of some 68,000 logic
-and clock cells (hold cells included), or about 5%, against 25%. Fill, tap
-and decap cells are not counted. The share only goes wrong if SLVT is named
-before LVT, which would make every flop and hold cell SLVT.
+SLVT share. Synthesis reads LVT first and uses SLVT on late paths, and the SLVT
+check gives 12.6% on the first synthesized netlist. The clock tree adds about
+1,600 SLVT buffers (31,970 sinks at a fanout near 20) and repairs about 2,000
+cells at most, which brings the share to about 16% of some 99,000 logic and
+clock cells (hold cells included), against 25%. Fill, tap and decap cells are
+not counted. The share only goes wrong if SLVT is named before LVT, which
+would make every flop and hold cell SLVT.
 
 Summary.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 24 46
 
    * - Target
      - Limit
-     - Derived by hand
+     - Figure
    * - latency, Gen5 and Gen4
      - 9 cycles, equal
-     - 6 cycles
+     - 6 cycles in both (testbench)
+   * - cells
+     - 100,000
+     - 95,062 (``make synth``)
    * - utilization, aspect
      - 54%, 1.3
-     - 54.0%, 1.30 at 177.61 x 230.85 um
+     - 54.0%, 1.30 at 194.562 x 252.99 um (``scripts/outline.py``)
    * - SRAM stage setup margin
      - not negative
-     - 495 ps
+     - 460 ps by hand
    * - clock insertion
      - 350 ps
-     - 335 ps
+     - 334 ps to the farthest flops, 359 ps to the far corner, by hand
    * - core_clk skew
      - 80 ps
      - to be measured after the clock tree
    * - static IR drop
      - 3%
-     - 0.33%
+     - 0.33% by hand
    * - SLVT share
      - 25%
-     - 5%
+     - 12.6% after synthesis (SLVT check), about 16% expected with the tree
    * - scan chain length
      - 1,000 flops
-     - 970 flops
+     - about 908 flops (35 core chains), 186 (ring chain)
 
 Verification
 ------------
 
-The list and tag lifecycle and the insert and lookup pipeline are
-model-checked before the walker and interval table RTL. The results, and the
-decisions their writer had to make, are given in *Model checking*. A
-SystemVerilog reference model in the testbench package, written from
-*Woodrush-PSD interface* and this specification, predicts every record. The
-testbench prints ``FIGURE record_rate`` (records per core cycle with a header
-every cycle), ``FIGURE latency_gen5_cycles`` and
-``FIGURE latency_gen4_cycles``. The runs that cover each review finding are
-listed in *Woodrush-PSD design review*.
+The testbench (``tb/woodrush_psd_tb.sv``) drives the ports and checks every
+record, register read and ring response against a SystemVerilog reference
+model in its package, written from *Woodrush-PSD interface* and this
+specification. It has ten runs, and all of them pass in the testbench and in
+the sign-off command's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - mixed traffic in Gen5, record rate and Gen5 latency
+   * - gen4
+     - switch to Gen4, traffic, switch back to Gen5 and traffic, with the
+       latency in both modes
+   * - prp
+     - PRP1 and PRP2 data pages, the 132 KiB command whose entry 511 is data,
+       a 601-page chained list, split and reordered completions of two reads
+       of one list, two lists interleaved in 64-byte completions with an SQ
+       fetch behind, two namespace formats on one queue, newest-hit select
+   * - sgl
+     - data blocks, bit buckets and segment chains, a segment across a page,
+       out-of-order completions, misaligned and bad descriptors, a segment
+       over three pages
+   * - limits
+     - lists sharing a page and a double hit, a 255-entry list at a stride of
+       four frames on an idle stream, 32 beats at full load then the drop,
+       abandoned lists and slot reuse, aliasing tags, 16 SQ fetches under
+       completion load, a lost fetch
+   * - errors
+     - SQ fetches with error status or poisoned data, partial SQ entries, an
+       untracked opcode, bad list completions, a misaligned segment
+   * - core_reset
+     - core reset in Gen4 in mid-traffic, with an access in the first cycle
+       after
+   * - ring_reset
+     - ring reset in mid-traffic, writes in flight at a ring reset and at a
+       core reset, writes refused while the core is held in reset, register
+       rules, forwarding, dropped bytes
+   * - random, seeds 1 and 2
+     - random PRP commands and traffic against the reference model
+
+The testbench prints ``FIGURE record_rate`` (records per core cycle with a
+header every cycle), ``FIGURE latency_gen5_cycles`` and
+``FIGURE latency_gen4_cycles``. The bench check reports a record rate of 1
+and a latency of 6 cycles in both modes. The runs that cover each review
+finding are listed in *Woodrush-PSD design review*.
+
+Own checks. The mode-switch simulation passes in zero delay on the RTL mux and
+on the synthesized netlist, and the scan shift simulation covers shifting
+through the chains. The SLVT share check and the floorplan check have run on
+the synthesized netlist. The clock tree check waits for a clock tree.
+
+Model checking of the list and tag lifecycle and of the insert and lookup
+pipeline is planned. Its models are in ``model/``, and no results are recorded
+yet.
+
+The testbench does not cover these cases:
+
+* refusal of a second access while a mailbox access is pending
+* ``test_mode`` and scan, which only the scan shift simulation exercises
+* a clock switch with traffic in flight (the switch happens only while idle)
+* an SGL segment's second page completing before its first page is done
+* PSDT 11, and SGL data blocks that are not DW-aligned
+* SGL commands in the random runs, which use PRP only
+* a probe exactly at the third-edge insert bound
+
+Revision notes
+--------------
+
+The design as built differs from the plan in these points.
+
+* ``MATCH_ENTRIES`` is 16, not 24. The first full synthesis gave about 103,000
+  cells against the planned 55,000, with the list tracker at 77,600 (insert
+  queue 37,500, match array 13,200 at about 550 cells an entry, chain walker
+  11,100). Sixteen entries, the low end of the accepted range, come nearest
+  the planned size.
+* The planned size is replaced by the synthesized one (Size). The netlist of
+  the timing-closed RTL has 95,062 cells, within the specification's limit of
+  100,000, and the outline grows from 177.61 x 230.85 um to 194.562 x
+  252.99 um of core.
+* The scan has 36 chains instead of 32. With 31,978 registers, 31 core chains
+  would hold about 1,025 flops each, and the stitch stopped with "scan chain
+  0 has 1025 flops, more than 1000".
+* The lookup keeps six stages, but the offset add leaves the compare stage and
+  is split over edges 5 and 6, the insert candidates come from a window
+  register, and each set stores its next way. The first full synthesis had
+  register-to-register paths of about 1,280 ps, and these changes, with
+  counters split into carried 16-bit halves, brought them under 940 ps.
+* The reset synchronizer's test bypass is placed as cells, so that synthesis
+  cannot add a consensus term that keeps a path from the reset pin into every
+  functional reset.
+* The M8 straps lie over the macros only, where the plan had them over the
+  whole block. Over the rows an M8 strap cuts off the other net's rails
+  beneath it.
+* The clock insertion estimate, the IR drop estimate and the SLVT share are
+  derived again for the larger outline and the synthesized cell count.
