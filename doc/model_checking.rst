@@ -30,19 +30,23 @@ below and fails unless each one gives a counterexample.
    * - ``tag_list``
      - 12 messages
      - 202 bits
-     - 3.16 to 3.51 million
-     - 72 to 84 s
+     - 2.7 to 3.6 million
+     - 56 to 84 s
    * - ``insert_lookup``
      - 6 edges
      - 155 bits
-     - 2.73 to 3.26 million
-     - 38 to 50 s
+     - 1.9 to 3.4 million
+     - 15 to 50 s
 
-The state count of a bounded run on four threads varies a little from run to
-run, so we give the range that we saw. ``insert_lookup`` was also run once to 7
-edges (``rumur --threads 4 --bound 7 --pack-state off``): 10.1 million states
-in 218 s with no error. That is too close to the time-out for every run, so
-the Makefile keeps 6.
+The state count of a bounded run on four threads varies from run to run,
+because the threads do not keep a strict breadth-first order: a state first
+reached on a longer path is cut at the bound, and some states within the bound
+can then be missed in a given run. The table gives the range of five or six
+runs of each model. Every broken variant gave its counterexample in every run.
+
+``insert_lookup`` was also run once to 7 edges (``rumur --threads 4 --bound 7
+--pack-state off``): 10.1 million states in 218 s with no error. That is too
+close to the time-out for every run, so the Makefile keeps 6.
 
 Tag and list model
 ------------------
@@ -98,8 +102,8 @@ engine with its port rule, per-set replacement pointers and valid flops. Every
 edge takes a request header or none and a completion beat or none. A
 reference table records, per set, the inserts in the order they were written.
 Each lookup takes its expected result from the reference at the edge that
-samples its header and compares it with the pipeline's result four edges
-later.
+samples its header and compares it with the pipeline's result at the
+select, three edges later.
 
 Sizes: 2 sets of 2 ways, a 2-beat queue, one element per beat, 2 list fetches
 of two beats each, and three page frames (frame A in set 0, frames B and C in
@@ -161,56 +165,62 @@ gives the counterexample shown. ``make -C model variants`` runs all seven.
 Findings and decisions
 ----------------------
 
-The interface document follows the first six items below. The last three
-still need a sentence in the specification.
+The models confirm three rules that the interface document already states:
 
-- A PRP chain pointer can be walked before the rest of its list page, and the
-  device can then read the next page at once. The walker must take a second
-  match entry for the next page when it walks the chain pointer, as it does
-  for an SGL segment that crosses a page. With no free entry the command is
-  flagged ``ARRAY_FULL``. The first entry is freed when its own elements are
-  done. Without this, the next page is untracked and no flag is raised.
-- A list fetch that is not recorded because of ``TAG_ALIAS`` loses its
-  elements. The command is known from the match hit, so the block must flag it
-  (flag log and count), not only count it. ``BUFFER_FULL`` on a list fetch has
-  the same effect, and we expect the same rule. The model leaves the write
-  buffer out.
-- The generation of a match entry advances at every allocation and at every
-  chain move of the entry. A completion is walked only when the tag record's
-  generation equals the entry's. The specification must give the width (we
-  propose 4 bits) and say that a completion that comes back after its entry
-  has had 2^width new owners can be misattributed.
-- Completions are matched on all 10 tag bits. The request side ends a record
-  with the same 10-bit tag (``LOST_FETCH``) before it checks for an alias.
+- Completions are matched on all 10 tag bits, and the request side ends a
+  record with the same 10-bit tag (``LOST_FETCH``) before it checks for an
+  alias. Without the tag[9:8] compare the block walks data of an untracked
+  read.
 - A drop (``BAD_COMPLETION``, ``OUT_OF_ORDER``, ``QUEUE_FULL``) frees the entry
   and ends the tag record. Later completions of that read are ignored as
-  unrecorded, and other reads on the freed entry are ignored by the generation
-  check.
+  unrecorded.
+- Slot reuse frees the match entries of the old command and flags it. This
+  bounds every leaked entry to one pass of the slots.
+
+The specification needs the following changes and additions:
+
+- A PRP chain pointer can be walked before the rest of its list page, and the
+  device can then read the next page at once. When the walker walks a chain
+  pointer it must take a second match entry for the next page, as it does for
+  an SGL segment that crosses a page, and flag ``ARRAY_FULL`` if none is free.
+  The first entry is freed when its own elements are done. The interface
+  document moves the entry only when the page is done, which leaves the next
+  page untracked and unflagged.
+- A list fetch that is not recorded because of ``TAG_ALIAS`` loses its
+  elements. The command is known from the match hit, so the block must flag it
+  in the flag log, not only count it. ``BUFFER_FULL`` on a list fetch has the
+  same effect, and we expect the same rule. The model leaves the write buffer
+  out.
+- The generation of a match entry advances at every allocation and at every
+  chain move, and the tag record keeps the generation it was recorded with. A
+  completion is walked only when the two are equal. Other reads on an entry
+  freed by a drop or by slot reuse are ignored this way. The specification must
+  give the width (we propose 4 bits) and say that a completion that comes back
+  after its entry has had 2^width new owners can be misattributed.
 - ``LOST_FETCH`` flags the command of a list record. The loss of an SQ record
   has no command to flag and is counted only.
-- The PRP walk counts elements, so a second read of an element that is
-  still in its entry counts again. The entry can then end before every element
-  is walked, and the rest of the list is neither attributed nor flagged. The
-  specification must either state that outcome or adopt a remedy. The model
-  assumes one read per element, and ``SINGLE_READ_PER_ELEMENT`` shows the
-  loss.
+- The PRP walk counts elements, so a second read of an element that is still
+  in its entry counts again. The entry can then end before every element is
+  walked, and the rest of the list is neither attributed nor flagged. The
+  specification must state this outcome or adopt a remedy. The model assumes
+  one read per element, and ``SINGLE_READ_PER_ELEMENT`` shows the loss.
 - A match entry of a command that the device ended without reading its list
   stays until the slot comes round again. If the host reuses that list page
   for a new command, that command's list hits the old entry. A tracked new
   command also hits its own entry, so both are flagged ``DOUBLE_HIT`` and the
-  elements go to the old command. A new command that the block missed (its
-  SQ fetch counted as ``TAG_ALIAS``, ``BUFFER_FULL`` or ``SQ_PARTIAL``) is
-  attributed to the old command with no flag. We accept this and the
+  elements go to the old command. A new command that the block missed (its SQ
+  fetch counted as ``TAG_ALIAS``, ``BUFFER_FULL`` or ``SQ_PARTIAL``) is
+  attributed to the old command with no flag. We accept this, and the
   specification must state it.
 - The ordering point: an insert written at the edge that samples a header is
   seen by that header's lookup, because the SRAM read happens one edge later.
   The interface document says "written before the edge", and should say "at or
-  before". The valid and pointer flops are registered at the same edge as the
-  read data, and the newest-hit rank uses that pointer value.
-
-The insert engine in the model writes elements of the next beat in the same
-cycle as the end of the head beat while their ways differ. A dropped fetch
-stays dropped up to its last beat, and its next fetch is queued again.
+  before". The valid and pointer flops must be registered at the same edge as
+  the read data, and the newest-hit rank uses that pointer value.
+- The insert engine may write elements of the next queue beat in the same
+  cycle as the last ones of the head beat, while their ways differ. A dropped
+  fetch stays dropped up to its last beat, and beats of later fetches are
+  queued again.
 
 What the models leave out
 -------------------------

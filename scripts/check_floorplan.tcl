@@ -235,6 +235,40 @@ foreach {south north} {
   }
 }
 
+# MACRO LEGALITY
+# Every macro lies inside the core, on the site and row grid, and clear of
+# every other macro.
+set site_width [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+set illegal 0
+foreach inst $block_insts {
+  set box [$inst getBBox]
+  set name [plain [$inst getName]]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+    incr illegal
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
+    fail "$name is off the site and row grid"
+    incr illegal
+  }
+  foreach other $block_insts {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+        && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+      fail "$name overlaps [plain [$other getName]]"
+      incr illegal
+    }
+  }
+}
+if {$illegal == 0} {
+  pass "[llength $block_insts] macros inside the core, on the grid and apart"
+}
+
 # Rows under 14 um get no taps, so any that hold cells must have one.
 set row_cells [dict create]
 foreach inst [$block getInsts] {
@@ -590,6 +624,16 @@ if {!$stitched && $stage eq "floorplan"} {
     fail "$loose scan enable pins are not buffered from scan_enable"
   } else {
     pass "every scan enable pin is buffered from scan_enable"
+  }
+}
+
+# POWER GRID
+# Every supply net must reach each of its pins from the block's M9 straps.
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "$net: power grid is not connected ($message)"
+  } else {
+    pass "$net grid connected"
   }
 }
 
