@@ -84,7 +84,7 @@ var
   history_count: array [SetId] of 0..WAY_COUNT;
   next_push: Sequence;
 
--- HELPERS
+-- FUNCTIONS
 function set_of(f: Frame): SetId;
 begin
   if f = FRAME_A then return 0; else return 1; endif;

@@ -96,7 +96,7 @@ var
   generation: array [EntryId] of Generation;
   tag_record: array [TagLow] of TagRecord;
 
--- HELPERS
+-- FUNCTIONS
 function page_used(p: PageId): boolean;
 begin
   return exists c: CommandId do
