@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that reached a stage; a record of each run that decided
+something is beside this file. Timing is at the slow corner (SS, 0.63 V,
+100 C) with the flow's gen5 constraints, OCV and uncertainty, and ideal clocks
+before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - synthesis
+     - -328
+     - 
+     - not run
+     - not run
+     - not run
+     - 105,897 cells
+     - S1_first_synthesis.rst
+   * - S2
+     - synthesis
+     - -188
+     - -22.2
+     - not run
+     - not run
+     - not run
+     - 95,062 cells, 24,074 um2
+     - S1_first_synthesis.rst
+   * - P1
+     - global placement, stopped in the scan stitch
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - P2_first_placement.rst
+   * - P2
+     - detailed placement
+     - -328.9
+     - -396.8
+     - not run
+     - not run
+     - not run
+     - 55.7% of the core
+     - P2_first_placement.rst
+   * - P3
+     - detailed placement
+     - -184.8
+     - -16.4
+     - not run
+     - not run
+     - not run
+     - 55.7% of the core
+     - P2_first_placement.rst
