@@ -18,23 +18,34 @@ module insert_queue
   output logic [5:0]               beats_used
 );
 
-  // Every beat out of the storage still counts as one of the queue's beats,
-  // so the storage holds one beat fewer.
-  localparam int DEPTH = INSERT_QUEUE_BEATS - 1;
+  // The head beat waits in its own register, and whenever the storage is full
+  // another beat is out in expansion, so the storage holds two beats fewer.
+  localparam int DEPTH = INSERT_QUEUE_BEATS - 2;
 
   // STORAGE
   queue_beat_t       storage [DEPTH];
   logic [4:0]        write_pointer;
   logic [DEPTH-1:0]  read_select;       // one-hot
-  logic [5:0]        stored;
+  logic [5:0]        queued;            // storage and head register
   logic              active;
   logic              take;
   logic              load;
+  logic              storage_empty;
+  logic              bypass;            // push goes straight to the head register
+  logic              pop;
+  queue_beat_t       head;
+  logic              head_present;
 
-  assign beats_used = stored + beats_out;
-  assign full       = beats_used == 6'(INSERT_QUEUE_BEATS);
-  assign take       = push_valid & ~full;
+  assign beats_used    = queued + beats_out;
+  assign full          = beats_used == 6'(INSERT_QUEUE_BEATS);
+  assign take          = push_valid & ~full;
+  assign storage_empty = queued[5:1] == '0;
+  assign head_present  = queued != '0;
+  assign bypass        = storage_empty & (load | ~head_present);
+  assign pop           = ~storage_empty & load;
 
+  // A push writes the slot at the write pointer even when it bypasses the
+  // storage. The slot is free then, and the late load stays out of the enables.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_beat
     logic        beat_clock;
     queue_beat_t beat;
@@ -57,30 +68,43 @@ module insert_queue
     if (reset) begin
       write_pointer <= '0;
       read_select   <= DEPTH'(1);
-      stored        <= '0;
+      queued        <= '0;
     end else begin
-      if (take) begin
+      if (take && !bypass) begin
         write_pointer <= (write_pointer == 5'(DEPTH - 1)) ? '0 : write_pointer + 5'd1;
       end
-      if (load) begin
+      if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      stored <= stored + 6'(take) - 6'(load);
+      queued <= queued + 6'(take) - 6'(load);
     end
   end
 
-  // Head beat, read by a one-hot select
-  queue_beat_t head;
-  logic        head_present;
+  queue_beat_t storage_head;
 
   always_comb begin
-    head = '0;
+    storage_head = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head = head | (storage[i] & {$bits(queue_beat_t){read_select[i]}});
+      storage_head = storage_head | (storage[i] & {$bits(queue_beat_t){read_select[i]}});
     end
   end
 
-  assign head_present = stored != '0;
+  // HEAD REGISTER
+  // Nothing is computed on the storage read. The head takes the oldest stored
+  // beat, or the push itself when the storage is empty, so that a beat pushed
+  // into an idle queue still goes to expansion in the next cycle.
+  logic head_clock;
+
+  clock_gate u_head_gate (
+    .clock       (clock),
+    .enable      (pop | (take & bypass)),
+    .test_enable (scan_enable),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= storage_empty ? push_beat : storage_head;
+  end
 
   // BEAT IN EXPANSION
   // A PRP beat gives its pages from the lanes, from a cursor on. An SGL beat
@@ -314,15 +338,17 @@ module insert_queue
 
   function automatic sgl_step_t sgl_step(input logic [415:0] lanes, input logic [7:0] valid,
                                          input logic [31:0] running);
-    logic [3:0]  block;
-    logic [1:0]  lane;
-    logic [31:0] skipped;
-    logic [63:0] address;
-    logic [31:0] length;
-    logic [31:0] offset;
-    logic [32:0] last;
+    logic [3:0]       block;
+    logic [1:0]       lane;
+    logic [3:0][31:0] skipped;
+    logic [4:0][31:0] ahead;      // running offset at each descriptor
+    logic [63:0]      address;
+    logic [31:0]      length;
+    logic [31:0]      offset;
+    logic [32:0]      last;
     for (int d = 0; d < 4; d++) begin
-      block[d] = valid[d] & ~valid[4+d] & (lanes[96*d+64 +: 32] != '0);
+      block[d]   = valid[d] & ~valid[4+d] & (lanes[96*d+64 +: 32] != '0);
+      skipped[d] = valid[d] ? lanes[96*d+64 +: 32] : '0;
     end
     lane = '0;
     for (int d = 3; d >= 0; d--) begin
@@ -330,21 +356,25 @@ module insert_queue
         lane = 2'(d);
       end
     end
-    skipped = '0;
-    for (int d = 0; d < 3; d++) begin
-      if (valid[d] && 2'(d) < lane) begin
-        skipped = skipped + lanes[96*d+64 +: 32];
-      end
-    end
+
+    // The offsets ahead of every descriptor are summed while the block is
+    // still being found, so only a select waits for the lane. The offset
+    // after the block is the one ahead of the next descriptor.
+    ahead[0] = running;
+    ahead[1] = running + skipped[0];
+    ahead[2] = running + skipped[0] + skipped[1];
+    ahead[3] = running + skipped[0] + skipped[1] + skipped[2];
+    ahead[4] = running + skipped[0] + skipped[1] + skipped[2] + skipped[3];
+
     address = lanes[96*lane +: 64];
     length  = lanes[96*lane+64 +: 32];
-    offset  = running + skipped;
+    offset  = ahead[lane];
     last    = {21'd0, address[11:0]} + {1'b0, length} - 33'd1;
 
     sgl_step.found         = block != '0;
     sgl_step.more          = (block & ~(4'd1 << lane)) != '0;
     sgl_step.valid_after   = valid & ~(8'h11 << lane) & {4'hF, ~(4'hF >> (3 - lane))};
-    sgl_step.running_after = offset + length;
+    sgl_step.running_after = ahead[3'(lane) + 3'd1];
     sgl_step.frame         = address[63:12];
     sgl_step.pages         = last[32:12];
     sgl_step.start_dword   = address[11:2];
