@@ -33,6 +33,10 @@ set_design_rules -same_polarity
 set_thread_count 8
 read_rtl -top woodrush_psd {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Synthesis aims 120 ps inside the core period, which placement, the scan
+# flops and the tree's skew take back.
+set_clock_uncertainty -setup 150 [get_clocks core_clk]
 synthesize -stages $out_dir/stages
 
 # RESULTS
