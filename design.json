@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",
