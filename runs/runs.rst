@@ -63,3 +63,21 @@ before the clock tree.
      - not run
      - 55.7% of the core
      - P2_first_placement.rst
+   * - P4
+     - detailed placement
+     - -85.9
+     - -1.12
+     - not run
+     - not run
+     - not run
+     - 94,044 cells
+     - P4_insert_queue_head.rst
+   * - P5
+     - detailed placement
+     - -48.9
+     - -1.00
+     - not run
+     - not run
+     - not run
+     - 97,287 cells, 27,592 um2, 56% of the core
+     - P4_insert_queue_head.rst
