@@ -376,6 +376,35 @@ needs two free entries. A walked Segment descriptor moves its own entry on to
 the next segment, so only a next segment that crosses a page needs a free
 entry. The block has 16 match entries.
 
+A walked PRP chain pointer takes a second entry (the lowest free one) for the
+next list page at once, even while the rest of its own page is still to be
+walked. The new entry covers the page entries still to be mapped at the chain
+pointer, from the pointer up to qword 511 at most, and continues their count
+*j*. The first entry is freed when its own page is done, and an entry that the
+chain pointer's beat completes counts as free for the new one. With no free
+entry the next page is not tracked and the command is flagged (``ARRAY_FULL``).
+A read of the next page is a list fetch of the new entry when its header is
+sampled at the fifth ``core_clk`` edge after the edge that sampled the beat
+holding the chain pointer, or later.
+
+Repeated chain elements. Every command slot keeps the address of the list page
+or segment that its entries were given last. This is the PRP2 or SGL1 list
+pointer when it takes an entry, and then each walked chain pointer or Segment
+or Last Segment descriptor that takes one. A walked chain pointer or segment
+descriptor whose address (bits 63:3) equals the one kept for its slot points
+to a list that is already tracked, so it takes no entry and nothing is
+flagged. Such a segment descriptor also frees its own entry, as the end of a
+segment does. A new command in the slot clears the kept address, and a
+chain pointer that takes no entry leaves it unchanged.
+
+The addresses are held in a single-port SRAM. It is read for every list
+completion beat that holds qword 511 of its page (PRP) or a segment descriptor
+(SGL), in the cycle after the third edge from the beat. A new address enters a
+one-word write buffer at the sixth edge after its beat and is written in the
+first cycle after that without a read. When another slot's address enters
+while it still waits, the waiting address is dropped and its slot takes its
+next chain element as new.
+
 List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
 a list fetch of that entry. If it overlaps two or more entries, the lowest
 entry is taken and the commands of the lowest two entries are flagged
@@ -385,13 +414,18 @@ Tags. A tracked fetch records its 10-bit tag. Every device read, tracked or
 not, ends a recorded fetch with the same 10-bit tag, which is then flagged
 (``LOST_FETCH``). A lost list fetch keeps its match entry, and a lost SQ fetch
 is flagged with its queue and CID 0. A tracked fetch whose tag bits 7:0 are
-recorded for a fetch with other tag bits 9:8 is not recorded (``TAG_ALIAS``,
-counted). The tag record has a four-deep write buffer; a tracked fetch that
-finds all four places in use in its cycle is not recorded (``BUFFER_FULL``,
-counted). When a request and a completion use the same tag in the same cycle,
-the request sees the records as they were before the cycle, and a new record
-wins over the completion clearing the old one. Completions with an unrecorded
-tag are ignored.
+recorded for a fetch with other tag bits 9:8 is not recorded (``TAG_ALIAS``).
+The tag record has a four-deep write buffer, and a tracked fetch that finds all
+four places in use in its cycle is not recorded either (``BUFFER_FULL``). Such
+a list fetch loses its elements, so the command of the entry it takes is
+flagged, after the ``DOUBLE_HIT`` flags of the same read. Such an SQ fetch
+names no command and is counted only. When a request and a completion use the
+same tag in the same cycle, the request sees the records as they were before
+the cycle, and a new record wins over the completion clearing the old one.
+Completions with an unrecorded tag are ignored. A completion is matched to
+the record of its read only when its first beat is sampled at the fourth
+``core_clk`` edge after the edge that sampled the read's header, or later. An
+earlier completion has no defined outcome.
 
 Walking a list fetch. A completion is checked on its first beat, and finds its
 first byte as the read's end less its Byte Count. Its data length is the
@@ -404,23 +438,21 @@ SGL). Elements outside the entry's bytes are ignored.
 
 * PRP: each element's place in the list follows from its address, so split
   completions of one or several reads may come in any order. The entry is done
-  when every element of its bytes has been walked; a chain pointer then moves
-  the entry to the next list page. Reads of a page that is fully walked and
-  waits for its chain pointer to be moved are ignored. An element read twice
-  is counted twice, so such a page can be taken as done before all its
-  elements have been walked.
+  and freed when every element of its bytes, the chain pointer included, has
+  been walked. An element read twice is counted twice, so such a page can be
+  taken as done before all its elements have been walked.
 * SGL: descriptors are walked in order. A completion whose first byte is not
   the entry's next descriptor ends the fetch as a drop (``OUT_OF_ORDER``). So
   does a completion for a segment's second page before the first page is
   done.
 
-Insert queue. Walked elements enter a 32-beat insert queue in chain-fetch order,
-one queue beat for each completion beat or command. A walked beat that finds
-the queue full is dropped with the rest of its list fetch. Its match entry,
-and the entry of a segment's second page, are freed and the command is
-flagged (``QUEUE_FULL``). A command's first inserts that find the queue full are
-dropped and the command is flagged (``QUEUE_FULL``), but its list pointer
-stays tracked.
+Insert queue. Walked elements enter a 32-beat insert queue in chain-fetch
+order, one queue beat for each completion beat or command. A walked beat that
+finds the queue full is dropped with the rest of its list fetch, and a chain
+pointer in it takes no entry. Its match entry, and the entry of a segment's
+second page, are freed and the command is flagged (``QUEUE_FULL``). A command's
+first inserts that find the queue full are dropped and the command is flagged
+(``QUEUE_FULL``), but its list pointer stays tracked.
 
 Register ring (north)
 ---------------------
@@ -617,10 +649,10 @@ in a cycle, so a ``DOUBLE_HIT`` counts once although it logs two flags.
      - yes, the old command
    * - 9
      - ``TAG_ALIAS``
-     - no
+     - list fetches only
    * - 10
      - ``BUFFER_FULL``
-     - no
+     - list fetches only
    * - 11
      - ``SQ_PARTIAL``
      - no

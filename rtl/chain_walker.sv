@@ -1,4 +1,4 @@
-// Completion port, completion checks, list walk lanes and chain pointer moves.
+// Completion port, completion checks, list walk lanes and next list pages.
 module chain_walker
   import woodrush_psd_pkg::*;
 #(
@@ -28,13 +28,6 @@ module chain_walker
   output logic [7:0]                 context_slot,
   input  logic [127:0]               context_data,
 
-  // NEXT-ADDRESS TABLE
-  output logic                       next_enable,
-  output logic                       next_write,
-  output logic [7:0]                 next_address,
-  output logic [63:0]                next_write_data,
-  input  logic [63:0]                next_read_data,
-
   // SQ BEATS FOR THE EXTRACTOR
   output logic [511:0]               port_payload,      // stage 1
   output logic                       sq_command,        // stage 3
@@ -48,11 +41,22 @@ module chain_walker
   output logic [4:0]                 push_entry,
   input  logic                       push_dropped,      // stage 6 beat found the queue full
   output logic [ENTRIES-1:0]         free_mask,
-  output logic                       segment_valid,     // next page of a new segment
+  output logic [ENTRIES-1:0]         release_mask,      // free_mask entries that the next page may take
+  output logic                       segment_valid,     // next page of a segment or PRP list
   output list_pointer_t              segment,
   output flag_t                      walk_flag,
 
-  // MATCH ENTRY UPDATE: WALK STATE, NEXT SEGMENT, OR NEXT LIST PAGE
+  // NEXT-ADDRESS TABLE
+  output logic                       next_read,         // stage 4, a chain element may be in the beat
+  output logic [7:0]                 next_read_slot,
+  input  logic                       next_stored_valid, // stage 6
+  input  logic [63:0]                next_stored,
+  output logic                       next_taken,        // stage 6 chain element taken as new
+  output logic                       next_own_entry,    // taken by the walked entry, no allocation
+  output logic [7:0]                 next_taken_slot,
+  output logic [63:0]                next_taken_address,
+
+  // MATCH ENTRY UPDATE: WALK STATE OR NEXT SEGMENT
   output logic                       update_write,
   output logic [4:0]                 update_entry,
   output logic                       update_span,
@@ -60,10 +64,7 @@ module chain_walker
   output logic [8:0]                 update_start_qword,
   output logic [8:0]                 update_end_qword,
   output logic [31:0]                update_offset,
-  output logic [9:0]                 update_walked,
-  output logic                       update_chained,
-  output logic                       update_moving,
-  output logic [9:0]                 update_next_pages
+  output logic [9:0]                 update_walked
 );
 
   // COMPLETION INFORMATION CARRIED WITH THE BEATS
@@ -218,6 +219,38 @@ module chain_walker
   assign context_read = beat3_valid & beat3_first & list_record;
   assign context_slot = entries[record.entry].slot;
 
+  // Beats that may hold a chain pointer or segment descriptor read the slot's
+  // next address at stage 4.
+  logic [9:0]  beat3_qword;
+  logic [13:0] beat3_bytes_left;
+  logic [7:0]  chain_lane3;
+  logic [3:0]  segment_lane3;
+
+  assign beat3_qword      = {1'b0, current3.first_qword} + {1'b0, beat3_index, 3'd0};
+  assign beat3_bytes_left = {1'b0, current3.data_bytes} - {2'b00, beat3_index, 6'd0};
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      chain_lane3[l] = ~beat3_bytes_left[13] & (beat3_bytes_left[12:0] >= 13'(8 * (l + 1)))
+                     & (beat3_qword + 10'(l) == 10'd511);
+    end
+    for (int d = 0; d < 4; d++) begin
+      segment_lane3[d] = ~beat3_bytes_left[13] & (beat3_bytes_left[12:0] >= 13'(16 * (d + 1)))
+                       & (payload3[128*d+125 +: 3] == 3'b001);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      next_read <= 1'b0;
+    end else begin
+      next_read <= beat3_valid
+                 & (((current3.kind == FETCH_PRP) & (|chain_lane3))
+                  | ((current3.kind == FETCH_SGL) & (|segment_lane3)));
+    end
+    next_read_slot <= entries[current3.entry].slot;
+  end
+
   // STAGE 4
   logic         beat4_valid;
   logic         beat4_first;
@@ -267,14 +300,11 @@ module chain_walker
   logic [7:0]   prp_lanes5;
   logic [3:0]   sgl_lanes5;
   logic [31:0]  command_length;
-  logic [4:0]   mover_entry;
-  logic         beat4_list;
   logic [4:0]   index4;
   logic [4:0]   index5;
   match_entry_t entry5;
 
-  assign beat4_list = beat4_valid & ((info4.kind == FETCH_PRP) | (info4.kind == FETCH_SGL));
-  assign index4     = beat4_list ? info4.entry : mover_entry;
+  assign index4 = info4.entry;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -301,10 +331,9 @@ module chain_walker
   logic               walk6_span;          // new segment
   logic [9:0]         walk6_walked;
   logic [31:0]        walk6_offset;
-  logic               walk6_chained;
-  logic               walk6_moving;
+  logic               walk6_chain;         // PRP chain pointer walked
   logic [9:0]         walk6_next_pages;
-  logic [63:0]        walk6_segment_address;
+  logic [63:0]        walk6_pointer;       // chain pointer or segment address
   logic [31:0]        walk6_segment_length;
   logic               walk6_has_successor;
   logic [4:0]         walk6_successor;
@@ -319,8 +348,6 @@ module chain_walker
   logic        written_span;
   logic [9:0]  written_walked;
   logic [31:0] written_offset;
-  logic        written_chained;
-  logic [9:0]  written_next_pages;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -332,8 +359,6 @@ module chain_walker
     written_span       <= update_span;
     written_walked     <= update_walked;
     written_offset     <= update_offset;
-    written_chained    <= update_chained;
-    written_next_pages <= update_next_pages;
   end
 
   match_entry_t entry;
@@ -352,28 +377,23 @@ module chain_walker
   assign pending_walk = walk6_valid & ~walk6_span & (walk6_entry == index5);
   assign recent_walk  = written_valid & ~written_span & (written_entry == index5);
 
-  // A beat whose entry ends, moves or takes a new span at the next edge is
-  // behind its fetch and is not walked.
-  assign pending_end  = (walk6_valid & (walk6_entry == index5) & (walk6_span | walk6_moving))
+  // A beat whose entry ends or takes a new span at the next edge is behind its
+  // fetch and is not walked.
+  assign pending_end  = (walk6_valid & (walk6_entry == index5) & walk6_span)
                       | free6[index5];
 
   always_comb begin
     entry            = entry5;
     entry.valid      = entries[index5].valid;
     entry.generation = entries[index5].generation;
-    entry.moving     = entries[index5].moving;
     if (pending_walk) begin
-      entry.waiting    = 1'b0;
-      entry.walked     = walk6_walked;
-      entry.offset     = walk6_offset;
-      entry.chained    = walk6_chained;
-      entry.next_pages = walk6_next_pages;
+      entry.waiting = 1'b0;
+      entry.walked  = walk6_walked;
+      entry.offset  = walk6_offset;
     end else if (recent_walk) begin
-      entry.waiting    = 1'b0;
-      entry.walked     = written_walked;
-      entry.offset     = written_offset;
-      entry.chained    = written_chained;
-      entry.next_pages = written_next_pages;
+      entry.waiting = 1'b0;
+      entry.walked  = written_walked;
+      entry.offset  = written_offset;
     end
   end
 
@@ -382,7 +402,6 @@ module chain_walker
   assign next_qword  = {1'b0, entry.start_qword} + entry.walked;
   assign entry_live  = entry.valid
                      & (entry.generation == info5.generation)
-                     & ~entry.moving
                      & ~pending_end
                      & (entry.sgl == (info5.kind == FETCH_SGL));
 
@@ -506,19 +525,19 @@ module chain_walker
   // WALK RESULT
   logic [9:0] walked_next;
   logic       walk_done;
-  logic       chained_next;
+  logic       prp_walk_chain;
   logic       sgl_finish;
   logic       prp_finish;
   logic       activate;
   logic       drop;
 
-  assign walked_next  = entry.walked + (entry.sgl ? {5'd0, sgl_count, 1'b0} : {6'd0, prp_count});
-  assign walk_done    = walked_next >= span_length;
-  assign chained_next = entry.chained | (|prp_chain);
-  assign drop         = drop_bad | drop_order | (walking & entry.sgl & sgl_bad_type);
-  assign sgl_finish   = walking & entry.sgl & ~sgl_segment & ~sgl_bad_type & walk_done;
-  assign prp_finish   = walking & ~entry.sgl & walk_done & ~chained_next;
-  assign activate     = sgl_finish & entry.has_successor;
+  assign walked_next    = entry.walked + (entry.sgl ? {5'd0, sgl_count, 1'b0} : {6'd0, prp_count});
+  assign walk_done      = walked_next >= span_length;
+  assign prp_walk_chain = walking & ~entry.sgl & (|prp_chain);
+  assign drop           = drop_bad | drop_order | (walking & entry.sgl & sgl_bad_type);
+  assign sgl_finish     = walking & entry.sgl & ~sgl_segment & ~sgl_bad_type & walk_done;
+  assign prp_finish     = walking & ~entry.sgl & walk_done;
+  assign activate       = sgl_finish & entry.has_successor;
 
   // Queue beat
   always_comb begin
@@ -560,14 +579,19 @@ module chain_walker
 
   // STAGE 6: ENTRY UPDATE
   // The walk state, frees and flags of a beat are registered and written at
-  // the next edge; a segment descriptor's span is worked out here.
+  // the next edge; the span of a next segment or list page is worked out here.
+  // The chain pointer or segment address is chosen by the entry's type before
+  // the register, so the next-address compare and the allocation start from a
+  // flop. Only the one that stage 6 acts on is ever used.
   always_ff @(posedge clock) begin
     if (reset) begin
       walk6_valid <= 1'b0;
+      walk6_chain <= 1'b0;
       free6       <= '0;
       flag6       <= '0;
     end else begin
       walk6_valid <= walking | activate;
+      walk6_chain <= prp_walk_chain;
       free6       <= '0;
       if (drop || sgl_finish || prp_finish) begin
         free6[info5.entry] <= 1'b1;
@@ -581,10 +605,8 @@ module chain_walker
     walk6_span            <= ~activate & entry.sgl & sgl_segment;
     walk6_walked          <= activate ? 10'd0 : walked_next;
     walk6_offset          <= entry.sgl ? sgl_offset : entry.offset;
-    walk6_chained         <= ~activate & chained_next;
-    walk6_moving          <= ~entry.sgl & walk_done & chained_next;
-    walk6_next_pages      <= (|prp_chain) ? prp_next_pages : entry.next_pages;
-    walk6_segment_address <= segment_address;
+    walk6_next_pages      <= prp_next_pages;
+    walk6_pointer         <= entry.sgl ? segment_address : prp_pointer;
     walk6_segment_length  <= segment_length;
     walk6_has_successor   <= entry.has_successor;
     walk6_successor       <= entry.successor;
@@ -604,16 +626,24 @@ module chain_walker
   logic        segment_cross;
   logic        retarget;
 
-  assign segment_bad   = (walk6_segment_address[3:0] != '0) | (walk6_segment_length == '0);
-  assign segment_last  = {21'd0, walk6_segment_address[11:0]} + {1'b0, walk6_segment_length} - 33'd1;
+  assign segment_bad   = (walk6_pointer[3:0] != '0) | (walk6_segment_length == '0);
+  assign segment_last  = {21'd0, walk6_pointer[11:0]} + {1'b0, walk6_segment_length} - 33'd1;
   assign segment_cross = segment_last[32:12] != '0;
   assign retarget      = walk6_valid & walk6_span & ~segment_bad;
 
+  // Next list already given to the slot's entries
+  logic repeated;
+  logic span_repeated;
+
+  assign repeated      = next_stored_valid & (walk6_pointer[63:3] == next_stored[63:3]);
+  assign span_repeated = retarget & repeated;
+
   // A bad segment pointer ends the command's tracking; a new segment ends
-  // the old one's linked next page.
+  // the old one's linked next page. A repeated segment ends its entry as if
+  // the segment were done.
   always_comb begin
     free_mask = free6;
-    if (walk6_valid && walk6_span && segment_bad) begin
+    if ((walk6_valid && walk6_span && segment_bad) || span_repeated) begin
       free_mask[walk6_entry] = 1'b1;
     end
     if (walk6_valid && walk6_span && walk6_has_successor) begin
@@ -631,119 +661,54 @@ module chain_walker
     end
   end
 
-  // Next page of a new segment
+  // Next list page at a walked PRP chain pointer. Its entries run from the
+  // pointer for the pages left there, to the end of the page at most.
+  logic [9:0]  chain_end;
+  logic [31:0] chain_offset;
+
+  assign chain_end    = {1'b0, walk6_pointer[11:3]} + walk6_next_pages - 10'd1;
+  assign chain_offset = walk6_offset + {11'd0, ~walk6_pointer[11:3], 12'd0};
+
+  // Next page of a segment or of a PRP list
+  // A chain pointer in a beat that found the queue full is dropped with it and
+  // takes no entry. The entry of a page that ends with its chain pointer counts
+  // as free, so a full array can still move the list on.
   always_comb begin
-    segment                = '0;
-    segment.next_only      = 1'b1;
-    segment.sgl            = 1'b1;
-    segment.slot           = walk6_slot;
-    segment.command_id     = walk6_command_id;
-    segment.queue          = walk6_queue;
-    segment.frame          = walk6_segment_address[63:12];
-    segment.next_end_qword = (segment_last[32:13] != '0) ? 9'd511 : segment_last[11:3];
-    segment.link_entry     = walk6_entry;
-    segment.long_segment   = segment_last[32:13] != '0;
-  end
-
-  assign segment_valid = retarget & segment_cross;
-
-  // CHAIN POINTER WRITE
-  logic        chain_valid;
-  logic [7:0]  chain_slot;
-  logic [63:0] chain_pointer;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      chain_valid <= 1'b0;
+    segment            = '0;
+    segment.slot       = walk6_slot;
+    segment.command_id = walk6_command_id;
+    segment.queue      = walk6_queue;
+    segment.link_entry = walk6_entry;
+    segment.frame      = walk6_pointer[63:12];
+    if (walk6_chain) begin
+      segment.start_qword = walk6_pointer[11:3];
+      segment.end_qword   = chain_end[9] ? 9'd511 : chain_end[8:0];
+      segment.offset      = chain_offset;
     end else begin
-      chain_valid <= walking & ~entry.sgl & (|prp_chain);
-    end
-    chain_slot    <= entry.slot;
-    chain_pointer <= prp_pointer;
-  end
-
-  // CHAIN MOVES
-  // The lowest entry whose list page is walked reads its chain pointer back
-  // and takes the next list page in place, with a new generation. Its entry is
-  // read through stage 5 when no list beat is there, and it writes in stage 6
-  // when no beat update is there.
-  logic [ENTRIES-1:0] moving_vector;
-  logic [4:0]         moving_index;
-  logic               mover_issue;
-  logic               mover_reading;
-  logic               mover_ready;
-  logic [2:0]         mover_generation;
-  logic [63:0]        mover_pointer;
-  logic               mover_current;
-  logic               mover_go;
-  logic [9:0]         mover_end;
-  logic               move6_valid;
-  logic [4:0]         move6_entry;
-  logic [51:0]        move6_frame;
-  logic [8:0]         move6_start_qword;
-  logic [8:0]         move6_end_qword;
-  logic [31:0]        move6_offset;
-
-  always_comb begin
-    moving_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      moving_vector[i] = entries[i].valid & entries[i].moving;
-      if (moving_vector[i]) begin
-        moving_index = 5'(i);
-      end
+      segment.next_only      = 1'b1;
+      segment.sgl            = 1'b1;
+      segment.next_end_qword = (segment_last[32:13] != '0) ? 9'd511 : segment_last[11:3];
+      segment.long_segment   = segment_last[32:13] != '0;
     end
   end
 
-  assign mover_current = entry.valid & entry.moving & (entry.generation == mover_generation)
-                       & (index5 == mover_entry);
-  assign mover_go      = mover_ready & ~beat5_list & mover_current;
-  assign mover_issue   = ~mover_reading & ~mover_ready & ~move6_valid & (|moving_vector) & ~chain_valid;
-  assign mover_end     = {1'b0, mover_pointer[11:3]} + entry.next_pages - 10'd1;
+  assign segment_valid = ~repeated & ((retarget & segment_cross) | (walk6_chain & ~push_dropped));
+  assign release_mask  = walk6_chain ? free6 : '0;
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      mover_reading <= 1'b0;
-      mover_ready   <= 1'b0;
-      move6_valid   <= 1'b0;
-    end else begin
-      mover_reading <= mover_issue;
-      mover_ready   <= mover_reading | (mover_ready & ~mover_go & (beat5_list | mover_current | (index5 != mover_entry)));
-      move6_valid   <= mover_go;
-    end
-    if (mover_issue) begin
-      mover_entry      <= moving_index;
-      mover_generation <= entries[moving_index].generation;
-    end
-    if (mover_reading) begin
-      mover_pointer <= next_read_data;
-    end
-    move6_entry       <= mover_entry;
-    move6_frame       <= mover_pointer[63:12];
-    move6_start_qword <= mover_pointer[11:3];
-    move6_end_qword   <= mover_end[9] ? 9'd511 : mover_end[8:0];
-    move6_offset      <= entry.offset + {11'd0, 9'd511 - mover_pointer[11:3], 12'd0};
-  end
+  // NEXT ADDRESS TAKEN
+  assign next_taken         = ~repeated & (retarget | (walk6_chain & ~push_dropped));
+  assign next_own_entry     = walk6_span;
+  assign next_taken_slot    = walk6_slot;
+  assign next_taken_address = {walk6_pointer[63:3], 3'b000};
 
   // UPDATE BUS
-  // A mover stage 6 never meets a beat update: the mover passes stage 5 only
-  // in a cycle without a list beat there.
-  assign update_write       = (walk6_valid & (~walk6_span | ~segment_bad)) | move6_valid;
-  assign update_entry       = move6_valid ? move6_entry : walk6_entry;
-  assign update_span        = move6_valid | walk6_span;
-  assign update_frame       = move6_valid ? move6_frame : walk6_segment_address[63:12];
-  assign update_start_qword = move6_valid ? move6_start_qword : walk6_segment_address[11:3];
-  assign update_end_qword   = move6_valid ? move6_end_qword
-                            : segment_cross ? 9'd511 : segment_last[11:3];
-  assign update_offset      = move6_valid ? move6_offset : walk6_offset;
+  assign update_write       = walk6_valid & (~walk6_span | ~segment_bad) & ~span_repeated;
+  assign update_entry       = walk6_entry;
+  assign update_span        = walk6_span;
+  assign update_frame       = walk6_pointer[63:12];
+  assign update_start_qword = walk6_pointer[11:3];
+  assign update_end_qword   = segment_cross ? 9'd511 : segment_last[11:3];
+  assign update_offset      = walk6_offset;
   assign update_walked      = walk6_walked;
-  assign update_chained     = walk6_chained;
-  assign update_moving      = walk6_moving;
-  assign update_next_pages  = walk6_next_pages;
-
-  // NEXT-ADDRESS PORT
-  assign next_enable     = chain_valid | mover_issue;
-  assign next_write      = chain_valid;
-  assign next_address    = chain_valid ? chain_slot : entries[moving_index].slot;
-  assign next_write_data = chain_pointer;
 
 endmodule

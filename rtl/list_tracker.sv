@@ -68,11 +68,9 @@ module list_tracker
   logic [8:0]                 update_end_qword;
   logic [31:0]                update_offset;
   logic [9:0]                 update_walked;
-  logic                       update_chained;
-  logic                       update_moving;
-  logic [9:0]                 update_next_pages;
   logic [ENTRIES-1:0]         free_mask;
   logic [ENTRIES-1:0]         walk_free_mask;
+  logic [ENTRIES-1:0]         release_mask;
   logic [ENTRIES-1:0]         reuse_free_mask;
   logic [ENTRIES-1:0]         drop_free_mask;
   match_entry_t [ENTRIES-1:0] entries;
@@ -93,6 +91,7 @@ module list_tracker
     .lookup_second_entry (lookup_second_entry),
     .alloc_valid         (alloc_valid),
     .alloc               (alloc),
+    .release_mask        (release_mask),
     .alloc_granted       (alloc_granted),
     .update_write        (update_write),
     .update_entry        (update_entry),
@@ -102,9 +101,6 @@ module list_tracker
     .update_end_qword    (update_end_qword),
     .update_offset       (update_offset),
     .update_walked       (update_walked),
-    .update_chained      (update_chained),
-    .update_moving       (update_moving),
-    .update_next_pages   (update_next_pages),
     .free_mask           (free_mask),
     .entries             (entries),
     .used                (match_entries_used)
@@ -167,11 +163,6 @@ module list_tracker
   logic [7:0]   context_write_slot;
   logic [127:0] context_write_data;
   logic [127:0] context_read_data;
-  logic         next_enable;
-  logic         next_write;
-  logic [7:0]   next_address;
-  logic [63:0]  next_write_data;
-  logic [63:0]  next_read_data;
   logic [511:0] port_payload;
   logic         sq_command;
   logic [3:0]   sq_command_queue;
@@ -184,6 +175,14 @@ module list_tracker
   logic         segment_valid;
   list_pointer_t segment;
   flag_t        walk_flag;
+  logic         next_read;
+  logic [7:0]   next_read_slot;
+  logic         next_stored_valid;
+  logic [63:0]  next_stored;
+  logic         next_taken;
+  logic         next_own_entry;
+  logic [7:0]   next_taken_slot;
+  logic [63:0]  next_taken_address;
 
   chain_walker #(
     .ENTRIES (ENTRIES)
@@ -203,11 +202,6 @@ module list_tracker
     .context_read    (context_read),
     .context_slot    (context_read_slot),
     .context_data    (context_read_data),
-    .next_enable     (next_enable),
-    .next_write      (next_write),
-    .next_address    (next_address),
-    .next_write_data (next_write_data),
-    .next_read_data  (next_read_data),
     .port_payload    (port_payload),
     .sq_command      (sq_command),
     .sq_queue        (sq_command_queue),
@@ -218,9 +212,18 @@ module list_tracker
     .push_entry      (walk_push_entry),
     .push_dropped    (push_dropped),
     .free_mask       (walk_free_mask),
+    .release_mask    (release_mask),
     .segment_valid   (segment_valid),
     .segment         (segment),
     .walk_flag       (walk_flag),
+    .next_read          (next_read),
+    .next_read_slot     (next_read_slot),
+    .next_stored_valid  (next_stored_valid),
+    .next_stored        (next_stored),
+    .next_taken         (next_taken),
+    .next_own_entry     (next_own_entry),
+    .next_taken_slot    (next_taken_slot),
+    .next_taken_address (next_taken_address),
     .update_write        (update_write),
     .update_entry        (update_entry),
     .update_span         (update_span),
@@ -228,10 +231,7 @@ module list_tracker
     .update_start_qword  (update_start_qword),
     .update_end_qword    (update_end_qword),
     .update_offset       (update_offset),
-    .update_walked       (update_walked),
-    .update_chained      (update_chained),
-    .update_moving       (update_moving),
-    .update_next_pages   (update_next_pages)
+    .update_walked       (update_walked)
   );
 
   logic         extract_push_valid;
@@ -268,7 +268,7 @@ module list_tracker
     .extract_flag    (extract_flag)
   );
 
-  // CONTEXT AND NEXT-ADDRESS TABLES
+  // CONTEXT TABLE
   // A beat is either an SQ entry or a list beat, so the extractor's write and
   // the walker's read never fall in the same cycle.
   sram_256x128 u_context_table (
@@ -280,20 +280,11 @@ module list_tracker
     .read_data    (context_read_data)
   );
 
-  sram_256x64 u_next_address (
-    .clock        (clock),
-    .enable       (next_enable),
-    .write_enable (next_write),
-    .address      (next_address),
-    .write_data   (next_write_data),
-    .read_data    (next_read_data)
-  );
-
   // STAGE 6: QUEUE PUSH AND ALLOCATION
   // The walker and the extractor push from the same beat stage, and allocate
   // from the same stage one later, so at most one of them does so in a cycle.
-  // The beat is chosen by the extractor's early valid rather than the walk
-  // result, which settles late.
+  // The beat and the pointer are chosen by the extractor's early valids
+  // rather than the walk result, which settles late.
   logic          push_valid;
   logic          push_from_walk;
   queue_beat_t   push_beat;
@@ -317,7 +308,7 @@ module list_tracker
   end
 
   assign alloc_valid = segment_valid | extract_alloc_ready;
-  assign alloc       = segment_valid ? segment : extract_pointer;
+  assign alloc       = extract_alloc_ready ? extract_pointer : segment;
 
   logic queue_drop;
 
@@ -348,8 +339,131 @@ module list_tracker
     .beats_used       (queue_beats_used)
   );
 
+  // NEXT-ADDRESS TABLE
+  // Each slot holds the address of the list page or segment its entries were
+  // given last. Reads come at a fixed stage and win the port; writes wait in
+  // a one-word buffer for a free cycle.
+  logic         address_write;
+  logic [7:0]   address_write_slot;
+  logic [63:0]  address_write_data;
+
+  assign address_write      = (extract_alloc_ready & alloc_granted)
+                            | (next_taken & (next_own_entry | alloc_granted));
+  assign address_write_slot = extract_alloc_ready ? extract_pointer.slot : next_taken_slot;
+  assign address_write_data = extract_alloc_ready ? {extract_pointer.frame, extract_pointer.start_qword, 3'b000}
+                                                  : next_taken_address;
+
+  logic         waiting_valid;
+  logic [7:0]   waiting_slot;
+  logic [63:0]  waiting_data;
+  logic [255:0] address_valid;
+  logic         waiting_hit;
+  logic         table_read;
+  logic         waiting_written;
+  logic         waiting_lost;
+
+  assign waiting_hit     = waiting_valid & (waiting_slot == next_read_slot);
+  assign table_read      = next_read & address_valid[next_read_slot] & ~waiting_hit;
+  assign waiting_written = waiting_valid & ~table_read;
+  assign waiting_lost    = address_write & waiting_valid & ~waiting_written
+                         & (waiting_slot != address_write_slot);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      waiting_valid <= 1'b0;
+    end else if (address_write) begin
+      waiting_valid <= 1'b1;
+    end else if (waiting_written) begin
+      waiting_valid <= 1'b0;
+    end
+    if (address_write) begin
+      waiting_slot <= address_write_slot;
+      waiting_data <= address_write_data;
+    end
+  end
+
+  // A word is valid from its write until a new command takes the slot. A word
+  // that lost its place in the buffer is dropped, so the slot takes its next
+  // chain element as new.
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < 256; i++) begin
+      if (reset || (context_write && context_write_slot == 8'(i))) begin
+        address_valid[i] <= 1'b0;
+      end else if (address_write && address_write_slot == 8'(i)) begin
+        address_valid[i] <= 1'b1;
+      end else if (waiting_lost && waiting_slot == 8'(i)) begin
+        address_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  logic [63:0] table_data;
+
+  sram_256x64 u_next_address (
+    .clock        (clock),
+    .enable       (table_read | waiting_valid),
+    .write_enable (~table_read),
+    .address      (table_read ? next_read_slot : waiting_slot),
+    .write_data   (waiting_data),
+    .read_data    (table_data)
+  );
+
+  // Read result, kept current with the writes of the two cycles it takes
+  logic        stored_pending;
+  logic        stored_read;
+  logic [7:0]  stored_slot;
+  logic [63:0] stored_data;
+  logic        write_here;
+  logic        write_late;
+
+  assign write_here = address_write & (address_write_slot == next_read_slot);
+  assign write_late = address_write & (address_write_slot == stored_slot);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      stored_pending    <= 1'b0;
+      next_stored_valid <= 1'b0;
+    end else begin
+      stored_pending    <= next_read;
+      next_stored_valid <= stored_pending
+                         & ~(context_write & (context_write_slot == stored_slot))
+                         & (write_late
+                          | (address_valid[stored_slot] & ~(waiting_lost & (waiting_slot == stored_slot))));
+    end
+    stored_read <= table_read & ~write_here;
+    stored_slot <= next_read_slot;
+    stored_data <= write_here ? address_write_data : waiting_data;
+    next_stored <= write_late ? address_write_data : stored_read ? table_data : stored_data;
+  end
+
+  // REFUSED LIST FETCHES
+  // The tag table reports an alias or a full write buffer one edge after the
+  // read, so the command of the read's entry is kept for that edge.
+  logic        refused_list;
+  logic [3:0]  refused_queue;
+  logic [15:0] refused_command_id;
+
+  always_ff @(posedge clock) begin
+    refused_list       <= ~sq_hit;
+    refused_queue      <= entries[lookup_entry].queue;
+    refused_command_id <= entries[lookup_entry].command_id;
+  end
+
+  // SLOT REUSE FLAG
+  // The slot compare and the flag select do not fit in one cycle, so the old
+  // command's flag is registered first and reaches the log one edge later.
+  flag_t reuse_flag_late;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reuse_flag_late <= '0;
+    end else begin
+      reuse_flag_late <= reuse_flag;
+    end
+  end
+
   // FLAGS
-  flag_t [7:0] flag_source;
+  flag_t [8:0] flag_source;
 
   always_comb begin
     flag_source = '0;
@@ -377,7 +491,7 @@ module list_tracker
       flag_source[2].command_id = entries[lost_record.entry].command_id;
     end
 
-    flag_source[3] = reuse_flag;
+    flag_source[3] = reuse_flag_late;
     flag_source[4] = walk_flag;
     flag_source[5] = extract_flag;
 
@@ -390,6 +504,11 @@ module list_tracker
     flag_source[7].reason     = alloc_granted ? REASON_LONG_SEGMENT : REASON_ARRAY_FULL;
     flag_source[7].queue      = alloc.queue;
     flag_source[7].command_id = alloc.command_id;
+
+    flag_source[8].valid      = (alias_pulse | buffer_full_pulse) & refused_list;
+    flag_source[8].reason     = alias_pulse ? REASON_TAG_ALIAS : REASON_BUFFER_FULL;
+    flag_source[8].queue      = refused_queue;
+    flag_source[8].command_id = refused_command_id;
   end
 
   // Two flags a cycle reach the log; a third in the same cycle is counted only.
@@ -397,7 +516,7 @@ module list_tracker
 
   always_comb begin
     flag_next = '0;
-    for (int i = 7; i >= 0; i--) begin
+    for (int i = 8; i >= 0; i--) begin
       if (flag_source[i].valid) begin
         flag_next[1] = flag_next[0];
         flag_next[0] = flag_source[i];
@@ -410,7 +529,7 @@ module list_tracker
 
   always_comb begin
     event_next = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       if (flag_source[i].valid) begin
         event_next[flag_source[i].reason] = 1'b1;
       end

@@ -22,6 +22,7 @@ module match_array
   // ALLOCATION
   input  logic                       alloc_valid,
   input  list_pointer_t              alloc,
+  input  logic [ENTRIES-1:0]         release_mask,   // ending at this edge, free for the allocation
   output logic                       alloc_granted,
 
   // WALK STATE, OR A NEW SPAN WITH A NEW GENERATION
@@ -33,9 +34,6 @@ module match_array
   input  logic [8:0]                 update_end_qword,
   input  logic [31:0]                update_offset,
   input  logic [9:0]                 update_walked,
-  input  logic                       update_chained,
-  input  logic                       update_moving,
-  input  logic [9:0]                 update_next_pages,
 
   input  logic [ENTRIES-1:0]         free_mask,
 
@@ -145,7 +143,7 @@ module match_array
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      free_vector[i] = ~entries[i].valid;
+      free_vector[i] = ~entries[i].valid | release_mask[i];
     end
     free_first = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
@@ -169,8 +167,9 @@ module match_array
   assign next_frame = alloc.frame + 52'd1;
 
   // ENTRY UPDATE
-  // An allocation only takes a free entry and an update only reaches an entry
-  // in use, so at most one of them writes an entry at a time.
+  // An allocation takes a free entry and an update reaches an entry in use.
+  // Where an ending entry is taken again, the allocation wins over the walk
+  // update of the same edge.
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     logic first_here;
     logic next_here;
@@ -228,10 +227,7 @@ module match_array
     logic [8:0]  end_qword;
     logic [31:0] offset;
     logic        waiting;
-    logic        moving;
-    logic        chained;
     logic [9:0]  walked;
-    logic [9:0]  next_pages;
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -285,17 +281,12 @@ module match_array
 
     // A new span or allocation restarts the walk state.
     always_ff @(posedge state_clock) begin
-      offset     <= alloc_here ? alloc.offset : update_offset;
-      next_pages <= update_next_pages;
+      offset <= alloc_here ? alloc.offset : update_offset;
       if (alloc_here || update_span) begin
         waiting <= next_here;
-        moving  <= 1'b0;
-        chained <= 1'b0;
         walked  <= '0;
       end else begin
         waiting <= 1'b0;
-        moving  <= update_moving;
-        chained <= update_chained;
         walked  <= update_walked;
       end
     end
@@ -311,11 +302,11 @@ module match_array
       command_id:    command_id,
       queue:         queue,
       waiting:       waiting,
-      moving:        moving,
-      chained:       chained,
+      moving:        1'b0,
+      chained:       1'b0,
       walked:        walked,
       offset:        offset,
-      next_pages:    next_pages,
+      next_pages:    '0,
       has_successor: has_successor,
       successor:     successor
     };
