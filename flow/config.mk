@@ -25,10 +25,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LIB_DIR)/asap7
 
 # FLOORPLAN
 # The outline holds cells and macros at 54% on a core 1.3 times as tall as
-# wide. scripts/outline.py derives it from the synthesized netlist: 18,493 um2
+# wide. scripts/outline.py derives it from the synthesized netlist: 19,014 um2
 # of cells (scan flops counted as SDFHx1) and 8,076 um2 of macros.
-export DIE_AREA = 0 0 198.882 257.31
-export CORE_AREA = 2.16 2.16 196.722 255.15
+export DIE_AREA = 0 0 200.772 259.74
+export CORE_AREA = 2.16 2.16 198.612 257.58
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/macro_place.tcl
