@@ -55,7 +55,13 @@ set_false_path -hold -from [get_ports test_mode]
 # SCAN ENABLE
 # scan_enable changes only between shift and capture, and shift runs on
 # scan_clk at 10 ns, as the shift mode times it. Here it would be held to the
-# Gen5 period on its way to every scan flop, so its paths get the ten Gen5
-# periods of one shift cycle.
-set_multicycle_path 10 -setup -from [get_ports scan_enable]
-set_multicycle_path 9 -hold -from [get_ports scan_enable]
+# Gen5 period on its way to every core scan flop, so those paths get the ten
+# Gen5 periods of one shift cycle. The ring flops already see their own 10 ns
+# clock, and a multicycle there moved their hold check 80 ns late.
+set_multicycle_path 10 -setup -from [get_ports scan_enable] -to [get_clocks core_clk]
+set_multicycle_path 9 -hold -from [get_ports scan_enable] -to [get_clocks core_clk]
+
+# The ring flops capture scan_enable on ring_clk, which the flow does not
+# relate to core_clk. One Gen5 period bounds that path as the crossings are
+# bounded.
+set_max_delay 1000 -from [get_ports scan_enable] -to [get_clocks ring_clk]

@@ -46,3 +46,28 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/layer_rc.tcl
+
+# CLOCK TREE
+# The tree is built of SLVT buffers, which keeps its insertion delay short
+# while the registers stay LVT. The tree builder spends skew on data paths
+# unless -max_skew bounds it, and 50 ps leaves room under the 80 ps limit for
+# routing and the other modes.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 50
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) -max_skew $(CTS_MAX_SKEW) \
+  -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL = $(FLOW_ROOT)/cts_prepare.tcl
+
+# Port delays follow the tree, so the constraints are read again once it is
+# built, and setup and hold are repaired after that in the hook. The flow
+# erases SDC_FILE before the hook runs, so the path goes under its own name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/cts_repair.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/route_layers.tcl

@@ -24,10 +24,15 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
+# Once the tree is built, the port delays refer to register clock pins behind
+# the mux select, and the stock metrics' report_checks -from runs without end.
+LATE_LAYOUT_MAKE = $(LAYOUT_MAKE) SKIP_REPORT_METRICS=1
+
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-defs layout-picture layout-check layout-elapsed
+.PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-global-route \
+  layout-detail-route layout-route layout-final layout-timing layout-defs layout-picture layout-check layout-elapsed
 
 layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS)
@@ -45,6 +50,44 @@ layout-place:
 	STAGE_ODB=$(LAYOUT_RESULTS)/3_5_place_dp.odb STAGE_DEF=$(LAYOUT_RESULTS)/3_5_place_dp.def \
 	  STAGE_NETLIST=$(LAYOUT_RESULTS)/3_place.v \
 	  $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl
+
+# The clock tree stage writes its netlist too, for the equivalence check after
+# the tree and its repairs.
+layout-cts:
+	$(LATE_LAYOUT_MAKE) do-cts
+	STAGE_ODB=$(LAYOUT_RESULTS)/4_cts.odb STAGE_DEF=$(LAYOUT_RESULTS)/4_cts.def \
+	  STAGE_NETLIST=$(LAYOUT_RESULTS)/4_cts.v \
+	  $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl
+
+layout-global-route:
+	$(LATE_LAYOUT_MAKE) do-5_1_grt
+	$(MAKE) -f $(FLOW_DIR)/flow.mk layout-defs LAYOUT_STAGES=5_1_grt
+
+layout-detail-route:
+	$(LATE_LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) -f $(FLOW_DIR)/flow.mk layout-defs LAYOUT_STAGES="5_2_route 5_route"
+
+layout-route: layout-global-route
+	$(MAKE) -f $(FLOW_DIR)/flow.mk layout-detail-route
+
+layout-final:
+	$(LATE_LAYOUT_MAKE) do-finish
+	STAGE_ODB=$(LAYOUT_RESULTS)/6_final.odb STAGE_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	  STAGE_NETLIST=$(LAYOUT_RESULTS)/6_final.v \
+	  $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl
+
+# Slack of a stage at each corner, one corner a session, from the extracted
+# parasitics where the stage has them
+LAYOUT_TIMING_STAGE ?= 4_cts
+layout-timing:
+	for corner in slow fast; do \
+	  CORNER_NAME=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    STAGE_ODB=$(LAYOUT_RESULTS)/$(LAYOUT_TIMING_STAGE).odb \
+	    STAGE_SDC=$(LAYOUT_SDC) STAGE_SPEF=$(LAYOUT_RESULTS)/$(LAYOUT_TIMING_STAGE).spef \
+	    $(or $(OPENROAD_EXE),openroad) -threads $(LAYOUT_THREADS) -no_init -exit $(FLOW_DIR)/report_corner.tcl \
+	    > $(LAYOUT_LOGS)/$(LAYOUT_TIMING_STAGE).$$corner.timing.log 2>&1 || exit 1; \
+	  grep -E '^(timing|  setup|  hold)' $(LAYOUT_LOGS)/$(LAYOUT_TIMING_STAGE).$$corner.timing.log; \
+	done
 
 LAYOUT_STAGES ?= $(FLOORPLAN_STAGES) $(PLACE_STAGES)
 layout-defs:

@@ -1,0 +1,177 @@
+# CAPTURE PORTS
+# The mux sits right behind the capture clock pins, so the buffer that the
+# tree builder puts on a capture port only adds a stage ahead of the mux. Each
+# port buffer that drives a clock gate's clock pin is taken out again.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[regexp {^ICG} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend port_buffers [$buffer getName]
+      break
+    }
+  }
+}
+if {[llength $port_buffers] > 0} {
+  utl::info FLW 945 "capture port buffers taken out: $port_buffers"
+  remove_buffers $port_buffers
+}
+
+# UNGATED TREE
+# Nets reached from the clock source through buffers and inverters alone. An
+# SRAM must never hang behind a clock gate.
+set source_pin [lindex [get_property [get_clocks core_clk] sources] 0]
+set ungated [dict create]
+set nets [list [[sta::sta_to_db_pin $source_pin] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    dict set ungated [$net getName] 1
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set output_net [$output getNet]
+        if {[$output isOutputSignal] && $output_net ne "NULL" && ![dict exists $ungated [$output_net getName]]} {
+          lappend next $output_net
+        }
+      }
+    }
+  }
+  set nets $next
+}
+
+proc ungated_clock_net {inst ungated} {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$clock_iterm getNet]
+  if {[dict exists $ungated [$net getName]]} {
+    return $net
+  }
+  return ""
+}
+
+# MACRO CLOCK PINS
+# Each SRAM hangs on the net above the leaf that clocks most of the registers
+# its outputs feed through buffers and inverters, through a copy of that leaf's
+# buffer beside its clock pin. A leaf buffer driving an SRAM pin of 25 fF as
+# well as its registers would clock both late. An SRAM whose outputs reach no
+# such register takes the leaf of the register nearest its clock pin.
+proc read_register_votes {macro ungated} {
+  set votes [dict create]
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set leaf [ungated_clock_net $inst $ungated]
+        if {$leaf ne ""} {
+          dict incr votes [$leaf getName]
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $votes
+}
+
+proc nearest_register_net {iterm ungated} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set best ""
+  set best_distance 1e30
+  foreach inst [[ord::get_db_block] getInsts] {
+    set leaf [ungated_clock_net $inst $ungated]
+    if {$leaf eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  return $best
+}
+
+foreach iterm $::macro_clock_pins {
+  set macro [$iterm getInst]
+  set votes [read_register_votes $macro $ungated]
+  if {[dict size $votes] > 0} {
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+    set leaf [$block findNet [lindex $ranked 0]]
+    set reason "[lindex $ranked 1] read registers"
+  } else {
+    set leaf [nearest_register_net $iterm $ungated]
+    set reason "the nearest ungated register"
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 944 "no ungated leaf net for [$macro getName]"
+  }
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  $iterm connect [[$leaf_buffer findITerm A] getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+    -load_pins [get_pins $pin_name] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name macro_clock -net_name macro_clock
+  utl::info FLW 943 "$pin_name beside [$leaf getName], the leaf of $reason"
+}
+
+# CONSTRAINTS
+# Port delays are set from the tree's mean arrival at the port registers, so
+# the flow's constraints are read again now that the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# TIMING REPAIR
+# The kit's hold buffers (HB*) are freed for this repair alone, in LVT. The
+# platform bars them with every *xp* cell, and without them hold repair takes
+# about twice the cells.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing_helper
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
