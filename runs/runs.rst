@@ -81,3 +81,21 @@ before the clock tree.
      - not run
      - 97,287 cells, 27,592 um2, 56% of the core
      - P4_insert_queue_head.rst
+   * - P6
+     - detailed placement
+     - -4.2
+     - -0.004
+     - not run
+     - not run
+     - not run
+     - 102,227 cells, 56.4% of the core
+     - P7_final_placement.rst
+   * - P7
+     - detailed placement
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 102,227 cells, 55.3% of the core
+     - P7_final_placement.rst
