@@ -46,7 +46,11 @@ set test_mode_share 0
 source [file join [file dirname [info script]] common.sdc]
 
 # TEST MODE
-# test_mode gets one Gen5 period from its pin, as the resets do.
+# test_mode gets one Gen5 period from its pin, as the resets do. Its input
+# delay drops the reference to the registers' mean clock arrival, which
+# after the tree would take that arrival off the period, on paths through the
+# reset bypass that end at register data pins.
+set_input_delay 0 -clock core_clk [get_ports test_mode]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]
 
 # test_mode has no hold check, because it is static in operation.
@@ -56,12 +60,14 @@ set_false_path -hold -from [get_ports test_mode]
 # scan_enable changes only between shift and capture, and shift runs on
 # scan_clk at 10 ns, as the shift mode times it. Here it would be held to the
 # Gen5 period on its way to every core scan flop, so those paths get the ten
-# Gen5 periods of one shift cycle. The ring flops already see their own 10 ns
-# clock, and a multicycle there moved their hold check 80 ns late.
+# Gen5 periods of one shift cycle.
 set_multicycle_path 10 -setup -from [get_ports scan_enable] -to [get_clocks core_clk]
 set_multicycle_path 9 -hold -from [get_ports scan_enable] -to [get_clocks core_clk]
 
-# The ring flops capture scan_enable on ring_clk, which the flow does not
-# relate to core_clk. One Gen5 period bounds that path as the crossings are
-# bounded.
-set_max_delay 1000 -from [get_ports scan_enable] -to [get_clocks ring_clk]
+# The ring flops capture scan_enable on ring_clk. scan_enable is budgeted
+# against core_clk, so the path would otherwise get the closest pair of edges,
+# one Gen5 period, less the ring clock's 300 ps of uncertainty. Counted in
+# launch (core_clk) periods, the setup check gets the same ten Gen5 periods as
+# the core flops, and the hold check goes back to the launch edge.
+set_multicycle_path 10 -setup -start -from [get_ports scan_enable] -to [get_clocks ring_clk]
+set_multicycle_path 9 -hold -start -from [get_ports scan_enable] -to [get_clocks ring_clk]
