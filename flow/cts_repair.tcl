@@ -149,6 +149,10 @@ foreach iterm $::macro_clock_pins {
   utl::info FLW 943 "$pin_name beside [$leaf getName], the leaf of $reason"
 }
 
+# SCAN ORDER
+# The chains are put in clock-leaf order now that the leaves exist.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # CONSTRAINTS
 # Port delays are set from the tree's mean arrival at the port registers, so
 # the flow's constraints are read again now that the tree stands.
@@ -159,6 +163,11 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# DESIGN REPAIR
+# The reorder joins scan inputs straight to their new drivers, so slew and
+# capacitance are repaired again before timing.
+repair_design_helper
 
 # TIMING REPAIR
 # The kit's hold buffers (HB*) are freed for this repair alone, in LVT. The
