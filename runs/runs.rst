@@ -99,3 +99,30 @@ before the clock tree.
      - not run
      - 102,227 cells, 55.3% of the core
      - P7_final_placement.rst
+   * - P8
+     - detailed placement
+     - -115.9
+     - -16.7
+     - not run
+     - not run
+     - not run
+     - 102,227 cells
+     - R1_first_route.rst
+   * - P9
+     - detailed placement
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 102,227 cells, 55.3% of the core
+     - R1_first_route.rst
+   * - R1
+     - detailed route and fill
+     - +39.7
+     - 0
+     - +3.6 ps (FF)
+     - 18 edges at global route
+     - 0
+     - 120,241 cells without fill
+     - R1_first_route.rst
