@@ -29,6 +29,20 @@ equivalence-placed:
 model:
 	$(MAKE) -C model
 
+# FULL PASS
+# Every level from a clean checkout to GDS, the project's own checks on the
+# final layout and netlist, and the whole sign-off run.
+FINAL_RESULTS = $(LAYOUT_RESULTS)
+signoff: place
+	$(MAKE) layout-cts layout-route layout-final layout-gds
+	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_CHECK_STAGE=final
+	$(MAKE) slvt SLVT_INPUT=$(FINAL_RESULTS)/6_final.def
+	$(MAKE) clock-tree CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v
+	$(MAKE) xprop XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v
+	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/woodrush_psd
+
 # CONTINUOUS INTEGRATION
 ci: bench-signoff place layout-check equivalence-placed early
 	@echo "5 passed, 0 failed"

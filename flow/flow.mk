@@ -32,7 +32,7 @@ FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_f
 PLACE_STAGES = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-global-route \
-  layout-detail-route layout-route layout-final layout-timing layout-defs layout-picture layout-check layout-elapsed
+  layout-detail-route layout-route layout-final layout-gds layout-timing layout-defs layout-picture layout-check layout-elapsed
 
 layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS)
@@ -75,6 +75,13 @@ layout-final:
 	STAGE_ODB=$(LAYOUT_RESULTS)/6_final.odb STAGE_DEF=$(LAYOUT_RESULTS)/6_final.def \
 	  STAGE_NETLIST=$(LAYOUT_RESULTS)/6_final.v \
 	  $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl
+
+# The merged GDS, and the final DEF and GDS under the names that the sign-off
+# configuration reads.
+layout-gds:
+	$(LATE_LAYOUT_MAKE) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_WORK)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_WORK)/final.gds
 
 # Slack of a stage at each corner, one corner a session, from the extracted
 # parasitics where the stage has them
