@@ -226,7 +226,7 @@ proc centre {insts} {
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
   set branch [odb::dbInst_create $block $lib_branch "scan_enable_branch_$chain"]
-  set branch_net [odb::dbNet_create $block "scan_enable_branch_$chain"]
+  set branch_net [odb::dbNet_create $block "scan_enable_branch_net_$chain"]
   [$branch findITerm A] connect $enable_net
   [$branch findITerm Y] connect $branch_net
   $branch setLocation {*}[centre $flops]
@@ -235,7 +235,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   for {set first 0} {$first < [llength $flops]} {incr first $enable_group} {
     set group [lrange $flops $first [expr {$first + $enable_group - 1}]]
     set leaf [odb::dbInst_create $block $lib_leaf "scan_enable_leaf_${chain}_$leaves"]
-    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_${chain}_$leaves"]
+    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_net_${chain}_$leaves"]
     [$leaf findITerm A] connect $branch_net
     [$leaf findITerm Y] connect $leaf_net
     $leaf setLocation {*}[centre $group]
