@@ -603,7 +603,9 @@ if {!$stitched && $stage eq "floorplan"} {
     if {![is_scan_flop $inst]} {
       continue
     }
+    # Repair after the tree may add hold buffers and inverter pairs.
     set net [[$inst findITerm SE] getNet]
+    set inversions 0
     for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $enable_net} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] {
@@ -611,12 +613,15 @@ if {!$stitched && $stage eq "floorplan"} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
         break
+      }
+      if {[regexp {^INV} [[$driver getMaster] getName]]} {
+        incr inversions
       }
       set net [[$driver findITerm A] getNet]
     }
-    if {$net ne $enable_net} {
+    if {$net ne $enable_net || $inversions % 2} {
       incr loose
     }
   }
