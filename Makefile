@@ -13,7 +13,7 @@ bench:
 	tb/run.sh
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 place: synth

@@ -50,7 +50,7 @@ were planned, because 31 core chains would exceed 1,000 flops each.
 ## Using the repository
 
 `make ci` is the test command; `.ci/run` calls it on a clean checkout. It runs
-the sign-off command's lock, design, bench and mutant checks, synthesis, the
+the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the
 flow through global placement with the floorplan check, the equivalence proof
 of the placed netlist against the RTL, and the sign-off command's early
 check on the placed layout.
