@@ -10,7 +10,7 @@ command ID, the queue and the byte offset of the transfer, a fixed six core
 cycles after the header came in.
 
 The block is one flat hard block in ASAP7 with seven fakeram macros and about
-95,000 standard cells. It runs at 1.0 GHz in Gen5 captures and at 500 MHz in
+102,000 standard cells. It runs at 1.0 GHz in Gen5 captures and at 500 MHz in
 Gen4 captures. We keep it flat because no path gets easier across a partition,
 while a partition would add abstract views, a shared IR budget and flat timing
 scripts. The level, the top module and the sign-off configuration are all named
@@ -46,15 +46,25 @@ completions returned to the device.
   table with the entry and the read's end offset in the list page. Each
   completion of that read finds its first byte as the end offset less its Byte
   Count, so split completions of several reads may interleave in any order.
+  The record reaches the tag table's write buffer and valid flops at the
+  fourth edge after the read's header was sampled, and a completion whose
+  first beat is sampled at that edge or later finds it by forwarding. This is
+  the completion gap of *Woodrush-PSD interface*, section Command tracking.
 * The chain walker walks a list completion eight PRP entries or four SGL
   descriptors per 512-bit beat. The walk state that changes along a list
-  (position, running byte offset, chain count, flags) is kept in the match
-  entry's flops. The walker reads the context table once per completion and
-  never writes it, which leaves the extractor as its only writer.
+  (elements walked, running byte offset, waiting for the first page) is kept
+  in the match entry's flops. The walker reads the context table once per
+  completion and never writes it, which leaves the extractor as its only
+  writer.
 * Walked elements enter the insert queue as whole beats, in chain-fetch order.
-  A chain pointer is written back as the next list address. For PRP this is
-  the last entry of a list page when more than one page is still unmapped
-  there, and for SGL a Segment or Last Segment descriptor.
+  A walked chain element points to the next list page or segment. For PRP
+  this is entry 511 of a list page when more than one page of the command is
+  still unmapped at it, and otherwise entry 511 is a data page. For SGL it is
+  a Segment or Last Segment descriptor. A PRP chain pointer takes a second
+  match entry for the next page at once (see Match array).
+* The next-address SRAM keeps, for each slot, the list address that its
+  entries were given last. A chain element that repeats it (the device read
+  the element twice) takes no second entry.
 * The insert engine expands each queued element into page inserts, one
   interval entry per page, and offers the interval table four candidates a
   cycle. In each cycle whose request port register holds no header the table
@@ -69,11 +79,15 @@ command or counted against its queue. The exact rules and reasons are in
 * A walked beat that finds the insert queue full is dropped with the rest of
   its list fetch. A command's first inserts that find it full are dropped, but
   the command's list pointer stays tracked.
-* A list pointer that finds no free match entry leaves its list untracked.
+* A list pointer or a walked PRP chain pointer that finds no free match
+  entry leaves its list page untracked and flags the command.
 * A read that overlaps two or more entries takes the lowest one and flags
   the commands of the lowest two.
-* A tracked read whose tag bits 7:0 are recorded with other bits 9:8, or that
-  finds the tag write buffer full, is not recorded.
+* A tracked read whose tag bits 7:0 are recorded with other bits 9:8
+  (``TAG_ALIAS``), or that finds the tag write buffer full (``BUFFER_FULL``),
+  is not recorded. Such a list fetch flags the command of its match entry,
+  because its elements are lost. Such an SQ fetch names no command and is
+  counted only.
 * A bad completion (status, poison, Lower Address, an element cut at either
   end) ends its fetch as a drop. So does an SGL completion that is not the next
   one in the walk.
@@ -118,7 +132,8 @@ candidates a cycle in queue order and is told how many were accepted.
        the match array, queue filter and lookup
    * - ``list_tracker``
      - ``core_clk``
-     - completion port register and the six tracking units below
+     - the six tracking units below, the context and next-address tables,
+       the flag select and the refused-fetch flags
    * - ``queue_filter``
      - ``core_clk``
      - 16 range comparators
@@ -135,7 +150,8 @@ candidates a cycle in queue order and is told how many were accepted.
        write buffer with forwarding
    * - ``chain_walker``
      - ``core_clk``
-     - completion checks, 8 PRP lanes, 4 SGL lanes, chain pointer write-back
+     - completion port register and checks, 8 PRP lanes, 4 SGL lanes, next
+       list page, repeated chain element compare
    * - ``insert_queue``
      - ``core_clk``
      - 32 beats in flops, drop on full, page expansion, six-place candidate
@@ -173,8 +189,10 @@ Memories
    * - next-address
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - per slot: address of the next list page or segment
-     - extractor and walker write, walker reads
+     - per slot: address of the list page or segment that its entries were
+       given last, with a valid flop beside it
+     - read for list beats that may hold a chain element, written from a
+       one-word buffer in cycles without a read
    * - tag table
      - ``fakeram7_256x32``
      - 8.36 x 42.0
@@ -207,11 +225,19 @@ It stays valid until an insert replaces it.
 Size
 ----
 
-The synthesized netlist of the timing-closed RTL has 95,062 cells, 31,978 of
-them registers, and 24,074 um2 including the macros (``make synth``, slow
-corner, LVT read first). That is within the specification's limit of 100,000
-cells. The split by unit below comes from the synthesis before the last timing
-changes, which is why it adds up to about 98,100 cells.
+The synthesized netlist of the current RTL has 102,227 cells, 32,027 of them
+registers, and 24,591 um2 including the macros (``make synth``, slow corner,
+LVT read first). This is the netlist that runs P6, P7 and P9 placed. It is about 2% over the planned 100,000
+cells. The sign-off size check allows 1.5 times the planned count, so the
+netlist passes it. The growth over the 95,062 cells of run S2 comes from the
+150 ps of setup margin that synthesis keeps inside the core period (about
+3,200 cells, run P5) and from the second match entry of a chain pointer, the
+refused-fetch flags and their timing registers.
+
+The split by unit below comes from an earlier synthesis, made before the head
+register of the insert queue, the synthesis margin and the chain and flag
+changes. It adds up to about 98,100 cells, and its shares still hold
+approximately.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +427,10 @@ The array has ``MATCH_ENTRIES`` = 16 entries, the low end of the 16 to 32
 accepted in the plan (see Revision notes). An entry is held from the time a
 list pointer is registered until its list is walked or dropped, or its slot is
 taken again. The array therefore bounds how many commands can wait for a list
-fetch at once, and a page-crossing SGL segment holds two entries. A list
-pointer that finds the array full leaves its list untracked (``ARRAY_FULL``).
+fetch at once. A page-crossing SGL segment holds two entries, and so does a
+chained PRP list from the walk of its chain pointer until the rest of the
+first page is walked. A list pointer that finds the array full leaves its list
+untracked (``ARRAY_FULL``).
 
 A page-aligned PRP command has a list only above 8 KiB. With data moving in
 one direction at about 64 GB/s, the link carries at most about 7.8 such
@@ -421,15 +449,40 @@ hit vector is registered before it is encoded. ``STATUS`` bits 5:0 hold up to
 Walk state. These rules are internal and follow from the rules of
 *Woodrush-PSD interface*, section Command tracking.
 
-* A PRP entry whose page is fully walked waits for its chain move, and reads
-  of its page are ignored meanwhile. The chain move retargets the entry to the
-  next list page with a new generation, so a tag record of the old page no
-  longer matches it.
-* A walked SGL Segment descriptor retargets the current entry in place. Only a
-  next segment that crosses a page takes a second, free entry.
+* Entry 511 of a PRP list page is a chain pointer only when more than one
+  page of the command is still unmapped at that entry. Otherwise it is
+  inserted as a data page.
+* A walked PRP chain pointer takes a second entry, the lowest free one, as
+  soon as it is walked, while the first entry still waits for the rest of its
+  page. The walker registers the pointer at the fifth edge after the beat that
+  holds it, and the new entry is written at the sixth. A read of the next page
+  whose header is sampled at the fifth edge after that beat, or later, is
+  compared with the new entry and is a list fetch of it. The device can read
+  the next page as soon as it has the pointer, so the entry must not wait for
+  the first page.
+* The new entry covers the page entries still unmapped at the pointer, from
+  the pointer to qword 511 at most, and continues their offsets. The first
+  entry is freed when its own elements are walked. An entry that the chain
+  pointer's own beat completes counts as free for the new one, so a full
+  array can still move a list on. With no free entry the next page is not
+  tracked and the command is flagged ``ARRAY_FULL``. A chain pointer in a
+  beat that is dropped for ``QUEUE_FULL`` takes no entry.
+* A walked SGL Segment descriptor retargets the current entry in place, with a
+  new generation, so a tag record of the old segment no longer matches it. Only
+  a next segment that crosses a page takes a second, free entry.
+* A walked chain pointer or Segment descriptor whose address (bits 63:3) equals
+  the one kept for its slot in the next-address SRAM points to a list that is
+  already tracked. It takes no entry and raises no flag, and such a segment
+  descriptor also frees its own entry. The kept address is cleared when a new
+  command takes the slot. The SRAM is read for every list beat that holds
+  qword 511 of its page or a segment descriptor. A new address waits in a
+  one-word buffer for a cycle without a read. When another slot's address
+  arrives while it still waits, the waiting one is dropped, and its slot then takes its next
+  chain element as new.
 * A PRP element is counted each time it is walked. A list page whose elements
   are read twice can therefore be counted as done before all of them have
-  been read. This is a known limit.
+  been read. *Woodrush-PSD interface* states this outcome, and the prp run
+  checks it.
 
 Clocks and modes
 ----------------
@@ -613,23 +666,23 @@ SDFHx1 scan flops (1.35 x 0.27 um) that replace them after the floorplan.
      - 1
      - 351.1
    * - standard cells, scan flops as SDFHx1
-     - 95,062
-     - 18,493
+     - 102,227
+     - 19,014
    * - total
      -
-     - 26,569
+     - 27,090
 
-The core area is 26,569 / 0.54 = 49,202 um2. With height 1.3 times the width,
-the width is the square root of 49,202 / 1.3, which is 194.5 um. On the
-placement grid the core is 194.562 um (3,603 sites) by 252.99 um (937 rows),
-at 54.0% and an aspect of 1.30. It runs from 2.16 to 196.722 um in x and from
-2.16 to 255.15 um in y. The die adds 2.16 um (8 rows) on every side, which
-makes it 198.882 by 257.31 um. The floorplan run reports 26,562 um2 at 54%
-after the scan flops are swapped in.
+The core area is 27,090 / 0.54 = 50,167 um2. With height 1.3 times the width,
+the width is the square root of 50,167 / 1.3, which is 196.4 um. On the
+placement grid the core is 196.452 um (3,638 sites) by 255.42 um (946 rows),
+at 54.0% and an aspect of 1.30. It runs from 2.16 to 198.612 um in x and from
+2.16 to 257.58 um in y. The die adds 2.16 um (8 rows) on every side, which
+makes it 200.772 by 259.74 um. After placement P7 reports 55.3% of the core,
+with the scan flops swapped in and the buffers that placement adds.
 
 The outline is provisional until RTL freeze, which has not been declared. Band
 edges are shares of the width and move with it. The figures in um below are
-from the west core edge for a width of 194.562 um.
+from the west core edge for a width of 196.452 um.
 
 Bands. The data runs west to east through three macro columns. Each macro's
 west edge is placed at a share of the width, snapped to 0.432 um: column W at
@@ -649,56 +702,57 @@ and other cells at the netlist's mean of 0.108 um2.
      - Cell area (um2)
      - Density
    * - 0 to 23%
-     - 0 to 44.9
+     - 0 to 45.4
      - port registers, decode, queue filter, match array, extractor, tag
        control and walker lanes, with the register bank and ring node at the
        north end
      - 11,340
      - 7,470
-     - 66%
+     - 65%
    * - 23 to 32%
-     - 44.9 to 61.6
+     - 45.4 to 62.1
      - column W, pins west: tag table and next-address in the south half,
        context table in the north half
      -
      -
      -
    * - 32 to 64%
-     - 61.6 to 124.4
+     - 62.1 to 125.7
      - insert queue and insert engine
      - 17,540
      - 9,020
-     - 57%
+     - 56%
    * - 64 to 73%
-     - 124.4 to 141.1
+     - 125.7 to 142.4
      - column A, mirrored so its pins face east: way 0 south, way 1 north
      -
      -
      -
    * - 73 to 85%
-     - 141.1 to 165.5
+     - 142.4 to 167.2
      - lookup channel: insert acceptance, read registers, compares, select,
        valid and next-way flops
      - 2,810
      - 2,120
      - 34%
    * - 85 to 94%
-     - 165.5 to 182.2
+     - 167.2 to 183.9
      - column B, pins west: way 2 south, way 3 north
      -
      -
      -
    * - 94 to 100%
-     - 182.2 to 194.6
+     - 183.9 to 196.5
      - record assembly and east port register
      - 560
      - 270
-     - 9%
+     - 8%
 
 The west band is the densest. The rows of column W beside, between and around
 its macros (about 1,770 um2) take the cells that overflow it, and columns A
-and B have about 1,420 um2 of rows each. Routability of these densities has
-not been checked yet.
+and B have about 1,420 um2 of rows each. Run R1 routed this floorplan with
+18 gcell edges one track over after global routing and no violation after
+detailed routing.
 
 Macros. Every macro is unrotated (R0) or mirrored about the vertical axis
 (MY) to keep its M4 pins on the horizontal M4 tracks. The fakeram pins are on
@@ -751,21 +805,25 @@ Both nets pass ``check_power_grid`` in the floorplan run.
 
 Clock. The capture clock pins sit on the west edge at mid-height, with the mux
 right behind them (the placement run puts the mux cells within about 2 um of
-the west core edge). The tree root sits at the flop-weighted centroid. From the band flop
-counts above it is at about 39% of the width (75 um from the west core edge),
-at mid-height. Macro clock pins hang on the register tree, which gives each
-way and its read registers the same edge. Flops are LVT, and the tree
-builder's buffer list holds SLVT buffers only, wired on M5 and above.
+the west core edge). The tree root sits at the flop-weighted centroid. From
+the band flop counts above it is at about 39% of the width (77 um from the
+west core edge), at mid-height. The macro clock pins are taken off before the
+tree is built and hung on a copy of the leaf buffer that clocks their read
+registers, which gives each way and its read registers the same edge. Flops
+are LVT, and the tree builder's buffer list holds SLVT buffers only, wired on
+M5 and above, with skew bounded at 50 ps.
 
 Test
 ----
 
 Full scan with 36 chains of at most 1,000 flops. Chains 0 to 34 are on
-``core_clk`` and are stitched by placement, and chain 35 is on ``ring_clk``.
-The synthesized netlist has 31,978 registers, of which 31,970 are scanned.
-The 31,784 core flops give about 908 flops a core chain, and the ring chain
-holds about 186. Each core chain can take about 90 more flops before it
-reaches the limit.
+``core_clk`` and are stitched after global placement, and chain 35 is on
+``ring_clk``. After the clock tree each chain keeps its flops and is put in
+clock-leaf order, which cuts the hold buffers on shift paths.
+The synthesized netlist has 32,027 registers, of which 32,019 are scanned.
+The ring chain holds 186 flops, and the 31,833 core flops give 909 or 910 a
+core chain (floorplan check on P7). Each core chain can take about 90 more
+flops before it reaches the limit.
 
 The clock-mux and reset synchronizers (8 flops) are the only flops left out of
 the chains. The clock-mux synchronizers run on falling edges of the capture
@@ -811,10 +869,13 @@ run into the macros in cycle 1 and the read in cycle 2.
      - 550
 
 Gen4 has twice the period and the same paths, and Gen5 bounds it. The tight
-paths start and end in flops. ``make synth`` meets the 1,000 ps period with
-25 ps to spare by its estimate of the layout (wires, clock tree, port buffers),
-and its latest path runs inside the insert queue's candidate window. This is
-an estimate before placement, not a timing result.
+paths start and end in flops. Synthesis keeps 150 ps of extra setup
+uncertainty on ``core_clk``, because the netlist synthesized against the bare
+period missed after placement. With that margin ``make synth`` meets the
+1,000 ps period with 25 ps to spare by its estimate of the layout (wires,
+clock tree, port buffers), and its latest path runs from the chain walker's
+walk stage into its entry frees. This is an estimate before placement. The
+placed and routed figures are under Status.
 
 Hold. The 55 ps hold of about 800 macro data inputs is met with LVT delay
 cells, two or three for each input (about 2,000 cells, 150 um2). Hold is
@@ -832,28 +893,31 @@ Clock insertion, SS, from either capture pin through the mux.
      - 5
    * - mux: clock gate, OR, test mux (SLVT)
      - 80
-   * - trunk to the root, 75 um
-     - 62
-   * - root to the farthest corner, 246 um, about six buffer levels
-     - 212
+   * - trunk to the root, 77 um
+     - 64
+   * - root to the farthest corner, 247 um, about six buffer levels
+     - 213
    * - total, against 350
-     - 359
+     - 362
 
-On the synthesized outline this estimate is over the limit by about 9 ps. The
-far corners of the east bands hold few flops, though. The record flops sit
-beside the gap of column B, about 115 um from the root, and the farthest
-lookup-channel flops are about 217 um away (about 187 ps, 334 ps in all). The
-tree builder is held to 200 ps from the root, the root must not move east of
-the centroid, and the insertion is measured after the clock tree. Skew is at most
-80 ps in each mode. The tree after the mux is the same in every mode, and the
+On the synthesized outline this estimate is over the limit by about 12 ps.
+The far corners of the east bands hold few flops, though. The record flops
+sit beside the gap of column B, about 115 um from the root, and the farthest
+lookup-channel flops are about 218 um away (about 188 ps, 337 ps in all). The
+tree builder is held to 200 ps from the root, and the root must not move east
+of the centroid. Skew is at most 80 ps in each mode. The own clock tree check
+on the routed run R1 measured 349.0 ps (gen5) and 349.5 ps (gen4) from the
+capture pin, with skew of 51.4 and 51.8 ps, at the slow corner with the flow's
+parasitics. That leaves about 1 ps of insertion margin, which later routing
+changes can take away. The tree after the mux is the same in every mode, and the
 Gen4 insertion equals the Gen5 one. In ``shift`` the extra wire from the
 ``scan_clk`` pin is not budgeted.
 
 Static IR drop, against 3% of 0.7 V (21 mV). The macros take 4, 2 and 1 mW
 each, 23 mW in all. For the cells we take 59 mW as an upper estimate: about
-34 mW for 31,970 flop clock pins at about 1.05 fJ a cycle (kit TT Liberty of
+34 mW for 32,019 flop clock pins at about 1.05 fJ a cycle (kit TT Liberty of
 SDFHx1, no clock gating counted), 15 mW for the tree and 10 mW for logic. That
-is 84 mA of cell current over the 41,150 um2 outside the macros, or
+is 84 mA of cell current over the 42,100 um2 outside the macros, or
 2.0 uA/um2, and 117 mA per net in all. Resistances are those of the platform's
 RC settings, single cuts per via level.
 
@@ -897,12 +961,13 @@ workload's power with the macros' figures added. The estimate leaves about
 nine tenths of the 3% unused. The drop inside the macros is not modelled by
 the fakeram abstract.
 
-SLVT share. Synthesis reads LVT first and uses SLVT on late paths, and the SLVT
-check gives 12.6% on the first synthesized netlist. The clock tree adds about
-1,600 SLVT buffers (31,970 sinks at a fanout near 20) and repairs about 2,000
-cells at most, which brings the share to about 16% of some 99,000 logic and
-clock cells (hold cells included), against 25%. Fill, tap and decap cells are
-not counted. The share only goes wrong if SLVT is named before LVT, which
+SLVT share. Synthesis reads LVT first and uses SLVT on late paths, and the own
+SLVT check gives 12.0% on the placed runs P7 and P9. The clock tree of R1 added 1,698
+SLVT buffers, and the repairs after it added 14,028 buffers and 3,627
+inverters. No SLVT figure is recorded for R1. If every repair cell were SLVT,
+the share would be about 26% of R1's 120,241 cells, against 25%, so the
+share must be checked on the routed netlist. Fill, tap and decap cells are
+not counted. The share also goes wrong if SLVT is named before LVT, which
 would make every flop and hold cell SLVT.
 
 Summary.
@@ -918,29 +983,34 @@ Summary.
      - 9 cycles, equal
      - 6 cycles in both (testbench)
    * - cells
-     - 100,000
-     - 95,062 (``make synth``)
+     - 100,000 planned, 1.5 times in the size check
+     - 102,227 (``make synth``, the netlist of P7)
    * - utilization, aspect
      - 54%, 1.3
-     - 54.0%, 1.30 at 194.562 x 252.99 um (``scripts/outline.py``)
+     - 54.0%, 1.30 at 196.452 x 255.42 um (``scripts/outline.py``), 55.3%
+       after placement (P7)
+   * - setup, gen5, slow corner
+     - met
+     - WNS 0 ps, TNS 0 after placement (P7), +39.7 ps after routing with the
+       flow's parasitics (R1)
    * - SRAM stage setup margin
      - not negative
      - 460 ps by hand
    * - clock insertion
      - 350 ps
-     - 334 ps to the farthest flops, 359 ps to the far corner, by hand
+     - 349.5 ps (R1, gen4, own clock tree check)
    * - core_clk skew
      - 80 ps
-     - to be measured after the clock tree
+     - 51.8 ps (R1, gen4, own clock tree check)
    * - static IR drop
      - 3%
      - 0.33% by hand
    * - SLVT share
      - 25%
-     - 12.6% after synthesis (SLVT check), about 16% expected with the tree
+     - 12.0% after placement (P7), not recorded after the tree
    * - scan chain length
      - 1,000 flops
-     - about 908 flops (35 core chains), 186 (ring chain)
+     - 909 or 910 flops (35 core chains), 186 (ring chain), P7
 
 Verification
 ------------
@@ -948,8 +1018,8 @@ Verification
 The testbench (``tb/woodrush_psd_tb.sv``) drives the ports and checks every
 record, register read and ring response against a SystemVerilog reference
 model in its package, written from *Woodrush-PSD interface* and this
-specification. It has ten runs, and all of them pass in the testbench and in
-the sign-off command's bench check.
+specification. ``tb/run.sh`` lists its eleven runs, and all of them pass in
+the testbench and in the sign-off command's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -966,19 +1036,26 @@ the sign-off command's bench check.
      - PRP1 and PRP2 data pages, the 132 KiB command whose entry 511 is data,
        a 601-page chained list, split and reordered completions of two reads
        of one list, two lists interleaved in 64-byte completions with an SQ
-       fetch behind, two namespace formats on one queue, newest-hit select
+       fetch behind, two namespace formats on one queue, newest-hit select, a
+       chain pointer read before the rest of its page, an element read twice,
+       a chain pointer read twice
    * - sgl
      - data blocks, bit buckets and segment chains, a segment across a page,
        out-of-order completions, misaligned and bad descriptors, a segment
-       over three pages
+       over three pages, a lookup in flight while its set is written, a Last
+       Segment that points back at its own segment
    * - limits
      - lists sharing a page and a double hit, a 255-entry list at a stride of
        four frames on an idle stream, 32 beats at full load then the drop,
        abandoned lists and slot reuse, aliasing tags, 16 SQ fetches under
-       completion load, a lost fetch
+       completion load, a lost fetch, inserts held back by back-to-back
+       headers, a list fetch refused for ``TAG_ALIAS``, a completion of an
+       untracked read on an aliasing tag, a reused list page under a stale
+       entry, a chain pointer that finds the array full
    * - errors
      - SQ fetches with error status or poisoned data, partial SQ entries, an
-       untracked opcode, bad list completions, a misaligned segment
+       untracked opcode, bad list completions, a misaligned segment, a stale
+       list fetch after its entry changed owner
    * - core_reset
      - core reset in Gen4 in mid-traffic, with an access in the first cycle
        after
@@ -987,7 +1064,16 @@ the sign-off command's bench check.
        core reset, writes refused while the core is held in reset, register
        rules, forwarding, dropped bytes
    * - random, seeds 1 and 2
-     - random PRP commands and traffic against the reference model
+     - queue ranges and namespace entries with random values read back,
+       fetches just inside and outside every range, completions while their
+       tag record is in the write buffer, 16 chained PRP lists above 2^48,
+       page-crossing and chained SGL segments, bad descriptors, every
+       interval set, then random PRP commands and traffic against the
+       reference model
+   * - scan_mode
+     - the core clocked from ``scan_clk`` with ``test_mode`` set and the reset
+       synchronizers bypassed: traffic, a core reset in traffic with headers
+       from the first edge after its release, and traffic after it
 
 The testbench prints ``FIGURE record_rate`` (records per core cycle with a
 header every cycle), ``FIGURE latency_gen5_cycles`` and
@@ -995,23 +1081,67 @@ header every cycle), ``FIGURE latency_gen5_cycles`` and
 and a latency of 6 cycles in both modes. The runs that cover each review
 finding are listed in *Woodrush-PSD design review*.
 
-Own checks. The mode-switch simulation passes in zero delay on the RTL mux and
-on the synthesized netlist, and the scan shift simulation covers shifting
-through the chains. The SLVT share check and the floorplan check have run on
-the synthesized netlist. The clock tree check waits for a clock tree.
+Each counterexample of the protocol models (*Woodrush-PSD model checking*)
+was written up as a directed case in ``tests/cases/`` and is a directed part
+of one run.
 
-Model checking of the list and tag lifecycle and of the insert and lookup
-pipeline is planned. Its models are in ``model/``, and no results are recorded
-yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Model case
+     - Run
+     - Task in the testbench
+   * - ``prp_chain_before_page_done``
+     - prp
+     - ``case_chain_before_page_done``
+   * - ``prp_element_reread``
+     - prp
+     - ``case_element_reread``
+   * - ``newest_hit_flops``
+     - sgl
+     - ``case_newest_hit_flops``
+   * - ``insert_port_rule``
+     - limits
+     - ``case_insert_port_rule``
+   * - ``tag_alias_list_fetch``
+     - limits
+     - ``case_tag_alias_list_fetch``
+   * - ``tag_high_untracked_completion``
+     - limits
+     - ``case_tag_high_untracked``
+   * - ``stale_entry_reused_page``
+     - limits
+     - ``case_stale_entry_reused_page`` (parts A and B)
+   * - ``generation_stale_fetch``
+     - errors
+     - ``case_generation_stale_fetch``
+
+Mutants. The sign-off mutant check caught 26 of 30 mutants over all modules
+and 20 of 20 in the control logic, against the specification's 85% and 70%.
+The records do not name the four survivors of this check.
+
+Own checks. The mode-switch simulation passes in zero delay on the RTL mux and
+on the synthesized netlist. The scan shift simulation has run on a placed
+netlist of an earlier RTL only, not on the routed netlist, whose chains are
+reordered by clock leaf. The SLVT share check and the floorplan check pass on
+the placed runs P7 and P9. The clock tree check passes in all three modes on
+R1 with the flow's parasitics.
+
+Model checking. Both Murphi models run to their depth bounds with no
+violation, and every broken variant gives its counterexample
+(*Woodrush-PSD model checking*).
 
 The testbench does not cover these cases:
 
 * refusal of a second access while a mailbox access is pending
-* ``test_mode`` and scan, which only the scan shift simulation exercises
+* scan shift and capture, which only the scan shift simulation exercises
+  (the scan_mode run uses ``scan_clk`` in functional operation only)
 * a clock switch with traffic in flight (the switch happens only while idle)
 * an SGL segment's second page completing before its first page is done
 * PSDT 11, and SGL data blocks that are not DW-aligned
-* SGL commands in the random runs, which use PRP only
+* random SGL traffic (the random runs use SGL segments in fixed patterns
+  only)
 * a probe exactly at the third-edge insert bound
 
 Revision notes
