@@ -19,10 +19,14 @@ record assembly cyan.
 
 The design is **not signed off**. The RTL, testbench, reference model,
 protocol models, constraints by mode and the flow through global placement
-are in place and run in CI. The clock tree, routing and fill stages exist
-and took the design to a routed, DRC-clean database (run R1), but the GDS
-merge, the full sign-off run and the own checks on the routed netlist have
-not been run, and RTL freeze is not declared. Figures below come from commit
+are in place and run in CI. The clock tree, routing, fill and GDS stages took the design to a routed,
+router-clean GDS (runs R1 and R2). The full sign-off run on R2 passed lock,
+size, design, placement, lvs, equiv, grid, bench, coverage, macros,
+electrical, corners, power, rtl and ir, and failed structure, crossings and
+shift-mode setup at the clock mux, which signoff/pending lists with their
+figures; its drc, gatesim and mutant checks did not finish in that session.
+That run is not yet recorded in runs/, and RTL freeze is not declared.
+Figures below come from commit
 `86d3052` unless a row says otherwise, and every figure names the run that
 made it (runs/runs.rst).
 
