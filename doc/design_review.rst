@@ -17,12 +17,13 @@ the macro power.
 
 A later change of the architecture gets the same review. The SR rows come from
 a second review of the revised plan, and their fixes are such a change: the
-32-beat insert queue, and the rules for tags, slots and SGL completions.
+32-beat insert queue, and the rules for tags, slots and SGL completions. The
+MC rows are the two losses without a flag that the protocol models found
+(*Woodrush-PSD model checking*, section Findings and decisions).
 
 Each row names the testbench run, flow run or own check that covers it. The
-testbench runs named here exist and pass. Checks that have not been run are
-marked planned or not run, and the model checking of the list, tag, insert and
-lookup rules is planned.
+testbench runs named here are those of ``tb/run.sh``, and all eleven pass.
+Checks that have not been run are marked planned or not run.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ lookup rules is planned.
      - The tag record holds the read's end offset, and each completion starts
        at that end less its Byte Count.
      - prp (split and reordered completions of two reads of one list),
-       random, tag and list lifecycle model (planned)
+       random, tag and list model
    * - DR-3
      - A 1 MiB command's 255-entry list arrives in 32 beats on an idle link.
        With one insert a cycle and a 32-element queue, about 85% of its pages
@@ -136,7 +137,7 @@ lookup rules is planned.
        cut off the other net's rails beneath it. Every cell band and every
        macro has an M9 strap of each net.
      - floorplan run (``check_power_grid`` on both nets), CI flow run,
-       sign-off grid and IR checks (planned)
+       grid and IR checks of the sign-off run on R2 (passed)
    * - DR-11
      - Case analysis on the mux's internal select holds the selected clock
        gate enable at 1. OpenSTA then passes no rising edge, the flow leaves
@@ -146,8 +147,8 @@ lookup rules is planned.
      - ``core_clk`` is a ``-combinational`` generated clock on the mux output
        in each mode, and only the unselected enable is held at 0. The flow's
        constraints leave ``scan_enable`` and ``test_mode`` free.
-     - CI flow run, run record comparing the flow's hold report with
-       sign-off slack (planned)
+     - CI flow run, sign-off run on R2 (its shift-mode setup miss at the
+       clock mux is open, see *Woodrush-PSD specification*, section Status)
    * - DR-12
      - With the tree root in the lookup channel, the farthest west port
        registers are about 300 um of clock wire from the capture pin, about
@@ -155,14 +156,14 @@ lookup rules is planned.
      - serious
      - The mux sits right behind the capture pins and the root at the
        flop-weighted centroid, about 40% of the width from the west edge.
-     - insertion and skew check after the clock tree, in each mode, not run
-       yet (no clock tree)
+     - own clock tree check on R1 and R2 in each mode, with the flow's
+       parasitics: 349.5 ps insertion and 51.8 ps skew (gen4, SS)
    * - DR-13
      - Naming SLVT first in the threshold order makes every flop and hold
        buffer SLVT, about 39% of the cells against 25%.
      - minor
      - LVT is named first. SLVT is used only for the tree buffers and repairs.
-     - SLVT share check (12.6% on the first synthesized netlist)
+     - SLVT share check (12.0% on the placed runs P7 and P9)
    * - DR-14
      - The outline took 0.34 um2 for SDFHx1, where the kit's is 0.3645 um2, so
        the planned 150 x 195 um starts at 56%.
@@ -177,58 +178,83 @@ lookup rules is planned.
      - minor
      - The test states its delay model, and the mux's output stage is chosen
        to keep the duty cycle.
-     - mode-switch simulation, passing in zero delay on the RTL mux and the
-       synthesized netlist (with cell delays on the final netlist in both
-       phase orders, planned)
+     - mode-switch simulation, passing in zero delay on the RTL mux, the
+       synthesized netlist and the routed netlist of R2 (with cell delays in
+       both phase orders, planned)
    * - SR-1
-     - A page-aligned 132 KiB command has a 32-entry PRP list at page offset
-       0xF00, so its last data page is in entry 511 of the list page. Taken
-       as a chain pointer, that entry loses the page and sends the walk to a
-       list page that does not exist.
+     - A 132 KiB command has a short PRP list that ends at qword 511 of its
+       list page. That entry is its last data page. Read as a chain pointer,
+       it loses the page and sends the walk to a list page that does not
+       exist.
      - serious
-     - Entry 511 is a chain pointer only when more than one page is still
-       unmapped at it. Otherwise it is a data page.
+     - Fixed. Entry 511 is a chain pointer only when more than one page of
+       the command is still unmapped at it. Otherwise it is inserted as a
+       data page.
      - prp (132 KiB command, entry 511 is data)
    * - SR-2
-     - An aborted command, a list that the device never fetches or a
-       controller reset leaves a match entry held with nothing to free it.
-       After one for each match entry every new list is ``ARRAY_FULL`` for
-       good.
+     - Lists that the device never fetches (an aborted command, a controller
+       reset) hold their match entries with nothing to free them. Once every
+       entry is held, each new list is ``ARRAY_FULL``.
      - serious
-     - When the extractor allocates a slot, every match entry still holding
-       that slot is freed and the old command is flagged ``SLOT_REUSED``.
-       Round-robin allocation then bounds an abandoned entry's life at 256
-       commands.
-     - limits (256 new commands reuse the slots, ``SLOT_REUSED``, a later
-       list walks)
+     - Fixed. Allocating a command slot frees every match entry of that slot
+       and flags the old command ``SLOT_REUSED``. Round-robin allocation
+       then bounds an abandoned entry's life at one round of 256 commands.
+     - limits (abandoned lists fill the array, slot reuse frees them)
    * - SR-3
-     - The two reads of one SGL segment are completed in reverse order.
-       Walking each completion as it comes gives its descriptors the wrong
-       running offsets, with no flag. The second entry of a page-crossing
-       segment starts its walk from offset 0.
+     - Two reads of one SGL segment complete in reverse order, and each
+       completion is walked as it comes, so its descriptors get wrong running
+       offsets with no flag. The second entry of a page-crossing segment
+       starts from offset 0.
      - serious
-     - SGL completions are checked against the walk position, and a mismatch
-       drops the rest of the fetch and flags ``OUT_OF_ORDER``. The second
-       entry inherits the running offset when the first is done.
-     - sgl (out-of-order completions, page-crossing segment)
+     - Fixed. The start of every SGL completion is compared with the walk
+       position. On a mismatch the rest of the fetch is dropped and the
+       command is flagged ``OUT_OF_ORDER``. The running offset is handed to
+       the second entry when the first is done.
+     - sgl (out-of-order completions, a segment across a page)
    * - SR-4
-     - A list fetch whose completions never come keeps its tag record. A
-       later untracked read with the same tag then has its data walked as list
-       elements. With tag bits 9:8 in the SRAM word, the request side cannot
-       see the full tag in the cycle it decodes a read.
+     - A list fetch whose completion is lost keeps its tag record valid. A
+       later untracked read on the same tag then has its data walked as list
+       elements. With tag bits 9:8 only in the SRAM word, the request side
+       cannot compare the full tag in the cycle it decodes a read.
      - serious
-     - Tag bits 9:8 are kept in flops beside the valid flops. Every device
-       read, tracked or not, ends a recorded fetch with the same full tag,
-       which is counted and flagged ``LOST_FETCH``.
-     - limits (lost fetch)
+     - Fixed. Tag bits 9:8 are kept in flops beside the valid flops. Every
+       device read, tracked or not, clears a valid record with its own 10-bit
+       tag, counts it and flags ``LOST_FETCH``.
+     - limits (a list read that never completes, its tag reused by an
+       untracked read)
    * - SR-5
-     - With 16 beats, a 1 MiB command whose pages lie four frames apart needs
-       the same way for every page and drains at one insert a cycle. Only 17
-       beats of its 32-beat list are sure to pass, even on an idle link.
+     - A 16-beat insert queue drops part of a 255-entry list whose pages lie
+       four frames apart. Every page needs the same way, so the queue drains
+       one insert a cycle, and only 17 of the list's 32 beats are sure to
+       pass on an idle link.
      - serious
-     - The queue holds 32 beats, 31 stored and one being expanded, which take
-       a whole 255-entry list at any drain rate. That is about 16,200 storage
-       flops, and with its head select and page expansion the queue is the
-       largest unit (41,808 cells in synthesis).
-     - limits (255-entry list at a stride of four on an idle stream, no
-       drop)
+     - Fixed. The queue is 32 beats deep (31 stored and one being expanded)
+       and takes a whole 255-entry list at any drain rate. It is the largest
+       unit (*Woodrush-PSD specification*, section Size).
+     - limits (255-entry list at a stride of four frames on an idle stream,
+       no drop)
+   * - MC-1
+     - The device reads a PRP chain pointer before the rest of its list page,
+       then reads the next page at once. The match entry still waits on the
+       first page, so the next page's elements are neither attributed nor
+       flagged.
+     - serious
+     - Fixed. A walked chain pointer takes a second match entry at once, and
+       a read of the next page sampled from the fifth edge after the
+       pointer's beat is tracked. With no free entry the command is flagged
+       ``ARRAY_FULL``.
+     - prp (chain pointer before the rest of its page), limits (chain
+       pointer with the array full), tag and list model (``EARLY_CHAIN``)
+   * - MC-2
+     - A list fetch on a tag whose bits 7:0 are held by another fetch is
+       refused (``TAG_ALIAS``) and only counted. Its elements are lost, and
+       the command is not flagged until its slot is reused 256 commands
+       later.
+     - serious
+     - Fixed. A list fetch refused for ``TAG_ALIAS`` or ``BUFFER_FULL`` flags
+       the command of its match entry. An SQ fetch refused this way names no
+       command and is counted only.
+     - limits (list fetch refused for ``TAG_ALIAS``), tag and list model
+       (``FLAG_ALIASED_LIST_FETCH``). No directed case forces the
+       ``BUFFER_FULL`` flag of a list fetch, and the reference model checks
+       it where it occurs.

@@ -2,7 +2,7 @@ Model checking
 ==============
 
 We check the list-tracking protocol of Woodrush-PSD with two small Murphi
-models before the walker and interval table RTL is written. The first,
+models. The first,
 ``model/tag_list.m``, treats the block as a set of handlers for the messages
 that cross the link: device reads, split completions, commands and resets. The
 second, ``model/insert_lookup.m``, runs the insert queue and the interval
@@ -56,7 +56,7 @@ submission-queue entries, reads list pages in any split and order, reads data
 pages, ends or aborts commands and reuses tags. The host answers with split
 completions in address order within each read, with error or poisoned
 completions, or not at all (a completion timeout). The block side follows the
-command tracking rules of the interface document: round-robin slots, lowest free
+command tracking rules of *Woodrush-PSD interface*: round-robin slots, lowest free
 match entry, the tag table indexed by tag[7:0] with tag[9:8] kept beside it,
 the end offset of every read and Byte Count, generations on match entries, PRP
 by position, SGL in order, chain pointers and the core reset.
@@ -165,7 +165,7 @@ gives the counterexample shown. ``make -C model variants`` runs all seven.
 Findings and decisions
 ----------------------
 
-The models confirm three rules that the interface document already states:
+The models confirm three rules that *Woodrush-PSD interface* already stated:
 
 - Completions are matched on all 10 tag bits, and the request side ends a
   record with the same 10-bit tag (``LOST_FETCH``) before it checks for an
@@ -177,33 +177,40 @@ The models confirm three rules that the interface document already states:
 - Slot reuse frees the match entries of the old command and flags it. This
   bounds every leaked entry to one pass of the slots.
 
-The specification needs the following changes and additions:
+The models also found two losses that no flag reported. Both are fixed in
+the RTL and stated in *Woodrush-PSD interface*, section Command tracking
+(rows MC-1 and MC-2 of *Woodrush-PSD design review*):
 
 - A PRP chain pointer can be walked before the rest of its list page, and the
-  device can then read the next page at once. When the walker walks a chain
-  pointer it must take a second match entry for the next page, as it does for
-  an SGL segment that crosses a page, and flag ``ARRAY_FULL`` if none is free.
-  The first entry is freed when its own elements are done. The interface
-  document moves the entry only when the page is done, which leaves the next
-  page untracked and unflagged.
-- A list fetch that is not recorded because of ``TAG_ALIAS`` loses its
-  elements. The command is known from the match hit, so the block must flag it
-  in the flag log, not only count it. ``BUFFER_FULL`` on a list fetch has the
-  same effect, and we expect the same rule. The model leaves the write buffer
-  out.
+  device can then read the next page at once (``EARLY_CHAIN``). Under the old
+  rule the entry moved to the next page only when its page was done, so the
+  next page went untracked and unflagged. A walked chain pointer now takes a
+  second match entry at once and flags ``ARRAY_FULL`` if none is free. The
+  first entry is freed when its own elements are done. A read of the next page
+  whose header is sampled at the fifth edge after the chain pointer's beat, or
+  later, is tracked.
+- A list fetch refused for ``TAG_ALIAS`` lost its elements with only a count
+  (``FLAG_ALIASED_LIST_FETCH``). The command is known from the match hit, so
+  the block now flags it in the flag log. A list fetch refused for
+  ``BUFFER_FULL`` is flagged the same way. The model leaves the write buffer
+  out, so only the first case is checked here.
+
+The other findings were settled as follows:
+
 - The generation of a match entry advances at every allocation and at every
-  chain move, and the tag record keeps the generation it was recorded with. A
-  completion is walked only when the two are equal. Other reads on an entry
-  freed by a drop or by slot reuse are ignored this way. The specification must
-  give the width (we propose 4 bits) and say that a completion that comes back
-  after its entry has had 2^width new owners can be misattributed.
+  new span, and the tag record keeps the generation it was recorded with. A
+  completion is walked only when the two are equal, which ignores other reads
+  on an entry freed by a drop or by slot reuse. The RTL keeps 3 bits, so a
+  completion that comes back after its entry has had eight new owners can be
+  misattributed. The specification states this.
 - ``LOST_FETCH`` flags the command of a list record. The loss of an SQ record
-  has no command to flag and is counted only.
+  has no command, and it is flagged with its queue and CID 0.
 - The PRP walk counts elements, so a second read of an element that is still
-  in its entry counts again. The entry can then end before every element is
-  walked, and the rest of the list is neither attributed nor flagged. The
-  specification must state this outcome or adopt a remedy. The model assumes
-  one read per element, and ``SINGLE_READ_PER_ELEMENT`` shows the loss.
+  in its entry counts again (``SINGLE_READ_PER_ELEMENT``). The entry can then
+  end before every element is walked, and the rest of the list is neither
+  attributed nor flagged. The interface states this outcome. A chain pointer
+  read twice takes no second entry, because each slot keeps the last list
+  address that its entries were given in the next-address SRAM.
 - A match entry of a command that the device ended without reading its list
   stays until the slot comes round again. If the host reuses that list page
   for a new command, that command's list hits the old entry. A tracked new
@@ -211,16 +218,55 @@ The specification needs the following changes and additions:
   elements go to the old command. A new command that the block missed (its SQ
   fetch counted as ``TAG_ALIAS``, ``BUFFER_FULL`` or ``SQ_PARTIAL``) is
   attributed to the old command with no flag. We accept this, and the
-  specification must state it.
+  specification states it.
 - The ordering point: an insert written at the edge that samples a header is
   seen by that header's lookup, because the SRAM read happens one edge later.
-  The interface document says "written before the edge", and should say "at or
-  before". The valid and pointer flops must be registered at the same edge as
-  the read data, and the newest-hit rank uses that pointer value.
+  The interface now says "at or before". The valid and pointer flops are
+  registered at the same edge as the read data, and the newest-hit rank uses
+  that pointer value.
 - The insert engine may write elements of the next queue beat in the same
   cycle as the last ones of the head beat, while their ways differ. A dropped
   fetch stays dropped up to its last beat, and beats of later fetches are
   queued again.
+
+Directed cases
+--------------
+
+Each counterexample, and the accepted outcome of a reused list page, is
+written up as a directed case in ``tests/cases/`` with its setup, sequence
+and expected result. Each case is a directed part of one testbench run, and
+all eleven runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``tests/cases/model_*.txt``)
+     - Variant
+     - Run
+   * - ``prp_chain_before_page_done``
+     - ``EARLY_CHAIN``
+     - prp
+   * - ``prp_element_reread``
+     - ``SINGLE_READ_PER_ELEMENT``
+     - prp
+   * - ``newest_hit_flops``
+     - ``FLOPS_WITH_READ_DATA``
+     - sgl
+   * - ``insert_port_rule``
+     - ``PORT_RULE``
+     - limits
+   * - ``tag_alias_list_fetch``
+     - ``FLAG_ALIASED_LIST_FETCH``
+     - limits
+   * - ``tag_high_untracked_completion``
+     - ``TAG_HIGH_CHECK``
+     - limits
+   * - ``stale_entry_reused_page``
+     - none (accepted outcome)
+     - limits
+   * - ``generation_stale_fetch``
+     - ``GENERATION_CHECK``
+     - errors
 
 What the models leave out
 -------------------------
@@ -245,5 +291,6 @@ What the models leave out
 - In the pipeline model: the walker latency between a completion beat and its
   queue push, page expansion (one page per element), more than 2 ways, sets
   beyond 2, lookups of set 0 and of the lower half, and the 32-beat queue
-  depth. The bounds on insert timing in the interface document are therefore
-  not checked here, and the testbench must check them.
+  depth. The bounds on insert timing in *Woodrush-PSD interface* are
+  therefore left to the testbench, which does not yet probe exactly at the
+  third-edge bound.

@@ -12,7 +12,7 @@ cycles after the header came in.
 The block is one flat hard block in ASAP7 with seven fakeram macros and about
 102,000 standard cells. It runs at 1.0 GHz in Gen5 captures and at 500 MHz in
 Gen4 captures. We keep it flat because no path gets easier across a partition,
-while a partition would add abstract views, a shared IR budget and flat timing
+while a partition would add abstract views, a split IR budget and flat timing
 scripts. The level, the top module and the sign-off configuration are all named
 ``woodrush_psd``.
 
@@ -227,12 +227,13 @@ Size
 
 The synthesized netlist of the current RTL has 102,227 cells, 32,027 of them
 registers, and 24,591 um2 including the macros (``make synth``, slow corner,
-LVT read first). This is the netlist that runs P6, P7 and P9 placed. It is about 2% over the planned 100,000
-cells. The sign-off size check allows 1.5 times the planned count, so the
-netlist passes it. The growth over the 95,062 cells of run S2 comes from the
-150 ps of setup margin that synthesis keeps inside the core period (about
-3,200 cells, run P5) and from the second match entry of a chain pointer, the
-refused-fetch flags and their timing registers.
+LVT read first). This is the netlist that runs P6, P7 and P9 placed. It is
+about 2% over the specification's figure of 100,000 cells. The sign-off size
+check allows 1.5 times that figure, so the netlist passes it. The growth over
+the 95,062 cells of run S2 comes from the 150 ps of setup margin that
+synthesis keeps inside the core period (about 3,200 cells, run P5) and from
+the second match entry of a chain pointer, the refused-fetch flags and their
+timing registers.
 
 The split by unit below comes from an earlier synthesis, made before the head
 register of the insert queue, the synthesis margin and the chain and flag
@@ -449,9 +450,6 @@ hit vector is registered before it is encoded. ``STATUS`` bits 5:0 hold up to
 Walk state. These rules are internal and follow from the rules of
 *Woodrush-PSD interface*, section Command tracking.
 
-* Entry 511 of a PRP list page is a chain pointer only when more than one
-  page of the command is still unmapped at that entry. Otherwise it is
-  inserted as a data page.
 * A walked PRP chain pointer takes a second entry, the lowest free one, as
   soon as it is walked, while the first entry still waits for the rest of its
   page. The walker registers the pointer at the fifth edge after the beat that
@@ -477,8 +475,19 @@ Walk state. These rules are internal and follow from the rules of
   command takes the slot. The SRAM is read for every list beat that holds
   qword 511 of its page or a segment descriptor. A new address waits in a
   one-word buffer for a cycle without a read. When another slot's address
-  arrives while it still waits, the waiting one is dropped, and its slot then takes its next
-  chain element as new.
+  arrives while it still waits, the waiting one is dropped, and its slot
+  then takes its next chain element as new.
+* Every entry has a 3-bit generation, which advances at each allocation and
+  at each new span. A tag record keeps the generation that it was recorded
+  with, and a completion is walked only when the two agree. A completion that
+  comes back after its entry has had eight new owners can therefore be
+  misattributed.
+* An entry of a command that the device ended without reading its list stays
+  until the slot comes round again. If the host reuses that list page for a
+  new command, the new list hits the old entry. When the new command is
+  tracked, both commands are flagged ``DOUBLE_HIT`` and the elements go to the
+  old one. When the block missed the new command, its elements go to the old
+  command with no flag. We accept this outcome, and the limits run checks it.
 * A PRP element is counted each time it is walked. A list page whose elements
   are read twice can therefore be counted as done before all of them have
   been read. *Woodrush-PSD interface* states this outcome, and the prp run
@@ -542,7 +551,8 @@ each for synchronizer resolution, and half a period of the new clock to its
 first rising edge, ``core_clk`` runs on the new clock within 10 ns in either
 direction (3 x 1 ns plus 3 x 2 ns plus 1 ns). No ``core_clk`` pulse is
 shorter than 500 ps during the switch. The mode-switch simulation shows this
-in zero delay on the RTL mux and on the synthesized netlist. The run with cell
+in zero delay on the RTL mux, on the synthesized netlist and on the routed
+netlist of R2. The run with cell
 delays, in both phase orders on the final netlist, is still to be made. The
 test states its delay model. With cell delays, Gen5's own half-period differs from
 500 ps by the rise and fall mismatch of the OR and test mux, so the check
@@ -983,7 +993,7 @@ Summary.
      - 9 cycles, equal
      - 6 cycles in both (testbench)
    * - cells
-     - 100,000 planned, 1.5 times in the size check
+     - 100,000, of which the size check allows 1.5 times
      - 102,227 (``make synth``, the netlist of P7)
    * - utilization, aspect
      - 54%, 1.3
@@ -1122,11 +1132,10 @@ and 20 of 20 in the control logic, against the specification's 85% and 70%.
 The records do not name the four survivors of this check.
 
 Own checks. The mode-switch simulation passes in zero delay on the RTL mux and
-on the synthesized netlist. The scan shift simulation has run on a placed
-netlist of an earlier RTL only, not on the routed netlist, whose chains are
-reordered by clock leaf. The SLVT share check and the floorplan check pass on
-the placed runs P7 and P9. The clock tree check passes in all three modes on
-R1 with the flow's parasitics.
+on the synthesized netlist. The SLVT share check and the floorplan check
+pass on the placed runs P7 and P9. The clock tree check passes in all three
+modes on R1 with the flow's parasitics. The checks on the routed netlist of
+R2 are given under Status.
 
 Model checking. Both Murphi models run to their depth bounds with no
 violation, and every broken variant gives its counterexample
@@ -1144,6 +1153,53 @@ The testbench does not cover these cases:
   only)
 * a probe exactly at the third-edge insert bound
 
+Status
+------
+
+The RTL, the testbench with its reference model, the protocol models, the
+constraints of the three modes and the flow through global placement are in
+place and run in CI. The flow's later stages exist as well: the clock tree
+(``flow/cts_prepare.tcl``), the repair after it (``flow/cts_repair.tcl``),
+routing (``flow/route_layers.tcl``) and the GDS merge, with a target that
+runs every stage from synthesis to GDS and then the sign-off run.
+
+* P7 placed the current netlist on the outline above with a gen5 setup WNS
+  of 0 ps and a TNS of 0 at the slow corner, 55.3% of the core and an SLVT
+  share of 12.0%. P9 placed the same netlist after the ``scan_enable`` and
+  ``test_mode`` constraints were changed, again with no negative slack.
+* R1 took P9 through the clock tree, routing and fill with no router or
+  antenna violation. With the flow's parasitics at the slow corner, setup
+  has +39.7 ps of slack and the clock tree check gives 349.5 ps of insertion
+  and 51.8 ps of skew (gen4, the worse mode). Hold has +3.6 ps at the fast
+  corner. These are flow figures, not sign-off figures.
+* R2 took the design to a routed GDS, and the full sign-off run was made on
+  it. R2 has no record in ``runs/`` yet. The run passed the lock, size,
+  design, placement, LVS, equivalence, grid, bench, coverage, macro,
+  electrical, corner, power, RTL and IR checks. It failed three checks,
+  which are open:
+
+  * structure: 127 input bits (``cpl_end`` and fields of ``cpl_header``
+    among them) are not read by the RTL, and each needs a use or a stated
+    reason;
+  * crossings: 84 crossings in gen5 and 83 in gen4 (reset synchronizers,
+    clock-mux synchronizers, mailbox handshake) are not yet described in the
+    sign-off configuration;
+  * shift-mode setup: the path from the Gen5 clock-mux synchronizer to its
+    clock gate enable misses by 222 ps at SS, because the flow times it only
+    in its Gen5 relation.
+
+  Its DRC, gate-level simulation and mutant checks did not finish.
+* Own checks on R2: the clock tree check passes with 0.5 ps of insertion
+  margin on the flow's parasitics, the mode-switch simulation passes in zero
+  delay, and the four-state simulation fails, because the last flop of each
+  scan chain has no reset and ``scan_out`` stays unknown after reset.
+* Not yet run: the full pass from synthesis to GDS in a clean checkout, the
+  mode-switch simulation with cell and wire delays, and the clock tree check
+  on sign-off parasitics.
+
+The block is therefore not signed off, and RTL freeze has not been
+declared.
+
 Revision notes
 --------------
 
@@ -1155,12 +1211,11 @@ The design as built differs from the plan in these points.
   11,100). Sixteen entries, the low end of the accepted range, come nearest
   the planned size.
 * The planned size is replaced by the synthesized one (Size). The netlist of
-  the timing-closed RTL has 95,062 cells, within the specification's limit of
-  100,000, and the outline grows from 177.61 x 230.85 um to 194.562 x
-  252.99 um of core.
-* The scan has 36 chains instead of 32. With 31,978 registers, 31 core chains
-  would hold about 1,025 flops each, and the stitch stopped with "scan chain
-  0 has 1025 flops, more than 1000".
+  the current RTL has 102,227 cells, about 2% over the specification's
+  figure of 100,000 and within the 1.5 times that the size check allows. The outline is derived
+  from it and is 196.452 x 255.42 um of core.
+* The scan has 36 chains instead of 32. With 31,833 scanned core flops, 31
+  core chains would hold about 1,027 flops each, over the limit of 1,000.
 * The lookup keeps six stages, but the offset add leaves the compare stage and
   is split over edges 5 and 6, the insert candidates come from a window
   register, and each set stores its next way. The first full synthesis had
@@ -1172,5 +1227,9 @@ The design as built differs from the plan in these points.
 * The M8 straps lie over the macros only, where the plan had them over the
   whole block. Over the rows an M8 strap cuts off the other net's rails
   beneath it.
+* A walked PRP chain pointer takes a second match entry at once, and a list
+  fetch refused for ``TAG_ALIAS`` or ``BUFFER_FULL`` flags its command. The
+  protocol models showed that the earlier rules lost list elements with no
+  flag (*Woodrush-PSD model checking*, section Findings and decisions).
 * The clock insertion estimate, the IR drop estimate and the SLVT share are
   derived again for the larger outline and the synthesized cell count.
