@@ -31,17 +31,21 @@ model:
 
 # FULL PASS
 # Every level from a clean checkout to GDS, the project's own checks on the
-# final layout and netlist, and the whole sign-off run.
+# final layout and netlist, and the whole sign-off run. A failing own check
+# does not stop the later ones; the target fails at the end if any failed.
 FINAL_RESULTS = $(LAYOUT_RESULTS)
 signoff: place
 	$(MAKE) layout-cts layout-route layout-final layout-gds
-	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_CHECK_STAGE=final
-	$(MAKE) slvt SLVT_INPUT=$(FINAL_RESULTS)/6_final.def
-	$(MAKE) clock-tree CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v
-	$(MAKE) xprop XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v
-	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/woodrush_psd
+	status=0; \
+	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_CHECK_STAGE=final || status=1; \
+	$(MAKE) slvt SLVT_INPUT=$(FINAL_RESULTS)/6_final.def || status=1; \
+	$(MAKE) clock-tree CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/woodrush_psd || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: at least one check failed (see above)"; fi; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: bench-signoff place layout-check equivalence-placed early
