@@ -32,6 +32,12 @@ set_design_rules -same_polarity
 # BUILD
 set_thread_count 8
 read_rtl -top woodrush_psd {*}$rtl_files
+
+# With SYNTH_BY_UNIT the same build groups its cells into the RTL's modules,
+# for a cell count by unit. Its netlist is not used.
+if {[info exists ::env(SYNTH_BY_UNIT)]} {
+  set_keep_hierarchy -all -across
+}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis aims 120 ps inside the core period, which placement, the scan

@@ -17,8 +17,16 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(wildcard $(PROJECT_ROOT)
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
 
-.PHONY: synth
+.PHONY: synth unit-cells
 synth: $(SYNTH_NETLIST)
+
+# Cells by unit, from a build that keeps the modules but optimises across them
+UNIT_DIR ?= $(PROJECT_ROOT)/build/synth_units
+unit-cells:
+	mkdir -p $(UNIT_DIR)
+	SYNTH_BY_UNIT=1 ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn $(TOOLS_DIR)/synth.tcl $(UNIT_DIR) $(SYNTH_SDC) \
+	  $(RTL_FILES) > $(UNIT_DIR)/synth.log 2>&1 || (tail -20 $(UNIT_DIR)/synth.log; exit 1)
+	python3 $(PROJECT_ROOT)/scripts/unit_cells.py $(UNIT_DIR)/cells.txt
 
 # LAYOUT
 # The router runs the stock flow on the synthesized netlist. Its SDC is a
