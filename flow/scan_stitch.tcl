@@ -149,6 +149,8 @@ proc output_net {inst pin} {
 
 set lib_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set lib_inverter [$db findMaster INVx2_ASAP7_75t_L]
+set lib_and [$db findMaster AND2x2_ASAP7_75t_L]
+set enable_port_net [port_net scan_enable]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tinstance\tinverted"
 
@@ -170,7 +172,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 
   # SDFH has only QN, so each stage inverts. An odd chain ends on an inverter
   # and an even one on a buffer, so scan_out repeats scan_in after $length
-  # shifts.
+  # shifts. An AND gate with scan_enable follows, so that scan_out stays at
+  # 0 outside shift, where the last flop holds functional data that no reset
+  # clears. scan_enable already has the shift mode's bounds in every SDC,
+  # where test_mode would add a port-to-port path.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
@@ -193,13 +198,20 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
   set driver_master [expr {$length % 2 ? $lib_inverter : $lib_buffer}]
   set driver [odb::dbInst_create $block $driver_master "scan_out_driver_$chain"]
-  set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+  set driver_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   [$driver findITerm A] connect $previous
-  [$driver findITerm Y] connect $out_net
+  [$driver findITerm Y] connect $driver_net
+  set gate [odb::dbInst_create $block $lib_and "scan_out_gate_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$gate findITerm A] connect $driver_net
+  [$gate findITerm B] connect $enable_port_net
+  [$gate findITerm Y] connect $out_net
   $bterm connect $out_net
   set last_location [[lindex $flops end] getLocation]
   $driver setLocation {*}$last_location
   $driver setPlacementStatus PLACED
+  $gate setLocation {*}$last_location
+  $gate setPlacementStatus PLACED
   utl::info FLW 934 "scan chain $chain: $length flops, [expr {$length % 2 ? "inverter" : "buffer"}] at scan_out"
 }
 close $chain_file

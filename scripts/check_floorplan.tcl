@@ -437,8 +437,9 @@ proc is_scan_flop {inst} {
   return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
 }
 
-# Loads reached from a net through buffers and inverters: SI pins and scan_out
-# ports, each with the number of inverters on the way.
+# Loads reached from a net through buffers, inverters and the scan_enable
+# gate at scan_out: SI pins and scan_out ports, each with the number of
+# inverters on the way.
 proc scan_loads {net inversions depth} {
   set reached {}
   foreach bterm [$net getBTerms] {
@@ -455,7 +456,8 @@ proc scan_loads {net inversions depth} {
     set pin [[$iterm getMTerm] getName]
     if {[is_scan_flop $inst] && $pin eq "SI"} {
       lappend reached [list flop $inst $inversions]
-    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$depth < 8 && ([regexp {^(BUF|INV|HB)} $master]
+        || ([regexp {^scan_out_gate_} [$inst getName]] && $pin eq "A"))} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         set step [regexp {^INV} $master]

@@ -30,7 +30,7 @@ if {![link_design $env(TOP)]} {
 
 # NEXT STAGE
 # The scan input or scan output port that a net reaches through buffers and
-# inverters, as {kind object inversions}. Other ports on the way are
+# inverters and the scan_enable gate at scan_out, as {kind object inversions}. Other ports on the way are
 # functional outputs of the same flop. A lockup latch passes the data
 # without a stage of its own.
 proc next_stage {net chain} {
@@ -52,6 +52,10 @@ proc next_stage {net chain} {
       if {[regexp {^SDF} $master] && $pin_name eq "SI"} {
         lappend found [list flop $cell $inversions]
       } elseif {[regexp {^(DLL|DHL)} $master] && $pin_name eq "D"} {
+        lappend pending [list [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]] $inversions]
+      } elseif {[string match "scan_out_gate_*" [get_full_name $cell]] && $pin_name eq "A"} {
+        # The gate ahead of each scan_out port passes A while scan_enable
+        # is 1, as in the shift simulation.
         lappend pending [list [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]] $inversions]
       } elseif {[get_property $library_cell is_buffer]} {
         lappend pending [list [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]] $inversions]

@@ -60,7 +60,7 @@ module xprop_tb;
   end
 
   // CONTROL OUTPUTS
-  wire [33:0] control = {rec_valid, ring_out_valid, scan_out};
+  wire [37:0] control = {rec_valid, ring_out_valid, scan_out};
   int faults;
   int checks;
 
