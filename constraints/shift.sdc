@@ -5,12 +5,16 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # CAPTURE CLOCKS
 # Both capture clocks keep running during shift and clock the mux's own
-# synchronizers, which are not scan flops.
-create_clock -name cap_g5_clk -period 1000 [get_ports cap_g5_clk]
+# synchronizers, which are not scan flops. The tester drives every clock at
+# 100 MHz in shift, as the specification's shift limits give for clocks other
+# than scan_clk, core_clk and ring_clk; the functional periods put the
+# synchronizer's falling-edge stage against the gate enable at 1 ns with the
+# shift uncertainty of 300 ps, a path that the test mux keeps off core_clk.
+create_clock -name cap_g5_clk -period 10000 [get_ports cap_g5_clk]
 set_clock_uncertainty -setup 300 [get_clocks cap_g5_clk]
 set_clock_uncertainty -hold 8 [get_clocks cap_g5_clk]
 
-create_clock -name cap_g4_clk -period 2000 [get_ports cap_g4_clk]
+create_clock -name cap_g4_clk -period 10000 [get_ports cap_g4_clk]
 set_clock_uncertainty -setup 300 [get_clocks cap_g4_clk]
 set_clock_uncertainty -hold 8 [get_clocks cap_g4_clk]
 
