@@ -34,6 +34,8 @@ model:
 # final layout and netlist, and the whole sign-off run. A failing own check
 # does not stop the later ones; the target fails at the end if any failed.
 FINAL_RESULTS = $(LAYOUT_RESULTS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
 signoff: place
 	$(MAKE) layout-cts layout-route layout-final layout-gds
 	status=0; \
@@ -43,7 +45,7 @@ signoff: place
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/woodrush_psd || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: at least one check failed (see above)"; fi; \
 	exit $$status
 
