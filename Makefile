@@ -1,5 +1,6 @@
 include flow/flow.mk
 include tools/own_checks.mk
+include tests/own_checks_bad.mk
 
 SIGNOFF_CONFIG := signoff/woodrush_psd.toml
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
@@ -45,6 +46,7 @@ signoff: place
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(FINAL_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: at least one check failed (see above)"; fi; \
 	exit $$status
