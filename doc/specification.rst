@@ -235,10 +235,11 @@ synthesis keeps inside the core period (about 3,200 cells, run P5) and from
 the second match entry of a chain pointer, the refused-fetch flags and their
 timing registers.
 
-The split by unit below comes from an earlier synthesis, made before the head
-register of the insert queue, the synthesis margin and the chain and flag
-changes. It adds up to about 98,100 cells, and its shares still hold
-approximately.
+The split by unit comes from ``make unit-cells``, a second synthesis of the
+frozen RTL with the same settings that keeps the RTL's modules but optimizes
+across them, and ``scripts/unit_cells.py``, which adds up each unit with its
+submodules. That build has 97,638 cells and the same 32,027 registers, so its
+shares hold for the flat netlist to within about 5%.
 
 .. list-table::
    :header-rows: 1
@@ -248,54 +249,70 @@ approximately.
      - Cells
      - Flops
      - Share of cells
-   * - ``insert_queue``
-     - 41,808
-     - 17,543
-     - 43%
+   * - ``list_tracker``: the rows named after it and its SRAM wrappers
+     - 72,810
+     - 25,675
+     - 74.6%
+   * - ``list_tracker.insert_queue``
+     - 38,344
+     - 17,269
+     - 39.3%
    * - ``interval_table``
-     - 12,936
-     - 2,811
-     - 13%
+     - 10,574
+     - 2,797
+     - 10.8%
+   * - ``list_tracker.match_array`` (16 entries)
+     - 9,195
+     - 2,644
+     - 9.4%
+   * - ``list_tracker`` own logic
+     - 8,550
+     - 1,233
+     - 8.8%
    * - ``register_bank``
-     - 10,031
-     - 2,577
-     - 10%
-   * - ``chain_walker``
-     - 9,889
-     - 3,468
-     - 10%
-   * - ``match_array`` (16 entries)
-     - 8,339
-     - 2,836
-     - 9%
-   * - ``tag_table``
-     - 4,960
+     - 8,507
+     - 2,580
+     - 8.7%
+   * - ``list_tracker.chain_walker``
+     - 7,893
+     - 3,202
+     - 8.1%
+   * - ``list_tracker.tag_table``
+     - 4,955
      - 995
-     - 5%
-   * - ``list_tracker`` glue
-     - 4,162
-     - 725
-     - 4%
-   * - ``queue_filter``
-     - 2,713
+     - 5.1%
+   * - top-level logic
+     - 3,533
+     - 0
+     - 3.6%
+   * - ``list_tracker.queue_filter``
+     - 2,709
      - 154
-     - 3%
+     - 2.8%
    * - ``record_egress``
-     - 1,177
-     - 558
-     - 1%
-   * - ``entry_extractor``
-     - 1,081
+     - 1,173
+     - 559
+     - 1.2%
+   * - ``list_tracker.entry_extractor``
+     - 1,058
      - 178
-     - 1%
+     - 1.1%
    * - ``ring_node``
-     - 718
+     - 727
      - 186
-     - 1%
+     - 0.7%
    * - ``request_ingress``
-     - 286
+     - 287
      - 222
      - 0.3%
+   * - SRAM wrappers, clock mux, reset synchronizers
+     - 133
+     - 8
+     - 0.1%
+   * - total, macros aside
+     - 97,638
+     - 32,027
+     - 100%
 
 The insert queue dominates. Its 32 beats of 505 bits hold about 16,200 storage
 flops, and its head select and page expansion add most of the rest. The queue
@@ -676,7 +693,7 @@ SDFHx1 scan flops (1.35 x 0.27 um) that replace them after the floorplan.
      - 1
      - 351.1
    * - standard cells, scan flops as SDFHx1
-     - 102,227
+     - 102,220
      - 19,014
    * - total
      -
@@ -690,7 +707,12 @@ at 54.0% and an aspect of 1.30. It runs from 2.16 to 198.612 um in x and from
 makes it 200.772 by 259.74 um. After placement P7 reports 55.3% of the core,
 with the scan flops swapped in and the buffers that placement adds.
 
-The outline is provisional until RTL freeze, which has not been declared. Band
+RTL freeze is declared on the RTL of commit 9d4409d, which rtl/ and
+design.json have kept since. ``scripts/outline.py`` on its synthesized
+netlist gives the outline above: core 196.452 x 255.42 um, die
+200.772 x 259.74 um, die_area_um2 = 52,148.5 (core 50,177.8 um2). The
+outline is fixed from here on, and a later RTL change needs a reason from a
+report, a review or a failing test. Band
 edges are shares of the width and move with it. The figures in um below are
 from the west core edge for a width of 196.452 um.
 
