@@ -202,16 +202,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   [$driver findITerm A] connect $previous
   [$driver findITerm Y] connect $driver_net
   set gate [odb::dbInst_create $block $lib_and "scan_out_gate_$chain"]
-  set out_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $driver_net
   [$gate findITerm B] connect $enable_port_net
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gate_net
+
+  # A port buffer after the gate, as at every other output
+  set port_buffer [odb::dbInst_create $block $lib_buffer "scan_out_buffer_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$port_buffer findITerm A] connect $gate_net
+  [$port_buffer findITerm Y] connect $out_net
   $bterm connect $out_net
   set last_location [[lindex $flops end] getLocation]
-  $driver setLocation {*}$last_location
-  $driver setPlacementStatus PLACED
-  $gate setLocation {*}$last_location
-  $gate setPlacementStatus PLACED
+  foreach inst [list $driver $gate $port_buffer] {
+    $inst setLocation {*}$last_location
+    $inst setPlacementStatus PLACED
+  }
   utl::info FLW 934 "scan chain $chain: $length flops, [expr {$length % 2 ? "inverter" : "buffer"}] at scan_out"
 }
 close $chain_file
