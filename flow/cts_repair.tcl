@@ -124,6 +124,9 @@ proc nearest_register_net {iterm ungated} {
   return $best
 }
 
+# An SRAM clock pin takes 25 fF. The leaf's own buffer size, BUFx4 on one
+# leaf, took 59 ps there and made that SRAM the latest sink of the tree.
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 foreach iterm $::macro_clock_pins {
   set macro [$iterm getInst]
   set votes [read_register_votes $macro $ungated]
@@ -143,7 +146,7 @@ foreach iterm $::macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set dbu [$block getDbUnitsPerMicron]
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+  insert_buffer -buffer_cell $macro_clock_buffer \
     -load_pins [get_pins $pin_name] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name macro_clock -net_name macro_clock
   utl::info FLW 943 "$pin_name beside [$leaf getName], the leaf of $reason"
