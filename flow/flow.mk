@@ -32,7 +32,7 @@ FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_f
 PLACE_STAGES = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-cts layout-global-route \
-  layout-detail-route layout-route layout-final layout-gds layout-timing layout-defs layout-picture layout-check layout-elapsed
+  layout-detail-route layout-route layout-final layout-gds layout-timing layout-defs layout-picture layout-picture-final layout-check layout-elapsed
 
 layout-netlist:
 	mkdir -p $(LAYOUT_RESULTS)
@@ -106,6 +106,10 @@ layout-defs:
 layout-picture:
 	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(LAYOUT_RESULTS)/3_5_place_dp.def \
 	  $(LAYOUT_WORK)/woodrush_psd_placed.png 400
+
+layout-picture-final:
+	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(LAYOUT_RESULTS)/6_final.def \
+	  $(LAYOUT_WORK)/woodrush_psd_routed.png 400
 
 LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_5_place_dp.def
 LAYOUT_CHECK_STAGE ?= placed
