@@ -8,18 +8,17 @@ the test and reset pins on the south edge. The block's function, floorplan and
 budgets are given in *Woodrush-PSD specification*, and its ports and
 registers in *Woodrush-PSD interface*.
 
-The outline below comes from the synthesized netlist. The other budgets are
-derived by hand in the specification, because the layout has not yet passed
-the clock tree. The hand-off LEF and Liberty models replace them with the built
-figures.
+The outline below is fixed at RTL freeze. Timing, clock and drop figures
+come from the sign-off run of the final layout, listed in *Runs*, and the
+hand-off LEF and Liberty models replace them with the built figures.
 
 Outline and abutment
 --------------------
 
-The die is 198.882 um wide and 257.31 um tall, a core of 194.562 x 252.99 um
-with 2.16 um on every side. The specification derives it from the synthesized
-netlist. It is provisional until RTL freeze, which has not been declared, and
-the hand-off LEF gives the final size.
+The die is 200.772 um wide and 259.74 um tall (die_area_um2 52,148.5), a core
+of 196.452 x 255.42 um with 2.16 um on every side. The specification derives
+it from the frozen RTL's synthesized netlist at 54% utilization and an aspect
+of 1.3.
 
 * The west edge abuts the front end and the east edge the trace memory
   writer. Their pins face ours at the same heights, in the order below.

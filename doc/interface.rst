@@ -44,7 +44,8 @@ Clocks, resets and modes
      - shift enable of the scan chains
    * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, out
-     - chains 0 to 34 on ``core_clk``, chain 35 on ``ring_clk``
+     - chains 0 to 34 on ``core_clk``, chain 35 on ``ring_clk``; ``scan_out``
+       is 0 while ``scan_enable`` is 0
 
 Both capture clocks run whenever the block is powered. ``core_clk`` is made
 inside the block by a glitch-free mux of the two capture clocks, selected by

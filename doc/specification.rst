@@ -840,8 +840,9 @@ right behind them (the placement run puts the mux cells within about 2 um of
 the west core edge). The tree root sits at the flop-weighted centroid. From
 the band flop counts above it is at about 39% of the width (77 um from the
 west core edge), at mid-height. The macro clock pins are taken off before the
-tree is built and hung on a copy of the leaf buffer that clocks their read
-registers, which gives each way and its read registers the same edge. Flops
+tree is built. Each is then driven by a BUFx12f beside its pin, fed from the
+net that drives the leaf buffer of its read registers, which gives each way
+and its read registers nearly the same edge. Flops
 are LVT, and the tree builder's buffer list holds SLVT buffers only, wired on
 M5 and above, with skew bounded at 50 ps.
 
@@ -862,6 +863,13 @@ the chains. The clock-mux synchronizers run on falling edges of the capture
 clocks, which the tester does not drive, and the reset synchronizers are
 bypassed by ``test_mode``. Clock gates take ``scan_enable`` on their test
 enable.
+
+Each chain ends on a buffer or an inverter, so that ``scan_out`` repeats
+``scan_in`` after as many shifts as the chain has flops. An AND gate with
+``scan_enable`` and a port buffer follow, which hold ``scan_out`` at 0
+outside shift. The last flop of a chain holds functional data that no reset
+clears, and without the gate ``scan_out`` was unknown after reset in the
+four-state simulation (run R3).
 
 Budgets and margins
 -------------------
