@@ -4,7 +4,8 @@ Runs
 One row for each run that reached a stage; a record of each run that decided
 something is beside this file. Timing is at the slow corner (SS, 0.63 V,
 100 C) with the flow's gen5 constraints, OCV and uncertainty, and ideal clocks
-before the clock tree.
+before the clock tree. Figures marked sign-off are the sign-off command's
+worst slack over its modes, with its own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +127,48 @@ before the clock tree.
      - 0
      - 120,241 cells without fill
      - R1_first_route.rst
+   * - R2
+     - GDS and the full sign-off run, working build of e90e044
+     - +39.7 (flow)
+     - 0
+     - +3.6 ps (FF, flow)
+     - cleared by detailed route
+     - 0
+     - 120,241 cells without fill
+     - R1_first_route.rst; R3 rebuilt the same layout
+   * - R3
+     - make signoff in a clean checkout of e6d4313
+     - -222.5 (sign-off, shift SS); +46.0 in gen5
+     - 
+     - +4.6 ps (sign-off, FF)
+     - 
+     - 0
+     - 120,234 cells, 57.9%
+     - R3_first_full_pass.rst
+   * - R4
+     - GDS, own checks and part of the sign-off run, working build of d0aca2a
+     - +56.0 (flow); +48.3 (sign-off, shift SS)
+     - 0
+     - +5.1 ps (sign-off, FF)
+     - 
+     - 
+     - 57.6% (floorplan check)
+     - R3_first_full_pass.rst
+   * - R5
+     - make signoff in a clean checkout of 24065c8, stopped at the clock tree check
+     - not run
+     - 
+     - not run
+     - 
+     - 
+     - 
+     - R3_first_full_pass.rst
+   * - R6
+     - make signoff --record in a clean checkout of c5e64f9, SIGNOFF PASS
+     - +47.7 (sign-off, gen5 SS)
+     - 0
+     - +3.7 ps (sign-off, FF)
+     - 
+     - 0
+     - 120,037 cells, 57.8%
+     - R3_first_full_pass.rst
