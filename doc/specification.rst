@@ -1186,49 +1186,36 @@ The testbench does not cover these cases:
 Status
 ------
 
-The RTL, the testbench with its reference model, the protocol models, the
-constraints of the three modes and the flow through global placement are in
-place and run in CI. The flow's later stages exist as well: the clock tree
-(``flow/cts_prepare.tcl``), the repair after it (``flow/cts_repair.tcl``),
-routing (``flow/route_layers.tcl``) and the GDS merge, with a target that
-runs every stage from synthesis to GDS and then the sign-off run.
+R6 ran every level from a clean checkout of commit c5e64f9 to a routed GDS
+(``make signoff``), then the project's own checks and the whole sign-off run
+in gen5, gen4 and shift at SS, TT and FF. The sign-off command gave SIGNOFF
+PASS with 28 checks passed and none open (*Runs*, record of R3 to R6).
 
-* P7 placed the current netlist on the outline above with a gen5 setup WNS
-  of 0 ps and a TNS of 0 at the slow corner, 55.3% of the core and an SLVT
-  share of 12.0%. P9 placed the same netlist after the ``scan_enable`` and
-  ``test_mode`` constraints were changed, again with no negative slack.
-* R1 took P9 through the clock tree, routing and fill with no router or
-  antenna violation. With the flow's parasitics at the slow corner, setup
-  has +39.7 ps of slack and the clock tree check gives 349.5 ps of insertion
-  and 51.8 ps of skew (gen4, the worse mode). Hold has +3.6 ps at the fast
-  corner. These are flow figures, not sign-off figures.
-* R2 took the design to a routed GDS, and the full sign-off run was made on
-  it. R2 has no record in ``runs/`` yet. The run passed the lock, size,
-  design, placement, LVS, equivalence, grid, bench, coverage, macro,
-  electrical, corner, power, RTL and IR checks. It failed three checks,
-  which are open:
+* Worst setup slack +47.7 ps (gen5, SS, the Gen5 mux synchronizer to its
+  clock gate), worst hold slack +3.7 ps (FF, into the next-address SRAM's
+  write data). Static IR drop 0.95%, 0 DRC and 0 router violations.
+* Own checks on the final layout and netlist: core_clk insertion 347.8 ps
+  (gen5) and 347.6 ps (gen4) at SS against 350 ps, skew 51.8 ps, SLVT 5.0%,
+  floorplan and scan rules met, scan shift through all 36 chains, no
+  control output unknown after reset, no core_clk pulse under 500 ps in
+  either phase order. Each own check also failed on its bad input.
+* RTL freeze is declared (Floorplan) on the RTL of 9d4409d.
 
-  * structure: 127 input bits (``cpl_end`` and fields of ``cpl_header``
-    among them) are not read by the RTL, and each needs a use or a stated
-    reason;
-  * crossings: 84 crossings in gen5 and 83 in gen4 (reset synchronizers,
-    clock-mux synchronizers, mailbox handshake) are not yet described in the
-    sign-off configuration;
-  * shift-mode setup: the path from the Gen5 clock-mux synchronizer to its
-    clock gate enable misses by 222 ps at SS, because the flow times it only
-    in its Gen5 relation.
+Open:
 
-  Its DRC, gate-level simulation and mutant checks did not finish.
-* Own checks on R2: the clock tree check passes with 0.5 ps of insertion
-  margin on the flow's parasitics, the mode-switch simulation passes in zero
-  delay, and the four-state simulation fails, because the last flop of each
-  scan chain has no reset and ``scan_out`` stays unknown after reset.
-* Not yet run: the full pass from synthesis to GDS in a clean checkout, the
-  mode-switch simulation with cell and wire delays, and the clock tree check
-  on sign-off parasitics.
-
-The block is therefore not signed off, and RTL freeze has not been
-declared.
+* The mode-switch simulation runs in zero delay only.
+* The bench case ``stale_table_read`` fails on the frozen RTL. After a freed
+  command's list beat falls between two other commands' buffered list
+  pointers and an SGL segment then loops on itself, one match entry is in use
+  where this specification gives two. The RTL reads the next-address table
+  only for a slot with a kept address, while *Woodrush-PSD interface* reads
+  it for every list beat that holds qword 511 or a segment descriptor. Which
+  one is right is not settled.
+* Two mutants survive the bench: write data bit 62 of interval way 1 (the
+  command slot field, which no output reads) and the kept-address valid
+  bit's clear on a new command (seen only through the case above).
+* Insertion has 2.2 ps of margin and hold at FF 3.7 ps. Both are met on R6,
+  and any later layout change must rerun both checks.
 
 Revision notes
 --------------
