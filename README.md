@@ -24,7 +24,7 @@ FF, the comparison with the specification's locked limits included). The project
 own checks passed on the same layout, and each was seen to fail on its bad
 input. RTL freeze is declared below. Figures in this file come from R6 on
 `c5e64f9` unless a row names another run; the commits after it change the
-bench, the records and the documents, not the layout.
+bench, make targets, records and documents, not the layout.
 
 Closed in R3 to R6: the unread header bits and every clock-domain crossing
 are listed with their reasons, shift-mode setup at the clock mux, the unknown
