@@ -15,7 +15,7 @@ bench:
 
 # Bench runs that stand open in signoff/pending; they fail until mended.
 bench-open:
-	RUNS="+test=stale_table_read" tb/run.sh
+	RUNS="+test=generation_wrap" tb/run.sh
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

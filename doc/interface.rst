@@ -398,13 +398,23 @@ flagged. Such a segment descriptor also frees its own entry, as the end of a
 segment does. A new command in the slot clears the kept address, and a
 chain pointer that takes no entry leaves it unchanged.
 
-The addresses are held in a single-port SRAM. It is read for every list
-completion beat that holds qword 511 of its page (PRP) or a segment descriptor
-(SGL), in the cycle after the third edge from the beat. A new address enters a
-one-word write buffer at the sixth edge after its beat and is written in the
-first cycle after that without a read. When another slot's address enters
-while it still waits, the waiting address is dropped and its slot takes its
-next chain element as new.
+The addresses are held in a single-port SRAM. A list completion beat that
+holds qword 511 of its page (PRP) or a segment descriptor (SGL) reads it in the
+cycle after the third edge from the beat, when the slot of the beat's match
+entry has a kept address and that address is not the one waiting in the write
+buffer. The slot is the one that the entry holds at the read, which for a freed
+entry is that of its last owner. Any other beat would read no valid address, so
+it leaves the port to the waiting write. A new address enters a one-word write
+buffer at the sixth edge after its beat and is written in the first cycle after
+that without a read. When another slot's address enters while it still waits,
+the waiting address is dropped and its slot takes its next chain element as
+new.
+
+The beat of a freed command whose slot keeps no address therefore leaves the
+port alone and cannot make a live command's waiting address be dropped. A
+dropped address lets that command take its own Segment descriptor or chain
+pointer again as new. A segment that loops on itself is then walked a second
+time at a later offset, which gives its pages a wrong offset.
 
 List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
 a list fetch of that entry. If it overlaps two or more entries, the lowest
