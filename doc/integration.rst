@@ -70,7 +70,7 @@ edges on M5. The rule is the same on every edge:
      - 19
      - ``ring_clk``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``,
        ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
-     - near the ring node, over the west quarter
+     - over the west quarter, centred at one eighth of the width
    * - south
      - 77
      - ``scan_in[c]`` and ``scan_out[c]`` side by side for chain *c*, chains
@@ -78,9 +78,20 @@ edges on M5. The rule is the same on every edge:
        ``test_mode``, ``core_rst_n`` and ``ring_rst_n`` between them
      - over the full width
 
-The exact positions are set by the flow's pin placement script and are given
-by the hand-off LEF and the pin order file. The neighbours should take them
-from there rather than from this table.
+The flow's floorplan script sets the west, east and north groups by this rule
+and not by the placement. Each group is spread evenly over its stretch of the
+edge, on every other routing track or wider, so a rebuild or an ECO keeps
+every pin in its slot. The completion group takes the stretch from 2 um above
+the core's south edge to 4 um below mid-height, the request group the stretch
+from 4 um above mid-height to 2 um below the core's north edge, and the record
+group the gap between the two east ways of the interval table. The south
+control pins alone are placed by the router, between the scan pins. The
+floorplan check fails if any pin of the west, east or north edge is out of
+this order.
+
+The exact positions are given by the hand-off LEF and the pin order file
+(``views/woodrush_psd_pins.csv``). The neighbours should take them from there
+rather than from this description.
 
 Clocks
 ------

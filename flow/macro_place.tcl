@@ -86,13 +86,63 @@ for {set chain 0} {$chain < 36} {incr chain} {
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.48}] $die_bottom] -force_to_die_boundary
 }
 
-set clock_window [list [expr {$core_middle - 4.0}] [expr {$core_middle + 4.0}]]
-set_io_pin_constraint -pin_names [get_ports {cpl_*}] \
-  -region "left:[expr {$core_bottom + 2.0}]-[lindex $clock_window 0]"
-set_io_pin_constraint -pin_names [get_ports {req_*}] \
-  -region "left:[lindex $clock_window 1]-[expr {$core_top - 2.0}]"
-set_io_pin_constraint -pin_names [get_ports {rec_*}] -region "right:$gap_bottom-$gap_top"
-set_io_pin_constraint -pin_names [get_ports {ring_clk ring_in_* ring_out_*}] -region "top:*"
+# BUS PINS
+# The west, east and north groups follow the pin table of *Woodrush-PSD
+# integration notes* (Pin order), bit 0 first, spread evenly over their
+# stretch of the edge on every other track or wider. The order is set here and
+# not left to the placement, so that a rebuild keeps the neighbours' order.
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc place_in_order {names layer edge low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks {}
+  foreach coordinate [expr {$edge eq "north" ? [$grid getGridX] : [$grid getGridY]}] {
+    set position [expr {$coordinate / double($dbu)}]
+    if {$position >= $low && $position <= $high} {
+      lappend tracks $position
+    }
+  }
+  set count [llength $names]
+  set stride [expr {max(2, [llength $tracks] / $count)}]
+  set first [expr {([llength $tracks] - 1 - $stride * ($count - 1)) / 2}]
+  if {$first < 0} {
+    utl::error FLW 902 "$count pins do not fit on $layer between $low and $high um"
+  }
+  set index $first
+  foreach name $names {
+    set track [lindex $tracks $index]
+    switch $edge {
+      west  { set location [list [expr {[$die xMin] / double($dbu)}] $track] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $track] }
+      north { set location [list $track [expr {[$die yMax] / double($dbu)}]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index $stride
+  }
+}
+
+set completion_pins [concat cpl_valid cpl_start cpl_end [bus_bits cpl_header 128] [bus_bits cpl_payload 512]]
+set request_pins [concat req_valid [bus_bits req_header 128] [bus_bits req_timestamp 64]]
+set record_pins [concat rec_valid [bus_bits rec_data 128]]
+set ring_pins [concat ring_clk ring_in_valid [bus_bits ring_in_data 8] ring_out_valid [bus_bits ring_out_data 8]]
+
+place_in_order $completion_pins M4 west [expr {$core_bottom + 2.0}] [expr {$core_middle - 4.0}]
+place_in_order $request_pins M4 west [expr {$core_middle + 4.0}] [expr {$core_top - 2.0}]
+place_in_order $record_pins M4 east $gap_bottom $gap_top
+# The ring group sits over the west quarter. At five eighths of the width
+# the placement changed enough to add 13 ps to the clock insertion.
+set ring_middle [expr {$core_left + $core_width / 8.0}]
+place_in_order $ring_pins M5 north [expr {$ring_middle - 6.0}] [expr {$ring_middle + 6.0}]
+
 set_io_pin_constraint -pin_names [get_ports {scan_clk scan_enable test_mode *_rst_n}] -region "bottom:*"
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

@@ -17,6 +17,19 @@ text, stacked = re.subn(r"(- \S*u_way3\S*u_macro fakeram_256x128\s*\+ FIXED \( \
 text, moved = re.subn(r"(- rec_data\[0\] .*?\+ (?:PLACED|FIXED) \( )\d+( \d+ \) )[NSEW]+ ",
                       r"\g<1>42\2N ", text, flags=re.S, count=1)
 
+# Two completion payload bits swapped
+def pin_origin(name):
+    return re.search(r"(- " + re.escape(name) + r" .*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)( \) )", text, flags=re.S)
+
+low, high = pin_origin("cpl_payload[3]"), pin_origin("cpl_payload[4]")
+swapped = 0
+if low and high:
+    low_y, high_y = low[2], high[2]
+    text = text[:high.start(2)] + low_y + text[high.end(2):]
+    low = pin_origin("cpl_payload[3]")
+    text = text[:low.start(2)] + high_y + text[low.end(2):]
+    swapped = 1
+
 # VDD without its M9 pin shapes, which cover its straps, so the grid has no
 # terminal
 start = text.index("    - VDD ")
@@ -25,8 +38,8 @@ vdd = "\n".join(line for line in text[start:end].split("\n") if " M9 " not in li
 cut = text[start:end].count("\n") - vdd.count("\n")
 text = text[:start] + vdd + text[end:]
 
-if mirrored != 1 or stacked != 1 or moved != 1 or cut == 0:
-    sys.exit(f"expected one change of each kind, got {mirrored}, {stacked}, {moved} and {cut} pin shapes")
+if mirrored != 1 or stacked != 1 or moved != 1 or swapped != 1 or cut == 0:
+    sys.exit(f"expected one change of each kind, got {mirrored}, {stacked}, {moved}, {swapped} and {cut} pin shapes")
 
 if not re.search(r"^UNITS DISTANCE MICRONS 1000 ;$", text, re.M):
     sys.exit("expected 1000 DEF units per micron")
@@ -54,12 +67,12 @@ north = re.sub(r"(?P<head>\+ USE SIGNAL\n\s*\+ PORT\n\s*\+ LAYER \w+ \( -?\d+ -?
 text = text[:pins] + north + text[pins_end:]
 
 # CORE
-# Twelve rows off each end leave the core 1.27 times as tall as wide and push
+# Twenty rows off each end leave the core 1.19 times as tall as wide and push
 # the utilization past its limit, while its middle stays where it was.
 row_height = 270
 row_bottoms = [int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (\d+) ", text, re.M)]
-low = min(row_bottoms) + 12 * row_height
-high = max(row_bottoms) - 12 * row_height
+low = min(row_bottoms) + 20 * row_height
+high = max(row_bottoms) - 20 * row_height
 
 def drop_end_row(match):
     if low <= int(match[1]) <= high:

@@ -93,8 +93,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-# Repair and the scan enable tree add a few points after the floorplan.
-set utilization_high [expr {$stage eq "floorplan" ? 56.0 : 58.0}]
+# Repair, the scan enable tree, the hold padding at the SRAMs and the clock
+# gate copies add up to six points after the floorplan.
+set utilization_high [expr {$stage eq "floorplan" ? 56.0 : 60.0}]
 if {$utilization < 51.0 || $utilization > $utilization_high} {
   fail [format "utilization %.1f%% is outside 51 to %.0f%% (54%% at the floorplan)" $utilization $utilization_high]
 } else {
@@ -376,6 +377,54 @@ if {[llength $misplaced] > 0} {
   pass "$counted pins on their interface's edge"
 }
 
+# PIN ORDER
+# Along each edge the groups of the pin table follow one another, and every
+# bus runs from bit 0, south to north on the west and east edges and west to
+# east on the north edge.
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+set edge_orders [list \
+  west [concat cpl_valid cpl_start cpl_end [bus_bits cpl_header 128] [bus_bits cpl_payload 512] \
+          cap_g4_clk cap_g5_clk req_valid [bus_bits req_header 128] [bus_bits req_timestamp 64]] \
+  east [concat rec_valid [bus_bits rec_data 128]] \
+  north [concat ring_clk ring_in_valid [bus_bits ring_in_data 8] ring_out_valid [bus_bits ring_out_data 8]]]
+set out_of_order {}
+set ordered 0
+foreach {edge names} $edge_orders {
+  set previous ""
+  set previous_position ""
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend out_of_order "$name missing"
+      continue
+    }
+    set box [$bterm getBBox]
+    if {$edge eq "north"} {
+      set position [expr {[$box xMin] + [$box xMax]}]
+    } else {
+      set position [expr {[$box yMin] + [$box yMax]}]
+    }
+    if {$previous ne "" && $position <= $previous_position} {
+      lappend out_of_order "$name not after $previous on the $edge edge"
+    }
+    set previous $name
+    set previous_position $position
+    incr ordered
+  }
+}
+if {[llength $out_of_order] > 0} {
+  fail "[llength $out_of_order] pins out of order: [join [lrange $out_of_order 0 9] {, }]"
+} else {
+  pass "$ordered pins of the west, east and north edges in table order"
+}
+
 # LAYERS
 if {[config_value MAX_ROUTING_LAYER] ne "M7"} {
   fail "signals may route up to [config_value MAX_ROUTING_LAYER], not M7"
@@ -439,7 +488,8 @@ proc is_scan_flop {inst} {
 
 # Loads reached from a net through buffers, inverters and the scan_enable
 # gate at scan_out: SI pins and scan_out ports, each with the number of
-# inverters on the way.
+# inverters on the way. The ring chain crosses the die between its south
+# ports and the ring node, through about ten repeaters.
 proc scan_loads {net inversions depth} {
   set reached {}
   foreach bterm [$net getBTerms] {
@@ -456,7 +506,7 @@ proc scan_loads {net inversions depth} {
     set pin [[$iterm getMTerm] getName]
     if {[is_scan_flop $inst] && $pin eq "SI"} {
       lappend reached [list flop $inst $inversions]
-    } elseif {$depth < 8 && ([regexp {^(BUF|INV|HB)} $master]
+    } elseif {$depth < 64 && ([regexp {^(BUF|INV|HB)} $master]
         || ([regexp {^scan_out_gate_} [$inst getName]] && $pin eq "A"))} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {

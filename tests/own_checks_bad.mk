@@ -20,6 +20,7 @@ macro-core         ^FAIL u_spare_macro lies outside the core
 macro-grid         ^FAIL u_spare_macro is off the site and row grid
 short-row          ^FAIL 1 rows under 14 um hold cells but no tap
 pin-edge           ^FAIL [0-9]+ pins misplaced: rec_data\[0\] on the west edge
+pin-order          ^FAIL [0-9]+ pins out of order: .*cpl_payload\[4\] not after cpl_payload\[3\]
 signal-layer       ^FAIL 1 signal wire segments on M8 or M9
 supply-wires       ^FAIL supply wires on .*M5
 supply-pins        ^FAIL supply pins on M8 M9, M9 expected
