@@ -49,15 +49,13 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/layer_rc.tcl
 
 # CLOCK TREE
 # The tree is built of SLVT buffers, which keeps its insertion delay short
-# while the registers stay LVT. The tree builder spends skew on data paths
-# unless -max_skew bounds it, and 50 ps leaves room under the 80 ps limit for
-# routing and the other modes.
+# while the registers stay LVT. CTS_TOOL_ARGS holds the options that only the
+# team's router knows (tools/).
 export MIN_CLK_ROUTING_LAYER = M5
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
-export CTS_MAX_SKEW = 50
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) -max_skew $(CTS_MAX_SKEW) \
-  -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_ROOT)/cts_prepare.tcl
 
 # Port delays follow the tree, so the constraints are read again once it is

@@ -35,24 +35,93 @@ foreach inst [$block getInsts] {
   }
 }
 
-# TREE ROOT
-# The root buffer is placed at the registers' centroid, so the trunk from the
-# mux on the west edge ends where the tree is balanced.
-set x_sum 0.0
-set y_sum 0.0
-foreach pin $register_pins {
-  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-  set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
-  set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+# CLOCK GATE COPIES
+# Each insert queue beat has one clock gate for its 505 flops, spread over
+# a large part of the die. Behind a single gate the tree needs four more levels
+# than the free registers, and the whole tree is balanced to that depth. Each
+# gate with more than 32 registers is therefore copied, one copy for each
+# group of at most 16 registers, split by halves along the longer side, so
+# that every copy drives its registers as a leaf buffer would. Each copy goes
+# to its group's centroid and shares the gate's clock, enable and test enable
+# nets.
+proc split_by_location {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr {$span_x >= $span_y ? $x : $y}] $sink]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+            [split_by_location [lrange $sorted $half end] $size]]
 }
-set count [llength $register_pins]
-set root_x [expr {$x_sum / $count / $dbu}]
-set root_y [expr {$y_sum / $count / $dbu}]
 
-set source_pin [lindex [get_property $clock sources] 0]
-set source_net [get_nets -of_objects $source_pin]
-set root [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $source_net \
-  -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root]
-set_dont_touch $root
-utl::info FLW 942 [format "tree root %s at %.2f %.2f um, centroid of %d registers" \
-  [get_full_name $root] $root_x $root_y $count]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= 32} {
+    continue
+  }
+  set groups [split_by_location $sinks 16]
+  set index 0
+  foreach group $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach sink $group {
+      lassign [[$sink getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set x [expr {$x_sum / [llength $group]}]
+    set y [expr {$y_sum / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      incr gate_copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+utl::info FLW 943 "$gate_copies clock gate copies added"

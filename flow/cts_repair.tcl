@@ -142,7 +142,8 @@ foreach iterm $::macro_clock_pins {
     utl::error FLW 944 "no ungated leaf net for [$macro getName]"
   }
   set leaf_buffer [[$leaf getFirstOutput] getInst]
-  $iterm connect [[$leaf_buffer findITerm A] getNet]
+  set upper_net [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $upper_net
   lassign [$iterm getAvgXY] found pin_x pin_y
   set dbu [$block getDbUnitsPerMicron]
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
@@ -150,6 +151,14 @@ foreach iterm $::macro_clock_pins {
     -load_pins [get_pins $pin_name] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name macro_clock -net_name macro_clock
   utl::info FLW 943 "$pin_name beside [$leaf getName], the leaf of $reason"
+
+  # The SRAM's buffer and its wire load the net above the leaf. Its driver,
+  # often a BUFx4 with a few leaves, then took 50 ps and clocked the SRAM and
+  # its read registers last in the whole tree, so it is sized up.
+  set upper_driver [[$upper_net getFirstOutput] getInst]
+  if {[regexp {^BUFx(4|8|12f)_ASAP7_75t_SL$} [[$upper_driver getMaster] getName]]} {
+    replace_cell [get_cells [$upper_driver getName]] BUFx16f_ASAP7_75t_SL
+  }
 }
 
 # SCAN ORDER

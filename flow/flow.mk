@@ -21,7 +21,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(LAYOUT_WORK) \
   SDC_FILE=$(LAYOUT_SDC) VERILOG_FILES=$(LAYOUT_NETLIST) \
   NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-  $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
+  $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # Once the tree is built, the port delays refer to register clock pins behind
