@@ -35,6 +35,10 @@ unit-cells:
 OPENROAD_EXE := /usr/local/bin/laypnr
 export OPENROAD_EXE
 LAYOUT_THREADS := 8
+
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it,
+# and 50 ps leaves room under the 80 ps limit for routing and the other modes.
+CTS_TOOL_ARGS := -max_skew 50
 FLOW_SDC := $(PROJECT_ROOT)/constraints/flow.sdc
 
 .PHONY: layout-handoff
