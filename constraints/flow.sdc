@@ -71,3 +71,10 @@ set_multicycle_path 9 -hold -from [get_ports scan_enable] -to [get_clocks core_c
 # the core flops, and the hold check goes back to the launch edge.
 set_multicycle_path 10 -setup -start -from [get_ports scan_enable] -to [get_clocks ring_clk]
 set_multicycle_path 9 -hold -start -from [get_ports scan_enable] -to [get_clocks ring_clk]
+
+# SRAM HOLD MARGIN
+# The SRAM views are typical only, so their hold figures are estimates. Repair
+# pads every SRAM input for 15 ps more hold than the sign-off modes ask, which
+# leaves at least 10 ps there after extraction at SS and FF.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_clock_uncertainty -hold 23 $sram_clock_pins
