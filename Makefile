@@ -42,7 +42,7 @@ FINAL_RESULTS = $(LAYOUT_RESULTS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 signoff: place
-	$(MAKE) layout-cts layout-route layout-final layout-gds layout-picture-final
+	$(MAKE) layout-cts layout-route layout-final layout-gds layout-picture-final handoff
 	status=0; \
 	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_CHECK_STAGE=final || status=1; \
 	$(MAKE) slvt SLVT_INPUT=$(FINAL_RESULTS)/6_final.def || status=1; \

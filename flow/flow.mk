@@ -119,3 +119,46 @@ layout-check:
 
 layout-elapsed:
 	$(LAYOUT_MAKE) elapsed
+
+# HAND-OFF VIEWS
+# Views of the routed block for the chip, one router session for each Liberty
+# model, so that each holds a single corner. Those in views/ are committed.
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES = gen5 gen4 shift
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_VIEWS = $(HANDOFF_DIR)/views
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_SESSION = HANDOFF_ODB=$(LAYOUT_RESULTS)/6_final.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  FLOW_DIR=$(FLOW_DIR) $(or $(OPENROAD_EXE),openroad) -threads $(HANDOFF_THREADS) -no_init -exit
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_WORK) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef
+	mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_WORK) $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/woodrush_psd.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(HANDOFF_DIR)/woodrush_psd.v
+	python3 $(PROJECT_DIR)/scripts/pin_order.py $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_VIEWS)/woodrush_psd_pins.csv
+	for mode in $(HANDOFF_MODES); do \
+	  tclsh $(FLOW_DIR)/handoff/constraints.tcl $(PROJECT_DIR)/constraints/$$mode.sdc \
+	    $(HANDOFF_DIR)/sdc/$$mode.sdc || exit 1; \
+	  tclsh $(FLOW_DIR)/handoff/constraints.tcl $(PROJECT_DIR)/constraints/$$mode.sdc \
+	    $(HANDOFF_WORK)/$$mode.model.sdc -no_driving_cell || exit 1; \
+	done
+	HANDOFF_LEF=$(HANDOFF_VIEWS)/woodrush_psd.lef $(HANDOFF_SESSION) $(FLOW_DIR)/handoff/abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
+	tail -1 $(HANDOFF_WORK)/abstract.log
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/woodrush_psd_SS.spef $(HANDOFF_SESSION) $(FLOW_DIR)/handoff/parasitics.tcl \
+	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || (tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1)
+	cp $(HANDOFF_DIR)/spef/woodrush_psd_SS.spef $(HANDOFF_DIR)/spef/woodrush_psd_TT.spef
+	cp $(HANDOFF_DIR)/spef/woodrush_psd_SS.spef $(HANDOFF_DIR)/spef/woodrush_psd_FF.spef
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_WORK)/$$mode.model.sdc \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/spef/woodrush_psd_$$corner.spef \
+	      HANDOFF_LIB=$(HANDOFF_VIEWS)/woodrush_psd_$${mode}_$$corner.lib \
+	      $(HANDOFF_SESSION) $(FLOW_DIR)/handoff/timing_model.tcl > $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 \
+	      || (tail -20 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1) || exit 1; \
+	  done; \
+	done
+	ls -l $(HANDOFF_DIR) $(HANDOFF_VIEWS)

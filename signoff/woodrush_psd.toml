@@ -162,3 +162,16 @@ reason = "Completion DW3: a completion header has three DW"
 what = "unread_input"
 names = ["cpl_end"]
 reason = "Beats are counted from cpl_start, and a completion's data ends where its Length and Byte Count say, so the last-beat flag adds nothing"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/woodrush_psd.lef"
+built = "build/handoff/views/woodrush_psd.lef"
+
+[[rebuilt]]
+committed = "views/woodrush_psd_*.lib"
+built = "build/handoff/views/woodrush_psd_*.lib"
+
+[[rebuilt]]
+committed = "views/woodrush_psd_pins.csv"
+built = "build/handoff/views/woodrush_psd_pins.csv"
