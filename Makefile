@@ -52,6 +52,8 @@ signoff: place
 	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(FINAL_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd || status=1; \
+	$(MAKE) mode-switch-delays MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) macro-hold MACRO_HOLD_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: at least one check failed (see above)"; fi; \
 	exit $$status
 

@@ -2,6 +2,8 @@
 BAD_INPUTS_DIR ?= $(CHECKS_DIR)/bad_inputs
 BAD_FINAL_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 BAD_FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+BAD_FINAL_SPEF ?= $(basename $(BAD_FINAL_NETLIST)).spef
+BAD_FINAL_ODB ?= $(basename $(BAD_FINAL_NETLIST)).odb
 BAD_XPROP_RTL = rtl/synchronizer.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/clock_mux.sv
 
 # Rules of the floorplan check that the bad layout breaks, each with the line
@@ -33,7 +35,7 @@ endef
 export BAD_LAYOUT_RULES
 
 BAD_CASES = layout slvt-chain slvt-final-netlist late-clock-pin scan-long-chain scan-capture-enable \
-	xprop-no-reset mode-switch-bare-mux
+	xprop-no-reset mode-switch-bare-mux mode-switch-delays-bypassed macro-hold-late-clock
 
 # Runs one case and writes its verdict line to verdict.txt.
 # $(1) case, $(2) check, $(3) input, $(4) command that makes the input,
@@ -123,6 +125,27 @@ own-checks-bad:
 		tclsh tests/mode_switch/bad_mux_netlist.tcl $$dir/netlist.v,\
 		$(MAKE) --no-print-directory mode-switch MUX_NETLIST=$$dir/netlist.v MUX_TOP=woodrush_psd CHECKS_DIR=$$dir,\
 		grep -q 'mode-switch: FAIL' $$dir/mode_switch/sim.log)
+
+# The enable synchronizers of the routed mux become inverters, in the netlist
+# and in the router's parasitics, which serve for both corners. The check
+# must fail on a short pulse, not on the annotation.
+	$(call bad_input,mode-switch-delays-bypassed,mode-switch-delays,$$dir/netlist.v,\
+		python3 tests/mode_switch/bypass_synchronizers.py $(BAD_FINAL_NETLIST) $$dir/netlist.v \
+		$(BAD_FINAL_SPEF) $$dir/parasitics.spef,\
+		$(MAKE) --no-print-directory mode-switch-delays MUX_NETLIST=$$dir/netlist.v MUX_TOP=woodrush_psd \
+		MUX_SPEF_SS=$$dir/parasitics.spef MUX_SPEF_FF=$$dir/parasitics.spef CHECKS_DIR=$$dir,\
+		grep -qE '(high|low) pulse of [0-9.]+ ps' $$dir/mode_switch_delays/sim_SS.log && \
+		grep -q 'SS SDF annotation complete' $$dir/check.log)
+
+# SRAM INPUT HOLD
+# The final layout with 40 ps of hold uncertainty at the SRAM clock pins, on
+# the flow's parasitics for both corners.
+	$(call bad_input,macro-hold-late-clock,macro-hold,$$dir/late_sram_clock.sdc,\
+		cp tests/macro_hold/late_sram_clock.sdc $$dir/late_sram_clock.sdc && \
+		ln -sf $(abspath $(BAD_FINAL_SPEF)) $$dir/SS.spef && ln -sf $(abspath $(BAD_FINAL_SPEF)) $$dir/FF.spef,\
+		$(MAKE) --no-print-directory macro-hold MACRO_HOLD_ODB=$(BAD_FINAL_ODB) MACRO_HOLD_SPEF_DIR=$$dir \
+		MACRO_HOLD_EXTRA_SDC=$$dir/late_sram_clock.sdc CHECKS_DIR=$$dir,\
+		grep -q 'check_macro_hold: gen5 FF FAIL' $$dir/check.log)
 
 # VERDICT
 	@failed=0; \

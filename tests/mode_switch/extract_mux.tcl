@@ -132,6 +132,7 @@ proc local_net {net} {
 }
 
 set instances {}
+set cell_names {}
 dict for {name cell} $cone {
   set connections {}
   foreach pin [get_pins -of_objects $cell] {
@@ -141,7 +142,9 @@ dict for {name cell} $cone {
     }
     lappend connections ".[get_property $pin lib_pin_name]([local_net [get_full_name $net]])"
   }
-  lappend instances "  [get_property $cell ref_name] cell_[llength $instances] ([join $connections {, }]);"
+  set local_name cell_[llength $instances]
+  lappend instances "  [get_property $cell ref_name] $local_name ([join $connections {, }]);"
+  lappend cell_names "$local_name $name [get_property $cell ref_name]"
 }
 
 set assigns {}
@@ -160,6 +163,13 @@ puts $handle [join $assigns \n]
 puts $handle [join $instances \n]
 puts $handle "endmodule"
 close $handle
+
+# Netlist name of each cell, for the delay annotation
+if {[info exists env(MAP)] && $env(MAP) ne ""} {
+  set handle [open $env(MAP) w]
+  puts $handle [join $cell_names \n]
+  close $handle
+}
 
 puts "extract_mux: [dict size $cone] cells from $env(NETLIST), select from [lindex $select_nets 0]"
 dict for {name cell} $cone {
