@@ -225,15 +225,27 @@ It stays valid until an insert replaces it.
 Size
 ----
 
-The synthesized netlist of the current RTL has 102,227 cells, 32,027 of them
+*Woodrush-PSD: implementation requirements* estimates the block at about
+50,000 standard cells, and our first plan allowed 55,000 for a deeper insert
+queue. The specification's cell figure of 100,000 is twice that estimate, and
+the sign-off size check allows 1.5 times the figure. The block as built has
+about twice the estimate, and the planned size is now the synthesized one,
+about 102,000 cells.
+
+The synthesized netlist of the frozen RTL has 102,227 cells, 32,027 of them
 registers, and 24,591 um2 including the macros (``make synth``, slow corner,
-LVT read first). This is the netlist that runs P6, P7 and P9 placed. It is
-about 2% over the specification's figure of 100,000 cells. The sign-off size
-check allows 1.5 times that figure, so the netlist passes it. The growth over
-the 95,062 cells of run S2 comes from the 150 ps of setup margin that
-synthesis keeps inside the core period (about 3,200 cells, run P5) and from
-the second match entry of a chain pointer, the refused-fetch flags and their
-timing registers.
+LVT read first). The sign-off size check of R6 counted 102,220. This is the
+netlist that runs P6, P7 and P9 placed. The growth over the 95,062 cells of
+run S2 comes from the 150 ps of setup margin that synthesis keeps inside the
+core period (about 3,200 cells, run P5) and from the second match entry of a
+chain pointer, the refused-fetch flags and their timing registers.
+
+Against the estimate, the excess lies in the list tracker. The insert queue
+alone takes 38,344 cells, because review case SR-5 (*Woodrush-PSD design
+review*) needs 32 beats of 505 bits, so that a 255-entry list sent at a stride
+of four frames on an idle stream is taken without a drop. The first plan gave
+it about 5,000 cells. The match array takes about 575 cells an entry, where
+the plan assumed 300. The table below gives every unit.
 
 The split by unit comes from ``make unit-cells``, a second synthesis of the
 frozen RTL with the same settings that keeps the RTL's modules but optimizes
@@ -489,8 +501,11 @@ Walk state. These rules are internal and follow from the rules of
   the one kept for its slot in the next-address SRAM points to a list that is
   already tracked. It takes no entry and raises no flag, and such a segment
   descriptor also frees its own entry. The kept address is cleared when a new
-  command takes the slot. The SRAM is read for every list beat that holds
-  qword 511 of its page or a segment descriptor. A new address waits in a
+  command takes the slot. The SRAM is read for a list beat that holds qword
+  511 of its page or a segment descriptor, when the slot of the beat's match
+  entry keeps an address that is not the one waiting in the buffer. Reading
+  it for a freed command's beat would take the port from a live command's
+  waiting address. A new address waits in a
   one-word buffer for a cycle without a read. When another slot's address
   arrives while it still waits, the waiting one is dropped, and its slot
   then takes its next chain element as new.
@@ -569,13 +584,52 @@ first rising edge, ``core_clk`` runs on the new clock within 10 ns in either
 direction (3 x 1 ns plus 3 x 2 ns plus 1 ns). No ``core_clk`` pulse is
 shorter than 500 ps during the switch. The mode-switch simulation shows this
 in zero delay on the RTL mux, on the synthesized netlist and on the routed
-netlist of R2. The run with cell
-delays, in both phase orders on the final netlist, is still to be made. The
-test states its delay model. With cell delays, Gen5's own half-period differs from
-500 ps by the rise and fall mismatch of the OR and test mux, so the check
-compares switch pulses against the steady Gen5 half-period of the same run,
-and the output stage is chosen to keep that mismatch small. The procedure for
-a switch is given in *Woodrush-PSD integration notes*, section Mode switch.
+netlist, and with delays on the final routed netlist.
+
+The run with delays takes the fan-in of the mux out of the routed netlist,
+with the synchronizers, their clock buffers and the clock gates, and
+annotates it with cell and wire delays. Static timing writes them from the
+sign-off parasitics, once with the SS Liberty (SDF maximum) and once with FF
+(SDF minimum). The pulse is measured at the test mux output
+(``u_clock_mux.u_test_mux/Y``), where the mux drives the clock tree. Both
+capture clocks run. The phase of ``cap_g4_clk`` is swept over its 2 ns period
+in 5 ps steps, so that coincident edges are covered in both orders, and the
+select changes at eight points of each capture clock's cycle, to Gen4 and
+back. That gives 3,200 switches each way at each corner.
+
+The clock path has unequal rise and fall delays, so even the steady Gen5
+pulses at the mux output differ from 500 ps. High and low of a steady cycle
+add up to 1,000 ps, so on any path whose rise and fall delays differ one of
+them is shorter than 500 ps in every cycle, whether or not the clock is
+switched. Static timing covers this distortion, because it propagates rising
+and falling edges separately, and its minimum pulse width check passes. The
+500 ps bound therefore applies to what the switch does: every pulse must be
+at least 500 ps long, or at least as long as the steady Gen5 pulse of the same
+level in the same run, whichever is shorter. Timing check violations are
+accepted only at the first stage of each synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Steady Gen5 high / low (ps)
+     - Shortest pulse after a switch, high / low (ps)
+     - Longest switch (ns)
+   * - SS
+     - 502.97 / 497.03
+     - 502.97 / 497.03
+     - 6.88
+   * - FF
+     - 499.65 / 500.35
+     - 499.65 / 500.35
+     - 6.95
+
+No switch gives a pulse shorter than the steady pulse of its level. Against
+500 ps taken absolutely, the steady mux output is 2.97 ps short in its low
+phase at SS and 0.35 ps short in its high phase at FF. This is the duty
+cycle of the mux path itself, not an effect of the switch, and it is listed
+under Status. The procedure for a switch is given in *Woodrush-PSD
+integration notes*, section Mode switch.
 
 Resets
 ------
@@ -921,37 +975,79 @@ Hold. The 55 ps hold of about 800 macro data inputs is met with LVT delay
 cells, two or three for each input (about 2,000 cells, 150 um2). Hold is
 checked at SS and FF in every mode with 8 ps uncertainty.
 
-Clock insertion, SS, from either capture pin through the mux.
+Clock insertion, SS, from either capture pin through the mux. The limit is
+350 ps, and we keep at least 20 ps of it in hand (330 ps), because the figure
+moved by 10 to 15 ps between layouts of the same netlist. Skew must stay at
+60 ps or less in every mode. The first column is the estimate for the
+synthesized outline. The other two split the path to the latest register of
+R6 and of the final layout, by the own clock tree check's figure at SS with
+the flow's parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 46 18 18 18
 
-   * - Segment
-     - Estimate (ps)
-   * - capture pin to mux
+   * - Segment (ps)
+     - Estimate
+     - R6
+     - Final
+   * - capture pin, with the port's driver model, to the mux
      - 5
+     - 25.1
+     - 24.6
    * - mux: clock gate, OR, test mux (SLVT)
      - 80
-   * - trunk to the root, 77 um
+     - 56.3
+     - 56.2
+   * - trunk to the root: root buffers and their wires
      - 64
-   * - root to the farthest corner, 247 um, about six buffer levels
+     - 56.7
+     - 18.2
+   * - tree levels down to the clock gate (two in R6, four in the final
+       layout)
      - 213
+     - 54.6
+     - 127.6
+   * - clock gate of the insert queue beat, or its copy
+     -
+     - 25.8
+     - 20.5
+   * - levels below the gate (three in R6, two in the final layout), with the
+       last wire
+     -
+     - 129.3
+     - 74.2
    * - total, against 350
      - 362
+     - 347.8
+     - 321.3
 
-On the synthesized outline this estimate is over the limit by about 12 ps.
-The far corners of the east bands hold few flops, though. The record flops
-sit beside the gap of column B, about 115 um from the root, and the farthest
-lookup-channel flops are about 218 um away (about 188 ps, 337 ps in all). The
-tree builder is held to 200 ps from the root, and the root must not move east
-of the centroid. Skew is at most 80 ps in each mode. The own clock tree check
-on the routed run R1 measured 349.0 ps (gen5) and 349.5 ps (gen4) from the
-capture pin, with skew of 51.4 and 51.8 ps, at the slow corner with the flow's
-parasitics. That leaves about 1 ps of insertion margin, which later routing
-changes can take away. The tree after the mux is the same in every mode, and the
-Gen4 insertion equals the Gen5 one. In ``shift`` the extra wire from the
-``scan_clk`` pin is not budgeted.
+In R6 the latest registers sat behind the insert queue's 32 beat gates. Each
+gate clocked 505 flops spread over a large part of the die, through three
+more levels, and the tree builder balanced the whole tree to that depth. Its
+trunk from the mux to our root buffer at the register centroid took two
+buffers.
+Every gate with more than 32 registers now has copies, one for each group of
+at most 16 registers, split by location, each at its group's centroid
+(1,152 copies). Two levels stay below each copy. We also dropped the
+root buffer that our script placed at the register centroid and let the
+tree builder place its own. At the tree step the two changes gave, in
+ps of latest latency: no change 341.7, copies of 64 332.8, copies of 16
+with the centroid root 331.7, copies of 16 alone 311.4. An SRAM clock pin of
+25 fF hangs on the net above its read registers' leaf, and when that net's
+driver was a BUFx4 it clocked the SRAM and those registers 14 ps after the
+rest of the tree. That driver is now sized up to BUFx16f. Larger or smaller
+leaf clusters and another leaf slew aim moved the latest latency by 2 to
+50 ps, none of them down by more than 2 ps.
+
+The final layout's own clock tree check gives 321.3 ps (gen5) and 320.9 ps
+(gen4) from the capture pin at SS, with skew of 55.3 and 55.7 ps. In
+``shift`` the tree from the mux output is the same, and the insertion from
+``scan_clk`` is 352.1 ps with skew of 53.8 ps. ``scan_clk`` has no insertion
+limit, because the tester sees it only through the scan ports at 10 ns. The
+figure did move with the placement. With the ring pins at five eighths of the
+width instead of one eighth the same scripts gave 334.2 ps, so the 8.7 ps
+left under 330 ps is about what one unrelated floorplan change can take away.
 
 Static IR drop, against 3% of 0.7 V (21 mV). The macros take 4, 2 and 1 mW
 each, 23 mW in all. For the cells we take 59 mW as an upper estimate: about
@@ -1083,7 +1179,9 @@ the testbench and in the sign-off command's bench check.
      - data blocks, bit buckets and segment chains, a segment across a page,
        out-of-order completions, misaligned and bad descriptors, a segment
        over three pages, a lookup in flight while its set is written, a Last
-       Segment that points back at its own segment
+       Segment that points back at its own segment, a freed command's list
+       beat between two buffered list pointers before a segment that loops on
+       itself, and the same beat in every one of the 256 slots
    * - limits
      - lists sharing a page and a double hit, a 255-entry list at a stride of
        four frames on an idle stream, 32 beats at full load then the drop,
@@ -1091,7 +1189,9 @@ the testbench and in the sign-off command's bench check.
        completion load, a lost fetch, inserts held back by back-to-back
        headers, a list fetch refused for ``TAG_ALIAS``, a completion of an
        untracked read on an aliasing tag, a reused list page under a stale
-       entry, a chain pointer that finds the array full
+       entry, a chain pointer that finds the array full, a list fetch refused
+       for ``BUFFER_FULL`` while eight completion lookups hold the tag
+       table's port
    * - errors
      - SQ fetches with error status or poisoned data, partial SQ entries, an
        untracked opcode, bad list completions, a misaligned segment, a stale
@@ -1157,15 +1257,43 @@ of one run.
      - errors
      - ``case_generation_stale_fetch``
 
-Mutants. The sign-off mutant check caught 26 of 30 mutants over all modules
-and 20 of 20 in the control logic, against the specification's 85% and 70%.
-The records do not name the four survivors of this check.
+The run ``generation_wrap`` (``make bench-open``) is not among the eleven and
+stands open. A list read completes after its match entry has had one to
+sixteen new owners. With eight and sixteen owners the 3-bit generation
+matches again, the old command's two pages are attributed to the last owner,
+and that owner's own list is lost. Widening the generation only moves the
+wrap (five more bits cost about 150 flops and 500 cells and wrap at 256
+owners). A full fix needs the tag records of an entry cleared when the entry
+is allocated, or a count of the reads in flight for each entry, and is not
+made in the frozen RTL.
+
+A second weakness is accepted by the bench rather than failed. A stale list
+beat whose match entry, or its old slot, already belongs to a command that
+keeps an address still reads the next-address table, and can make that
+command's waiting address be dropped. A segment that loops on itself is then
+walked again at an offset 0x1000 too high. The every-slot case meets this
+once in each of its 16 rounds, and the reference model predicts it. Gating
+the read on a live entry of the beat's generation would remove it, for about
+30 cells.
+
+Mutants. The sign-off mutant check caught 29 of 30 mutants over all modules
+and 20 of 20 in the control logic, against the specification's 85% and 70%
+(sign-off bench, coverage and mutant checks on commit 417e0f7's bench). The
+survivor inverts write data bit 62 of interval way 1, bit 6 of the entry's
+command slot field (*Woodrush-PSD interface*, Interval table). A lookup reads
+the field into its way read registers, but the compare and the newest-hit
+select use only the page tag, the DW bounds, the command ID, the queue and the
+offset, no other unit reads the ways, and no record carries the slot. No
+output can show the mutant, so no test can catch it. The design and the
+mutant draw are left as they are.
 
 Own checks. The mode-switch simulation passes in zero delay on the RTL mux and
-on the synthesized netlist. The SLVT share check and the floorplan check
-pass on the placed runs P7 and P9. The clock tree check passes in all three
-modes on R1 with the flow's parasitics. The checks on the routed netlist of
-R2 are given under Status.
+on the synthesized netlist, and with the SS and FF delays of the sign-off
+parasitics on the final routed netlist. The SLVT share check and the
+floorplan check pass on the placed runs P7 and P9. The clock tree check
+passes in all three modes on R1 with the flow's parasitics. The checks on
+the final layout are given under Status. Each own check is also run on a bad
+input by ``make own-checks-bad`` and must fail there.
 
 Model checking. Both Murphi models run to their depth bounds with no
 violation, and every broken variant gives its counterexample
