@@ -25,6 +25,50 @@ if {[llength $port_buffers] > 0} {
   remove_buffers $port_buffers
 }
 
+# SYNCHRONIZER CLOCK PINS
+# The mux's enable synchronizers run on the capture clocks themselves, and
+# the tree builder gives them a chain of buffers that matches the core tree.
+# That cost the half-cycle path from each synchronizer into its clock gate
+# 290 ps, and gave the gen5 timing model at SS a minimum period of 1,033 ps.
+# They go back onto the capture ports, and the chains are removed. Taken off
+# before the tree instead, they changed the tree builder's core tree and its
+# latest latency from 311 to 333 ps.
+set synchronizers 0
+foreach port {cap_g5_clk cap_g4_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_clock_mux\[./\]u_sync_g[string index $port 5]\[./\]stage" [string map {\\ ""} [$inst getName]]]} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $port_net
+      incr synchronizers
+    }
+  }
+}
+if {$synchronizers != 4} {
+  utl::error FLW 947 "expected 4 synchronizer flops on the capture clocks, found $synchronizers"
+}
+set removed 1
+set chain_buffers 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {cap_g[45]_clk$} [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+      incr chain_buffers
+    }
+  }
+}
+utl::info FLW 948 "$synchronizers synchronizer clock pins back on the capture ports, $chain_buffers chain buffers removed"
+
 # UNGATED TREE
 # Nets reached from the clock source through buffers and inverters alone. An
 # SRAM must never hang behind a clock gate.
