@@ -107,8 +107,8 @@ Clocks
   the same way. Each neighbour's registers at the shared edge must be clocked
   at the mean arrival of ``core_clk`` at our port registers. That arrival is at
   most 350 ps after the capture pin in Gen5 and Gen4 (the specification's
-  insertion limit). The estimate for the synthesized outline is about 334 ps
-  to the farthest flops, and the Liberty model of each mode gives the built
+  insertion limit). The final layout's own clock tree check measures 323.5 ps
+  to the latest flops at SS, and the Liberty model of each mode gives the built
   value.
 * ``ring_clk`` (100 MHz) comes with the ring on the north edge and is
   asynchronous to the others.
@@ -235,41 +235,110 @@ which lie over the macros only, are not pins.
 Hand-off set
 ------------
 
-The Makefile builds these views from the sign-off database.
+``make handoff`` builds these views from the routed layout into
+``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
+LEF, the nine Liberty models and the pin order file are committed under
+``views/``, each with a first line that names the target that made it, and
+the sign-off run compares them with the ones it has just built. The GDS, the
+netlist, the SDC files and the SPEF stay in the build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 34 52
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``woodrush_psd.gds``
      - the routed block, with the fakeram macros as empty cells because the
        kit has no layout for them
    * - LEF
-     - outline, signal pins in order, M9 supply pins, obstructions on M1 to M9
+     - ``views/woodrush_psd.lef``
+     - the 200.772 x 259.74 um outline, the 1,063 signal pins edge by edge in
+       the order of their position, VDD and VSS as M9 pins along the 51
+       straps, and obstructions over the whole outline on M1 to M8 and on M9
+       between the straps
    * - Liberty
+     - ``views/woodrush_psd_<mode>_<corner>.lib``
      - one model for each mode (``gen5``, ``gen4``, ``shift``) at each
-       sign-off corner, with arcs that run from the capture clock pins and
+       sign-off corner (SS, TT, FF), with arcs from the clock pins that
        include the clock insertion
    * - SDC
-     - the block's constraints, one file for each mode
+     - ``sdc/<mode>.sdc``
+     - the mode's constraints with the shared file written in
    * - netlist
-     - the final Verilog netlist with the scan chains stitched
+     - ``woodrush_psd.v``
+     - the final Verilog netlist with the 36 scan chains stitched
    * - SPEF
-     - parasitics extracted from the routed layout, at each sign-off corner
+     - ``spef/woodrush_psd_<corner>.spef``
+     - parasitics of the routed layout, one file for each sign-off corner
    * - pin order
-     - the pins of the west and east edges in order with their positions, for
-       the front end and the trace memory writer
+     - ``views/woodrush_psd_pins.csv``
+     - the 838 west and 129 east pins from south to north, with their
+       centre, direction and layer, for the front end and the trace memory
+       writer
 
-Estimates. The SRAMs are the kit's fakeram abstracts, with typical-only
-Liberty views. Every figure that rests on them is an estimate:
+Each Liberty model is written by a session that holds the libraries of one
+corner alone, so that no clock latency of another corner reaches it. The
+models are made from the mode's constraints without ``set_driving_cell``,
+because a driving cell on a clock port would add its delay to every arc. The
+parent applies its own drivers. The exceptions that end on internal pins (the
+crossings' bounds) are left out of the models, and no port arc depends on
+them.
+
+The parasitics come from one extraction of the final layout with the kit's
+rules, with the platform's via resistances and the M8 and M9 values of the
+flow's final report. The kit's rules hold a single model, so the three SPEF
+files are equal, and the corners differ in the models only by their cell
+libraries. The sign-off run's own extraction is also a single one.
+
+The models give this insertion from the clock pin to the registers
+(``max_clock_tree_path``, for a rising edge with 5 ps of input slew). They
+carry no port driver, where the own clock tree check of the final layout
+counts the 26 ps of the specification's driver model and measures 323.5 ps
+(gen5, SS) with the flow's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``gen5``
+     - ``cap_g5_clk``
+     - 278.4
+     - 215.6
+     - 181.9
+   * - ``gen4``
+     - ``cap_g4_clk``
+     - 278.0
+     - 215.2
+     - 181.5
+   * - ``shift``
+     - ``scan_clk``
+     - 303.6
+     - 234.4
+     - 197.5
+   * - every mode
+     - ``ring_clk``
+     - 101.0
+     - 78.6
+     - 67.1
+
+The models' area attribute counts the cells and macros only, and the LEF
+gives the outline.
+
+Estimates. The SRAMs are the kit's fakeram abstracts, whose Liberty views are
+typical only and are read unchanged at every corner. Every figure that rests
+on them is an estimate:
 
 * every macro timing arc, derated by 10% at every corner, and therefore every
   path and every model arc that passes through a macro
 * the macro power of 4, 2 and 1 mW, and the IR drop at and under the macros
-* the macro layout, which is empty in the GDS, and the obstructions, which end
-  at M4 in the LEF
+* the macros' layout, which is empty in the GDS
 
 These figures are to be checked again when real SRAM views replace the
 fakeram ones.

@@ -1,0 +1,180 @@
+R7: margins, hand-off views and release 1.0
+============================================
+
+R6 passed sign-off with 2.2 ps of clock insertion margin and 3.7 ps of hold
+at an SRAM input. We worked on the layout in one working build (steps C1 to
+C8 below, each a rebuild from the floorplan or from the tree), judged each
+step at the tree and with the own checks on the routed layout, and then ran
+R7, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+4554c41 beside the specification's limits.
+
+Clock insertion
+---------------
+
+The own clock tree check split R6's latest path (gen5, SS, flow parasitics):
+25 ps from the pin with the port driver model, 56 ps in the mux cells, 57 ps
+over the trunk to our root buffer at the register centroid, 55 ps down to an
+insert queue beat gate, 26 ps in the gate, and 129 ps in the three levels
+below it. Each beat gate clocked 505 flops, and the tree builder balanced the
+whole tree to that depth. The latency at the tree step is the tree builder's
+own figure, which includes the mux.
+
+.. list-table:: Latest latency at the tree step, gen5 SS
+   :header-rows: 1
+
+   * - Step
+     - Change
+     - Latency (ps)
+   * - R6
+     - none
+     - 317.7 to 341.7
+   * - C1
+     - the tree builder's own gate cloning (it made no copies), pins by rule,
+       SRAM hold margin in the flow SDC
+     - 314.5 to 337.3
+   * - C2
+     - gates of over 128 registers copied, one copy for each 64
+     - 295.6 to 332.8
+   * - C3
+     - gates of over 32 registers copied, one copy for each 16 (1,152)
+     - 295.6 to 331.7
+   * - trials on C3's placement
+     - no copies: 337.9; copies of 64: 342.1; no forced root with copies of
+       16: 311.4; leaf slew aim 25, 50, 70 ps: 347.0, 329.8, 338.1; leaf
+       clusters of 32 and 48: 343.2, 362.6; tree built without timing: 346.1;
+       no BUFx4: 334.2
+     -
+   * - C4
+     - copies of 16, no forced root, SRAM upper drivers sized to BUFx16f
+     - 286.5 to 311.4
+
+C3 also showed the SRAM hang-up at fault after the tree: way 1's clock pin
+hung on a net driven by a BUFx4, which took 50 ps and left the SRAM at
+345.6 ps and its read registers at 341.7 ps. C4 sizes such drivers up.
+
+.. list-table:: Own clock tree check on the routed layout, SS
+   :header-rows: 1
+
+   * - Step
+     - gen5 insertion / skew (ps)
+     - gen4 insertion / skew (ps)
+     - shift insertion / skew (ps)
+   * - R6
+     - 347.8 / 51.3
+     - 347.6 / 51.8
+     - not recorded
+   * - C4
+     - 321.3 / 55.3
+     - 320.9 / 55.7
+     - 352.1 / 53.8
+   * - C5, ring pins at five eighths of the width
+     - 334.2 / 53.7
+     - 334.7 / 54.1
+     - 349.8 / 52.2
+   * - C6, ring pins back at one eighth (C4 again, same result)
+     - 321.3 / 55.3
+     - 320.9 / 55.7
+     - 352.1 / 53.8
+   * - C8, synchronizer chains removed after the tree
+     - 323.5 / 59.1
+     - 323.7 / 59.6
+     - 351.6 / 57.3
+
+C5 moved only the ring pin group and gave 13 ps more, with the same scripts.
+That is the spread we see between placements, and it is why the target keeps
+20 ps under the limit. C6 reproduced C4 exactly.
+
+Trials with ``-clk_nets`` on the main net alone, so that the gate copies
+drive their registers without a tree below them, gave register clock slews of
+188 to 392 ps and were dropped. Copies of 8 registers and copies in ICGx4
+were no better than C4 at the tree step (331.4 to 337.6 ps).
+
+Synchronizer chains and the model's minimum period
+---------------------------------------------------
+
+The tree builder gave the four synchronizer flops of the clock mux, which run
+on the capture clocks, chains of eleven BUFx4 that matched the core tree
+(287 ps at SS). The half-cycle path from ``u_sync_g5.stage2`` into the Gen5
+clock gate was then the worst setup path (+70.4 ps, gen5 SS, on C6), and the
+gen5 SS model wrote a minimum period of 1,033 ps for ``cap_g5_clk``. C7 took
+the four clock pins off before the tree: the core tree changed and its latest
+latency rose from 311.4 to 332.7 ps at the tree step (343.6 ps routed), so we
+dropped it. C8 keeps the tree and, after it, joins the pins to the capture
+ports again and removes the 22 chain buffers. The model's minimum period is
+now 461 ps.
+
+Hold at the SRAMs
+-----------------
+
+The flow SDC gives the SRAM clock pins 23 ps of hold uncertainty against the
+modes' 8 ps, so repair keeps 15 ps more at every SRAM input. With R6's
+layout the worst input, ``u_next_address`` write data bit 22, read +3.75 ps at
+FF with the sign-off parasitics, the same as sign-off. On C8, with the
+parasitics of a sign-off run of its layout, the SRAM hold check gives for 705
+timed inputs (101 are tied):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - FF worst (ps)
+     - SS worst (ps)
+   * - gen5
+     - +26.25
+     - +108.91
+   * - gen4
+     - +26.25
+     - +108.91
+   * - shift
+     - +26.25
+     - +108.91
+
+R7's figures are in the sign-off section below.
+
+Pin order
+---------
+
+The floorplan script now places the completion, request, record and ring
+groups in table order. The new floorplan rule failed on R6's final DEF with
+519 pins out of order (``cpl_end not after cpl_start on the west edge`` was
+the first), and passes on C1 and later. Placed at the floorplan, the ring pins
+drew the ring node and the register bank to the north-west, and the ring
+chain's scan input now reaches its first flop through nine repeaters, which
+the scan tracer of the floorplan check had cut at eight. It now follows 64.
+
+Bench
+-----
+
+No RTL changed. The interface document and the reference model were wrong on
+the next-address table read, and ``stale_table_read`` now runs inside the sgl
+run, with a second case for a stale beat in each of the 256 slots. The
+sign-off bench check passed 17 of 17 items, coverage 3 of 3 (lines 99.12%,
+branches 98.52%), and mutants 29 of 30 and 20 of 20; the survivor is interval
+way 1's write data bit 62, which no output reads. The run ``generation_wrap``
+fails on the frozen RTL and stands in signoff/pending.
+
+Mode switch with delays
+-----------------------
+
+On C8, with the parasitics of a sign-off run of its layout, 3,200 switches
+each way at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Steady Gen5 high / low (ps)
+     - Shortest after a switch (ps)
+     - Timing check violations
+   * - SS
+     - 502.80 / 497.20
+     - 502.80 / 497.20
+     - 88, all at first synchronizer stages
+   * - FF
+     - 499.65 / 500.35
+     - 499.65 / 500.35
+     - 64, all at first synchronizer stages
+
+On C6, before the synchronizer chains were removed, the steady pulses were
+502.97 / 497.03 ps at SS. With the synchronizers bypassed (R6's layout) the
+check fails with pulses of 15 to 27 ps.
