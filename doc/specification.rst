@@ -558,7 +558,10 @@ Clocks and modes
      - reaches ``core_clk`` through the test mux
 
 The modes are ``gen5`` (the main one), ``gen4`` and ``shift``, on one layout
-and one clock tree. Both functional modes define both capture clocks, because
+and one clock tree. The tree's insertion budget, its split by segment and the
+structure that meets it (copied clock gates, the tree builder's own root,
+sized-up SRAM clock drivers, synchronizers on the capture ports) are derived
+under Budgets and margins. Both functional modes define both capture clocks, because
 each mux synchronizer runs on its own clock. In each mode ``core_clk`` is a
 ``-combinational`` generated clock on the mux output with the selected capture
 clock as its master. Case analysis holds only the unselected branch's gate
