@@ -30,20 +30,25 @@ if {[llength $port_buffers] > 0} {
 # the tree builder gives them a chain of buffers that matches the core tree.
 # That cost the half-cycle path from each synchronizer into its clock gate
 # 290 ps, and gave the gen5 timing model at SS a minimum period of 1,033 ps.
-# They go back onto the capture ports, and the chains are removed. Taken off
+# They go back onto the capture ports through one buffer for each pair, and
+# the chains are removed. Taken off
 # before the tree instead, they changed the tree builder's core tree and its
 # latest latency from 311 to 333 ps.
 set synchronizers 0
 foreach port {cap_g5_clk cap_g4_clk} {
   set port_net [[$block findBTerm $port] getNet]
+  set clock_pins {}
   foreach inst [$block getInsts] {
     if {[regexp "^u_clock_mux\[./\]u_sync_g[string index $port 5]\[./\]stage" [string map {\\ ""} [$inst getName]]]} {
       set clock_pin [$inst findITerm CLK]
       $clock_pin disconnect
       $clock_pin connect $port_net
+      lappend clock_pins [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"]
       incr synchronizers
     }
   }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $clock_pins \
+    -buffer_name synchronizer_clock_$port -net_name synchronizer_clock_$port
 }
 if {$synchronizers != 4} {
   utl::error FLW 947 "expected 4 synchronizer flops on the capture clocks, found $synchronizers"
@@ -53,7 +58,7 @@ set chain_buffers 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {cap_g[45]_clk$} [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {![regexp {^clkbuf_.*cap_g[45]_clk$} [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
