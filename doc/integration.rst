@@ -107,7 +107,7 @@ Clocks
   the same way. Each neighbour's registers at the shared edge must be clocked
   at the mean arrival of ``core_clk`` at our port registers. That arrival is at
   most 350 ps after the capture pin in Gen5 and Gen4 (the specification's
-  insertion limit). The final layout's own clock tree check measures 323.5 ps
+  insertion limit). The final layout's own clock tree check measures 323.3 ps
   to the latest flops at SS, and the Liberty model of each mode gives the built
   value.
 * ``ring_clk`` (100 MHz) comes with the ring on the north edge and is
@@ -296,7 +296,7 @@ libraries. The sign-off run's own extraction is also a single one.
 The models give this insertion from the clock pin to the registers
 (``max_clock_tree_path``, for a rising edge with 5 ps of input slew). They
 carry no port driver, where the own clock tree check of the final layout
-counts the 26 ps of the specification's driver model and measures 323.5 ps
+counts the 24 ps of the specification's driver model and measures 323.3 ps
 (gen5, SS) with the flow's parasitics.
 
 .. list-table::
@@ -309,27 +309,29 @@ counts the 26 ps of the specification's driver model and measures 323.5 ps
      - FF (ps)
    * - ``gen5``
      - ``cap_g5_clk``
-     - 278.4
-     - 215.6
-     - 181.9
+     - 277.9
+     - 215.3
+     - 182.2
    * - ``gen4``
      - ``cap_g4_clk``
-     - 278.0
-     - 215.2
-     - 181.5
+     - 277.3
+     - 214.7
+     - 181.7
    * - ``shift``
      - ``scan_clk``
-     - 303.6
-     - 234.4
-     - 197.5
+     - 322.3
+     - 245.6
+     - 205.0
    * - every mode
      - ``ring_clk``
-     - 101.0
-     - 78.6
-     - 67.1
+     - 100.6
+     - 78.7
+     - 67.4
 
-The models' area attribute counts the cells and macros only, and the LEF
-gives the outline.
+The capture clock pins also carry the minimum period of the registers that
+they clock directly. For ``cap_g5_clk`` in the gen5 models it is 529 ps at
+SS, 428 ps at TT and 363 ps at FF. The models' area attribute counts the
+cells and macros only, and the LEF gives the outline.
 
 Estimates. The SRAMs are the kit's fakeram abstracts, whose Liberty views are
 typical only and are read unchanged at every corner. Every figure that rests

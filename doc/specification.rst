@@ -997,33 +997,33 @@ the flow's parasitics.
    * - capture pin, with the port's driver model, to the mux
      - 5
      - 25.1
-     - 25.9
+     - 24.3
    * - mux: clock gate, OR, test mux (SLVT)
      - 80
      - 56.3
-     - 56.4
+     - 56.5
    * - trunk to the root: root buffers and their wires
      - 64
      - 56.7
-     - 18.3
+     - 18.1
    * - tree levels down to the clock gate (two in R6, four in the final
        layout)
      - 213
      - 54.6
-     - 127.8
+     - 132.3
    * - clock gate of the insert queue beat, or its copy
      -
      - 25.8
-     - 20.7
+     - 19.4
    * - levels below the gate (three in R6, two in the final layout), with the
        last wire
      -
      - 129.3
-     - 74.4
+     - 72.7
    * - total, against 350
      - 362
      - 347.8
-     - 323.5
+     - 323.3
 
 In R6 the latest registers sat behind the insert queue's 32 beat gates. Each
 gate clocked 505 flops spread over a large part of the die, through three
@@ -1043,23 +1043,24 @@ rest of the tree. That driver is now sized up to BUFx16f. Larger or smaller
 leaf clusters and another leaf slew aim moved the latest latency by 2 to
 50 ps, none of them down by more than 2 ps.
 
-The final layout's own clock tree check gives 323.5 ps (gen5) and 323.7 ps
-(gen4) from the capture pin at SS, with skew of 59.1 and 59.6 ps. In
+The final layout's own clock tree check gives 323.3 ps (gen5) and 322.9 ps
+(gen4) from the capture pin at SS, with skew of 57.5 and 57.9 ps. In
 ``shift`` the tree from the mux output is the same, and the insertion from
-``scan_clk`` is 351.6 ps with skew of 57.3 ps. ``scan_clk`` has no insertion
+``scan_clk`` is 388.9 ps with skew of 56.0 ps. ``scan_clk`` has no insertion
 limit, because the tester sees it only through the scan ports at 10 ns. The
 figure did move with the placement. With the ring pins at five eighths of the
-width instead of one eighth the same scripts gave 334.2 ps, so the 6.5 ps
+width instead of one eighth the same scripts gave 334.2 ps, so the 6.7 ps
 left under 330 ps is about what one unrelated floorplan change can take away.
-The skew has 0.4 ps left under 60 ps. Its earliest registers are 92 flops
-of the tag table under three leaves, at 264 ps.
+The skew has 2.1 ps left under 60 ps. Its earliest registers are flops of
+the tag table, at 265.8 ps.
 
 The capture clocks' own synchronizer flops are not ``core_clk`` sinks. The
 tree builder gave each pair a chain of eleven buffers that matched the core
 tree, which made the half-cycle path from the Gen5 synchronizer into its
 clock gate the block's worst setup path (+70 ps at SS) and gave the gen5
-timing model at SS a minimum period of 1,033 ps. The flow puts them back on
-the capture ports after the tree and removes the chains.
+timing model at SS a minimum period of 1,033 ps. The flow puts each pair
+back behind one buffer on its capture port after the tree and removes the
+chains.
 
 Static IR drop, against 3% of 0.7 V (21 mV). The macros take 4, 2 and 1 mW
 each, 23 mW in all. For the cells we take 59 mW as an upper estimate: about

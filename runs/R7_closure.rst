@@ -3,10 +3,12 @@ R7: margins, hand-off views and release 1.0
 
 R6 passed sign-off with 2.2 ps of clock insertion margin and 3.7 ps of hold
 at an SRAM input. We worked on the layout in one working build (steps C1 to
-C8 below, each a rebuild from the floorplan or from the tree), judged each
+C9 below, each a rebuild from the floorplan or from the tree), judged each
 step at the tree and with the own checks on the routed layout, and then ran
-R7, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
-4554c41 beside the specification's limits.
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout beside the
+specification's limits. The first such run, on commit 4554c41 (C8), was
+stopped once its electrical check had failed (below). R7 is the run on commit
+1b1cb95 (C9).
 
 Clock insertion
 ---------------
@@ -79,6 +81,10 @@ hung on a net driven by a BUFx4, which took 50 ps and left the SRAM at
      - 323.5 / 59.1
      - 323.7 / 59.6
      - 351.6 / 57.3
+   * - C9, one buffer for each synchronizer pair
+     - 323.3 / 57.5
+     - 322.9 / 57.9
+     - 388.9 / 56.0
 
 C5 moved only the ring pin group and gave 13 ps more, with the same scripts.
 That is the spread we see between placements, and it is why the target keeps
@@ -100,8 +106,19 @@ gen5 SS model wrote a minimum period of 1,033 ps for ``cap_g5_clk``. C7 took
 the four clock pins off before the tree: the core tree changed and its latest
 latency rose from 311.4 to 332.7 ps at the tree step (343.6 ps routed), so we
 dropped it. C8 keeps the tree and, after it, joins the pins to the capture
-ports again and removes the 22 chain buffers. The model's minimum period is
-now 461 ps.
+ports again and removes the 22 chain buffers. The model's minimum period was
+then 461 ps.
+
+The full run on 4554c41 failed the sign-off electrical check
+(``port_buffers: 2 ports meet logic with no buffer or pad between:
+cap_g4_clk, cap_g5_clk``), because the synchronizer flops now sat on the
+ports. Its other checks up to the IR drop passed (lock, rebuilt, size,
+placement, structure, design, grid, crossings, lvs, equiv, power, bench,
+coverage, parasitics, slack, corners, macros, rtl, ir), and we stopped it
+there. C9 hangs each pair on one BUFx4 behind its port. The core tree is
+C8's, the insertion from ``scan_clk`` rose to 388.9 ps in shift, which has
+no limit, and the gen5 model's minimum period for ``cap_g5_clk`` is 529 ps at
+SS.
 
 Hold at the SRAMs
 -----------------
