@@ -220,6 +220,13 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The reset's one-period bound starts at its input delay, which refers to the
+# mean clock arrival at the port registers. In shift that arrival comes
+# through scan_clk, 83 ps after the Gen5 one that these constraints
+# use, and sign-off missed three reset endpoints in shift by 3 ps. Repair
+# after the tree therefore holds the reset paths to 920 ps.
+set_max_delay 920 -ignore_clock_latency -from [get_ports core_rst_n]
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
