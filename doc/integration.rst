@@ -107,7 +107,7 @@ Clocks
   the same way. Each neighbour's registers at the shared edge must be clocked
   at the mean arrival of ``core_clk`` at our port registers. That arrival is at
   most 350 ps after the capture pin in Gen5 and Gen4 (the specification's
-  insertion limit). The final layout's own clock tree check measures 323.3 ps
+  insertion limit). The final layout's own clock tree check measures 323.1 ps
   to the latest flops at SS, and the Liberty model of each mode gives the built
   value.
 * ``ring_clk`` (100 MHz) comes with the ring on the north edge and is
@@ -296,7 +296,7 @@ libraries. The sign-off run's own extraction is also a single one.
 The models give this insertion from the clock pin to the registers
 (``max_clock_tree_path``, for a rising edge with 5 ps of input slew). They
 carry no port driver, where the own clock tree check of the final layout
-counts the 24 ps of the specification's driver model and measures 323.3 ps
+counts the 24 ps of the specification's driver model and measures 323.1 ps
 (gen5, SS) with the flow's parasitics.
 
 .. list-table::

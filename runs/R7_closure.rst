@@ -8,7 +8,10 @@ step at the tree and with the own checks on the routed layout, and then ran
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout beside the
 specification's limits. The first such run, on commit 4554c41 (C8), was
 stopped once its electrical check had failed (below). R7 is the run on commit
-1b1cb95 (C9).
+1b1cb95 (C9). It failed sign-off slack in shift at SS, and commit b009b6a
+(C10) fixes that cause. C10 has passed the own checks and the sign-off
+command's slack and electrical checks in the working build. Its full run has
+not been made.
 
 Clock insertion
 ---------------
@@ -173,8 +176,8 @@ fails on the frozen RTL and stands in signoff/pending.
 Mode switch with delays
 -----------------------
 
-On C8, with the parasitics of a sign-off run of its layout, 3,200 switches
-each way at each corner:
+On R7's layout and sign-off parasitics (run after R7's sign-off run, with
+``make mode-switch-delays``), 3,200 switches each way at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -184,14 +187,118 @@ each way at each corner:
      - Shortest after a switch (ps)
      - Timing check violations
    * - SS
-     - 502.80 / 497.20
-     - 502.80 / 497.20
-     - 88, all at first synchronizer stages
+     - 503.01 / 496.99
+     - 503.01 / 496.99
+     - 96, all at first synchronizer stages
    * - FF
-     - 499.65 / 500.35
-     - 499.65 / 500.35
-     - 64, all at first synchronizer stages
+     - 499.67 / 500.33
+     - 499.67 / 500.33
+     - 48, all at first synchronizer stages
 
 On C6, before the synchronizer chains were removed, the steady pulses were
 502.97 / 497.03 ps at SS. With the synchronizers bypassed (R6's layout) the
 check fails with pulses of 15 to 27 ps.
+
+R7 sign-off run
+---------------
+
+R7's own checks, before its sign-off run, all passed: floorplan check
+(utilization 58.8%, 986 pins in table order, 36 chains), SLVT 5.79%, clock
+tree (323.26 / 57.47 ps gen5, 322.89 / 57.85 ps gen4, 388.90 / 55.96 ps from
+``scan_clk`` in shift, at SS), scan shift (4,377 bits through 36 chains),
+four-state simulation (2,101 checks), mode switch in zero delay (120
+scenarios, shortest pulse 500 ps), and every one of the 31 bad inputs failed
+as it must. The sign-off command's lines as they stood when this record was
+written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      11 of 11 items passed, 8 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  design       14 of 14 items passed, 95 s
+   PASS  grid         7 of 7 items passed, 116 s
+   PASS  crossings    11 of 11 items passed, 378 s
+   PASS  lvs          7 of 7 items passed, 545 s
+   PASS  coverage     3 of 3 items passed, 888 s
+   PASS  rtl          7 of 7 items passed, 980 s
+   PASS  equiv        6 of 6 items passed, 1004 s
+   PASS  bench        17 of 17 items passed, 1804 s
+   PASS  macros       15 of 15 items passed, 1887 s
+   PASS  parasitics   3 of 3 items passed, 1962 s
+   PASS  electrical   19 of 19 items passed, 1962 s
+   FAIL  slack        62 of 63 items passed, 1972 s
+           fail setup/shift/SS: -0.003163 ns (at least 0), core_rst_n to
+           u_list_tracker.u_insert_queue.window_count[3]$_SDFF_PP0_/D;
+           3 of 65967 endpoints miss, by 0.005738 ns in all
+   PASS  corners      14 of 14 items passed, 1972 s
+   PASS  power        6 of 6 items passed, 2354 s
+   PASS  ir           2 of 2 items passed, 2959 s
+   PASS  routing      6 of 6 items passed, 3201 s
+   PASS  gatesim      22 of 22 items passed, 3776 s
+   PASS  drc          3 of 3 items passed, 4930 s
+           note: the deck ran on 110 of the die's 546 windows
+
+The mutant check and the timing audit (clocks, sdc, constrained, exceptions)
+had not reported, and the verdict line and runs/signoff.csv had not been
+written. The static IR drop was 1.21% on VDD and 0.98% on VSS.
+
+.. list-table:: Worst slack of R7 by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - gen5
+     - +58.4
+     - +303.0
+     - +342.1
+     - +28.2
+     - +15.4
+     - +7.8
+   * - gen4
+     - +586.0
+     - +687.2
+     - +739.3
+     - +28.2
+     - +15.4
+     - +7.8
+   * - shift
+     - -3.2
+     - +261.0
+     - +395.9
+     - +28.2
+     - +15.4
+     - +7.8
+
+The gen5 setup path at SS runs from the chain walker's ``info3`` into the
+late reuse flag; the hold paths at FF run between insert queue beats. The
+SRAM hold check on R7's layout and parasitics gave +23.70 ps at FF and
++106.53 ps at SS as the worst input in every mode.
+
+The shift failure. The reset's bound of one Gen5 period starts at its input
+delay, which refers to the mean clock arrival at the port registers: 400 ps
+through ``scan_clk`` in shift, against 318 ps through the Gen5 branch, which
+the flow's constraints use. The failing paths run from ``core_rst_n`` through
+the reset bypass and an OR tree into synchronous-reset flops of the insert
+queue. C10 sets the reset's bound to 920 ps for the repair after the tree and
+the later stages. On C10 in the working build the sign-off command gave
+``PASS slack 63 of 63`` and ``PASS electrical 19 of 19`` (run with ``--only
+slack,electrical``): worst setup +37.7 ps (gen5 SS), worst hold +7.1 ps (FF),
+and the reset paths in shift at SS at +55.4 ps. The repair made the SLVT
+share 10.77% and the utilization 58.9%. The clock tree check gave 323.14 /
+57.36 ps (gen5) and 322.64 / 57.72 ps (gen4), 382.33 / 55.64 ps from
+``scan_clk``. The LEF and pin order file are unchanged and the Liberty
+models were rebuilt.
+
+Not run on C10: the full sign-off run (drc, lvs, equiv, gatesim, mutants,
+bench and the rest), the SRAM hold check, the mode-switch simulation with
+delays and the bad inputs of the own checks.

@@ -172,3 +172,21 @@ worst slack over its modes, with its own parasitics.
      - 0
      - 120,037 cells, 57.8%
      - R3_first_full_pass.rst
+   * - R7
+     - make signoff --record in a clean checkout of 1b1cb95; slack failed in shift SS, mutants and the timing audit had not reported when recorded
+     - -3.2 (sign-off, shift SS reset path); +58.4 (sign-off, gen5 SS)
+     - -0.006 (3 endpoints)
+     - +7.8 ps (sign-off, FF)
+     - 
+     - 0 (110 of 546 windows)
+     - 58.8% (floorplan check)
+     - R7_closure.rst
+   * - C10
+     - working build of b009b6a: own checks and the sign-off slack and electrical checks only
+     - +37.7 (sign-off, gen5 SS)
+     - 0
+     - +7.1 ps (sign-off, FF)
+     - 
+     - not run
+     - 58.9% (floorplan check)
+     - R7_closure.rst

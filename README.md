@@ -10,56 +10,107 @@ cells, running at 1.0 GHz in Gen5 captures and 500 MHz in Gen4 captures.
 
 ![Routed layout](runs/images/woodrush_psd_routed.png)
 
-The picture shows the final layout of run R6 (runs/R3_first_full_pass.rst).
-The macros are blue; the insert queue is orange, the chain walker red, the
-match array pink, the tag table purple, the interval table blue, the register
-bank green and the record assembly cyan.
+The picture shows the layout of run R7 (runs/R7_closure.rst). The
+macros are blue; the insert queue is orange, the chain walker red, the match
+array pink, the tag table purple, the interval table blue, the register bank
+green and the record assembly cyan.
 
-## Status
+## Status: release 1.0 candidate, not signed off
 
-**Signed off by the sign-off command:** run R6, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit `c5e64f9`, ended with
-`SIGNOFF PASS woodrush_psd: 28 passed` (gen5, gen4 and shift at SS, TT and
-FF, the comparison with the specification's locked limits included). The project's
-own checks passed on the same layout, and each was seen to fail on its bad
-input. RTL freeze is declared below. Figures in this file come from R6 on
-`c5e64f9` unless a row names another run; the commits after it change the
-bench, make targets, records and documents, not the layout.
+The release 1.0 candidate is the layout of commit `b009b6a`. Its full
+sign-off run has not been made yet. The last full run, R7
+(runs/R7_closure.rst), ran `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of `1b1cb95` beside the specification's locked limits. It rebuilt
+every level to a routed GDS, built the hand-off views, passed every own check
+and failed every own check's bad input as it must, and in the sign-off run
+it failed one check: slack, in shift at SS, where three paths from
+`core_rst_n` through the reset bypass missed their one-period bound by up to
+3.2 ps (`setup/shift/SS: -0.003163 ns`). Every other check that had reported
+when this was written passed: lock (the locked limits compared), rebuilt,
+size, placement, structure, design, grid, crossings, lvs, coverage, rtl,
+equiv, bench, macros, parasitics, electrical, corners, power, ir, routing,
+gatesim and drc. The mutant check and the timing audit (clocks, sdc,
+constrained, exceptions) had not reported, and the run's verdict line and
+its runs/signoff.csv were not yet written.
 
-Closed in R3 to R6: the unread header bits and every clock-domain crossing
-are listed with their reasons, shift-mode setup at the clock mux, the unknown
-`scan_out` after reset, unbuffered `scan_out` ports, and the clock insertion
-that an SRAM clock buffer had pushed to 359 ps.
+The only failure, three reset paths in shift at SS, has its cause found and
+fixed in `b009b6a`: the reset's one-period bound starts at the mean clock
+arrival of the port registers, which in shift comes through `scan_clk`, 83 ps
+after the Gen5 arrival that the flow's constraints use, and the repair after
+the tree now holds those paths to 920 ps. On that layout, in the working
+build, the sign-off command's slack and electrical checks passed (63 of 63 and 19
+of 19, run `--only slack,electrical`), with the reset paths in shift at SS at
++55.4 ps, and the floorplan, SLVT and clock tree checks passed.
 
-Open, as signoff/pending lists them with their figures:
-
-- `stale_table_read`: `make bench-open` fails on the frozen RTL. The RTL and
-  the specification differ on when the next-address table is read for a
-  freed command's list beat (one match entry in use where two are
-  specified). The case is not part of the sign-off bench.
-- `mode_switch`: the clock-mux simulation runs in zero delay only.
-
-Known weaknesses, not failing anything: clock insertion has 2.2 ps of margin
-and hold at FF 3.7 ps (into an SRAM whose view is typical only); two mutants
-survive the bench (a write data bit that no output reads, and the case
-above); 36 scan chains stand where 32 were planned, because 31 core chains
-would exceed 1,000 flops; the DRC deck ran on 110 of the die's 546 windows.
-
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's, or ours where marked) | Limit | R7, `1b1cb95` | working build, `b009b6a` |
 |---|---|---|---|
-| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 28 passed | R6 |
-| Setup and hold, sign-off | met in every mode and corner | worst setup +47.7 ps (gen5 SS), worst hold +3.7 ps (FF) | R6 |
-| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | R6 bench check |
-| Record rate, a header every cycle | 1.0 record per cycle | 1.000 | R6 bench check |
-| Standard cells, synthesized | planned 100,000; the size check allows 1.5 times | 102,220 | R6 size check |
-| Starting utilization, aspect | 54%, 1.3:1 | 54.0%, 1.300; 57.8% routed | outline of the frozen netlist; R6 |
-| SLVT share | at most 25% | 5.0% | own SLVT check on R6 |
-| Scan chains | at most 1,000 flops | 909 or 910 core, 186 ring (36 chains) | floorplan check on R6 |
-| core_clk skew / insertion from the capture pin | 80 ps / 350 ps | 51.8 ps / 347.8 ps (SS) | own clock tree check on R6 |
-| Mode switch, no core_clk pulse under 500 ps | 500 ps | 500 ps shortest, both orders, zero delay | own mode-switch simulation on R6 |
-| No control output unknown after reset | none | none of 38 | own four-state simulation on R6 |
-| Static IR drop | 3% | 0.95% | R6 ir check |
-| Mutants caught | 85% all, 70% control | 28 of 30, 20 of 20 | CI run on `8a185e4` (26 of 30 on R6's bench) |
+| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | FAIL (slack, shift SS) | not run in full |
+| Setup, sign-off, worst | met | -3.2 ps (shift SS, reset path); gen5 SS +58.4 ps | +37.7 ps (gen5 SS); reset paths in shift SS +55.4 ps |
+| Hold, sign-off, worst | met | +7.8 ps (FF, flop to flop) | +7.1 ps (FF, flop to flop) |
+| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +23.7 ps at FF, +106.5 ps at SS (run after R7 on its layout and parasitics) | not run |
+| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | |
+| Record rate, a header every cycle | 1.0 record per cycle | 1.000 | |
+| Standard cells, synthesized | 100,000 (twice the requirements' estimate of 50,000), 1.5 times allowed | 102,220 | same netlist |
+| Outline | die_area_um2 52,148 to 52,149 | 52,148.5 (200.772 x 259.74 um) | same |
+| Starting utilization, aspect | 54%, 1.3:1 | 54.0%, 1.300; 58.8% routed | 58.9% routed |
+| SLVT share | at most 25% | 5.79% | 10.77% |
+| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 323.3 ps (gen5), 322.9 ps (gen4) | 323.1 ps, 322.6 ps |
+| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 57.5 / 57.9 / 56.0 ps | 57.4 / 57.7 / 55.6 ps |
+| Mode switch, no core_clk pulse under 500 ps | 500 ps | no switch pulse shorter than the steady Gen5 pulse: 503.01 / 496.99 ps at SS, 499.67 / 500.33 ps at FF (run after R7 on its parasitics) | not run |
+| Scan chains | at most 1,000 flops | 909 or 910 core, 186 ring (36) | same |
+| No control output unknown after reset | none | none of 38 | |
+| Static IR drop | 3% | 1.21% (VDD), 0.98% (VSS) | not run |
+| DRC | none | passed, on 110 of the die's 546 windows (the deck's sampling) | not run |
+| Mutants caught | 85% all, 70% control | not reported by R7 when written; 29 of 30 and 20 of 20 in CI on `ccf36ed` | bench unchanged |
+
+The cell count is about twice the requirements' estimate. The insert queue
+takes 38,344 cells, because review case SR-5 needs 32 beats of 505 bits
+(*Woodrush-PSD specification*, Size, gives every unit).
+
+### Closed since R6
+
+- Clock insertion from 347.8 to 323 ps: every clock gate of more than 32
+  registers is copied, one copy for each 16, the tree builder places its own
+  root, and an SRAM's upper clock driver is sized up.
+- Hold at the SRAM inputs from +3.7 ps to over +26 ps at FF, with 15 ps of
+  extra hold margin in the flow's constraints and an own check.
+- The mux synchronizers lost the eleven-buffer chains that the tree builder
+  gave them, and the gen5 model's minimum period fell from 1,033 to 529 ps.
+- Pin order of the west, east and north edges set by rule and checked.
+- The next-address table read is settled on the RTL's rule; the case runs
+  in the sign-off bench and the kept-address mutant is caught.
+- A directed `BUFFER_FULL` case; the mode-switch simulation with SS and FF
+  delays; the hand-off views built by `make handoff` and compared by the
+  sign-off run.
+
+### Open
+
+- A full `make signoff` of `b009b6a`, which is needed before release 1.0 can
+  be signed off.
+- `generation_wrap` (signoff/pending): `make bench-open` fails on the frozen
+  RTL. A list read that completes after its match entry has had eight or
+  sixteen new owners is attributed to the last owner, whose own list is then
+  lost. A fix needs the tag records of an entry cleared at its allocation,
+  which is not made in the frozen RTL. Because of this row the sign-off
+  command's `--release` bars are not used.
+
+Known weaknesses, not failing anything:
+
+- Skew has about 2 ps left under our 60 ps target and insertion about 7 ps
+  under 330 ps. Moving only the ring pins gave 334.2 ps with the same
+  scripts.
+- A stale list beat whose match entry now belongs to a command that keeps an
+  address still reads the next-address table and can make that command walk a
+  looping segment again at a wrong offset. The bench expects it.
+- Against 500 ps taken absolutely, the steady Gen5 low phase at the mux
+  output is 3.0 ps short at SS, from the mux cells' rise and fall
+  mismatch. No switch makes a shorter pulse.
+- One mutant survives: interval way 1's write data bit 62, a field that no
+  output reads.
+- The three SPEF files of the hand-off set are equal, because the kit's
+  extraction rules hold one model.
+- 36 scan chains stand where 32 were planned, because 31 core chains would
+  exceed 1,000 flops.
 
 ## RTL freeze
 
@@ -97,16 +148,17 @@ check on the placed layout.
 | Target | What it does |
 |---|---|
 | `make bench` | the eleven testbench runs in Verilator (`tb/run.sh`); fails if a run fails |
-| `make bench-open` | the bench case that stands open (`stale_table_read`); it fails |
+| `make bench-open` | the bench run that stands open (`generation_wrap`); it fails |
 | `make synth`, `make unit-cells` | synthesis to build/synth/woodrush_psd.v; cells by unit |
 | `make place` | synthesis, floorplan, scan insertion and placement, picture |
 | `make layout-cts`, `layout-route`, `layout-final`, `layout-gds` | clock tree with scan reorder and repair, routing, fill, GDS |
+| `make handoff` | the hand-off views of the routed layout into build/handoff (views/ holds the committed ones) |
 | `make layout-check` | the floorplan and scan check on a layout |
 | `make early` | the sign-off command's early check on the placed layout |
 | `make model` | the two Murphi models (needs the rumur package) |
-| `make mode-switch`, `xprop`, `scan-shift`, `slvt`, `clock-tree` | the project's own checks |
+| `make mode-switch`, `mode-switch-delays`, `xprop`, `scan-shift`, `slvt`, `clock-tree`, `macro-hold` | the project's own checks |
 | `make own-checks-bad` | every own check on a bad input, each of which must fail |
-| `make signoff` | every level from a clean checkout to GDS, the own checks and the whole sign-off run (about two and a half hours on this machine, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the hand-off views, the own checks and the whole sign-off run (about two and a half hours on this machine, outside CI) |
 
 build/ is expected to be a link to a folder under /var/cache; every result
 rebuilds from the committed files.
@@ -125,3 +177,4 @@ versions and the step each runs.
 - doc/design_review.rst: the review table
 - doc/model_checking.rst: the protocol models and what they found
 - runs/runs.rst: the run table and a record of each run that decided something
+- views/: the hand-off LEF, Liberty models and pin order of the layout of `b009b6a`
