@@ -242,10 +242,12 @@ written:
    PASS  gatesim      22 of 22 items passed, 3776 s
    PASS  drc          3 of 3 items passed, 4930 s
            note: the deck ran on 110 of the die's 546 windows
+   PASS  mutants      2 of 2 items passed, 5410 s
+           note: survivor 18 (all): rtl/sram_256x128.sv:11:
+           u_interval_table.u_way1.write_data[62] inverted
 
-The mutant check and the timing audit (clocks, sdc, constrained, exceptions)
-had not reported, and the verdict line and runs/signoff.csv had not been
-written. The static IR drop was 1.21% on VDD and 0.98% on VSS.
+The timing audit (clocks, sdc, constrained, exceptions) had not reported,
+and the verdict line and runs/signoff.csv had not been written. The static IR drop was 1.21% on VDD and 0.98% on VSS.
 
 .. list-table:: Worst slack of R7 by mode and corner (ps)
    :header-rows: 1

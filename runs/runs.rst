@@ -173,7 +173,7 @@ worst slack over its modes, with its own parasitics.
      - 120,037 cells, 57.8%
      - R3_first_full_pass.rst
    * - R7
-     - make signoff --record in a clean checkout of 1b1cb95; slack failed in shift SS, mutants and the timing audit had not reported when recorded
+     - make signoff --record in a clean checkout of 1b1cb95; slack failed in shift SS, the timing audit had not reported when recorded
      - -3.2 (sign-off, shift SS reset path); +58.4 (sign-off, gen5 SS)
      - -0.006 (3 endpoints)
      - +7.8 ps (sign-off, FF)

@@ -29,9 +29,9 @@ it failed one check: slack, in shift at SS, where three paths from
 when this was written passed: lock (the locked limits compared), rebuilt,
 size, placement, structure, design, grid, crossings, lvs, coverage, rtl,
 equiv, bench, macros, parasitics, electrical, corners, power, ir, routing,
-gatesim and drc. The mutant check and the timing audit (clocks, sdc,
-constrained, exceptions) had not reported, and the run's verdict line and
-its runs/signoff.csv were not yet written.
+gatesim, drc and mutants. The timing audit (clocks, sdc, constrained,
+exceptions) had not reported, and the run's verdict line and its
+runs/signoff.csv were not yet written.
 
 The only failure, three reset paths in shift at SS, has its cause found and
 fixed in `b009b6a`: the reset's one-period bound starts at the mean clock
@@ -61,7 +61,7 @@ of 19, run `--only slack,electrical`), with the reset paths in shift at SS at
 | No control output unknown after reset | none | none of 38 | |
 | Static IR drop | 3% | 1.21% (VDD), 0.98% (VSS) | not run |
 | DRC | none | passed, on 110 of the die's 546 windows (the deck's sampling) | not run |
-| Mutants caught | 85% all, 70% control | not reported by R7 when written; 29 of 30 and 20 of 20 in CI on `ccf36ed` | bench unchanged |
+| Mutants caught | 85% all, 70% control | 29 of 30 and 20 of 20 (the survivor is way 1's write data bit 62) | bench unchanged |
 
 The cell count is about twice the requirements' estimate. The insert queue
 takes 38,344 cells, because review case SR-5 needs 32 beats of 505 bits
