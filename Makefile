@@ -5,17 +5,13 @@ include tests/own_checks_bad.mk
 SIGNOFF_CONFIG := signoff/woodrush_psd.toml
 PLACED_DEF = $(LAYOUT_RESULTS)/3_5_place_dp.def
 
-.PHONY: all bench bench-open bench-signoff synth place layout-all early equivalence-placed model ci signoff
+.PHONY: all bench bench-signoff synth place layout-all early equivalence-placed model ci signoff
 
 all: ci
 
 # TESTBENCH
 bench:
 	tb/run.sh
-
-# Bench runs that stand open in signoff/pending; they fail until mended.
-bench-open:
-	RUNS="+test=generation_wrap" tb/run.sh
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -79,7 +79,8 @@
       "+test=ring_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=generation_wrap"
     ]
   },
   "spec": "doc/specification.rst",

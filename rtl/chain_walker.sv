@@ -19,6 +19,7 @@ module chain_walker
   output logic                       lookup_last,
   input  logic                       record_valid,
   input  tag_record_t                record,
+  input  logic                       record_stale,      // its entry has changed since the fetch
 
   // MATCH ENTRIES
   input  match_entry_t [ENTRIES-1:0] entries,
@@ -80,6 +81,7 @@ module chain_walker
     logic [3:0]  queue;
     logic [4:0]  entry;
     logic [2:0]  generation;
+    logic        stale;         // the entry has changed since the fetch
     logic [8:0]  first_qword;
     logic [12:0] data_bytes;
     logic        bad;           // list fetch check failed
@@ -192,6 +194,7 @@ module chain_walker
     fetch3.queue       = record.queue;
     fetch3.entry       = record.entry;
     fetch3.generation  = record.generation;
+    fetch3.stale       = record_stale;
     fetch3.first_qword = first_byte[11:3];
     fetch3.data_bytes  = data_bytes;
     fetch3.bad         = info3.bad_header
@@ -402,6 +405,7 @@ module chain_walker
   assign next_qword  = {1'b0, entry.start_qword} + entry.walked;
   assign entry_live  = entry.valid
                      & (entry.generation == info5.generation)
+                     & ~info5.stale
                      & ~pending_end
                      & (entry.sgl == (info5.kind == FETCH_SGL));
 

@@ -74,6 +74,7 @@ module list_tracker
   logic [ENTRIES-1:0]         reuse_free_mask;
   logic [ENTRIES-1:0]         drop_free_mask;
   match_entry_t [ENTRIES-1:0] entries;
+  logic [ENTRIES-1:0]         advance_mask;
 
   match_array #(
     .ENTRIES (ENTRIES)
@@ -103,6 +104,7 @@ module list_tracker
     .update_walked       (update_walked),
     .free_mask           (free_mask),
     .entries             (entries),
+    .advance_mask        (advance_mask),
     .used                (match_entries_used)
   );
 
@@ -131,27 +133,33 @@ module list_tracker
   logic        tag_lookup_last;
   logic        record_valid;
   tag_record_t record;
+  logic        record_stale;
   logic        lost_valid;
   logic        lost_known;
   tag_record_t lost_record;
+  logic        lost_stale;
   logic        alias_pulse;
   logic        buffer_full_pulse;
 
   tag_table u_tag_table (
     .clock             (clock),
     .reset             (reset),
+    .scan_enable       (scan_enable),
     .read_valid        (read_valid),
     .read_tag          (read_tag),
     .read_tracked      (read_tracked),
     .read_record       (read_record),
+    .advance_mask      (advance_mask),
     .lookup_valid      (tag_lookup_valid),
     .lookup_tag        (tag_lookup_tag),
     .lookup_last       (tag_lookup_last),
     .record_valid      (record_valid),
     .record            (record),
+    .record_stale      (record_stale),
     .lost_valid        (lost_valid),
     .lost_known        (lost_known),
     .lost_record       (lost_record),
+    .lost_stale        (lost_stale),
     .alias_pulse       (alias_pulse),
     .buffer_full_pulse (buffer_full_pulse)
   );
@@ -198,6 +206,7 @@ module list_tracker
     .lookup_last     (tag_lookup_last),
     .record_valid    (record_valid),
     .record          (record),
+    .record_stale    (record_stale),
     .entries         (entries),
     .context_read    (context_read),
     .context_slot    (context_read_slot),
@@ -476,8 +485,8 @@ module list_tracker
     flag_source[1].queue      = entries[lookup_second_entry].queue;
     flag_source[1].command_id = entries[lookup_second_entry].command_id;
 
-    // A list record whose entry has a new generation no longer names its
-    // command and is ignored.
+    // A list record whose entry has a new generation, or that is stale, no
+    // longer names its command and is ignored.
     flag_source[2].reason = REASON_LOST_FETCH;
     if (lost_valid && !lost_known) begin
       flag_source[2].valid = 1'b1;
@@ -486,7 +495,8 @@ module list_tracker
       flag_source[2].queue = lost_record.queue;
     end else if (lost_valid) begin
       flag_source[2].valid      = entries[lost_record.entry].valid
-                                & (entries[lost_record.entry].generation == lost_record.generation);
+                                & (entries[lost_record.entry].generation == lost_record.generation)
+                                & ~lost_stale;
       flag_source[2].queue      = entries[lost_record.entry].queue;
       flag_source[2].command_id = entries[lost_record.entry].command_id;
     end

@@ -39,6 +39,7 @@ module match_array
 
   // STATE
   output match_entry_t [ENTRIES-1:0] entries,
+  output logic [ENTRIES-1:0]         advance_mask,   // generation changes at this edge
   output logic [5:0]                 used
 );
 
@@ -134,6 +135,9 @@ module match_array
     lookup_sgl          <= entries[first_index].sgl;
     lookup_end_offset   <= hit_end_offset;
   end
+
+  // The generation of an entry changes with each allocation and new span.
+  assign advance_mask = renewed;
 
   // LOWEST FREE ENTRIES
   logic [ENTRIES-1:0] free_vector;

@@ -4,12 +4,16 @@ module tag_table
 (
   input  logic        clock,
   input  logic        reset,
+  input  logic        scan_enable,
 
   // REQUEST SIDE
   input  logic        read_valid,
   input  logic [9:0]  read_tag,
   input  logic        read_tracked,
   input  tag_record_t read_record,
+
+  // MATCH ENTRIES WHOSE GENERATION CHANGES AT THIS EDGE
+  input  logic [MATCH_ENTRIES-1:0] advance_mask,
 
   // COMPLETION SIDE, AT THE PORT REGISTER
   input  logic        lookup_valid,
@@ -19,11 +23,13 @@ module tag_table
   // TWO CYCLES AFTER THE LOOKUP
   output logic        record_valid,
   output tag_record_t record,
+  output logic        record_stale,    // list record whose entry has changed since
 
   // LOST FETCHES
   output logic        lost_valid,
   output logic        lost_known,      // lost_record holds the record
   output tag_record_t lost_record,
+  output logic        lost_stale,      // list record whose entry has changed since
 
   // COUNTED EVENTS
   output logic        alias_pulse,
@@ -94,6 +100,7 @@ module tag_table
   // cycle. A second one arriving meanwhile is flagged without its record.
   logic       lost_pending;
   logic [7:0] lost_address;
+  logic       lost_address_live;
   logic       lost_reading;
   logic       lost_wait;
   logic       lost_issue;
@@ -145,8 +152,61 @@ module tag_table
         tag_valid[read_index] <= 1'b1;
       end
     end
-    if (read_store) begin
-      tag_high[read_index] <= read_tag[9:8];
+  end
+
+  // ROW FLOPS
+  // A tag's upper bits and its match entry change only when a record is
+  // stored in its row. Each group of 16 rows has a clock gate, which layout
+  // copies like the other gates of many registers.
+  logic [255:0][3:0] tag_entry;
+
+  for (genvar g = 0; g < 16; g++) begin : gen_rows
+    logic rows_clock;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (read_store & (read_index[7:4] == 4'(g))),
+      .test_enable (scan_enable),
+      .gated_clock (rows_clock)
+    );
+
+    always_ff @(posedge rows_clock) begin
+      for (int r = 0; r < 16; r++) begin
+        if (read_index[3:0] == 4'(r)) begin
+          tag_high[16*g+r]  <= read_tag[9:8];
+          tag_entry[16*g+r] <= read_record.entry[3:0];
+        end
+      end
+    end
+  end
+
+  // LIVE LIST RECORDS
+  // A list record holds its match entry's 3-bit generation, which matches
+  // again after eight new spans or owners. So a record stays live only until
+  // its entry's generation first changes after the record is stored; the
+  // completion or loss of a record that is no longer live is treated as one
+  // of an older generation. The change is applied one edge late: a record of
+  // the new generation is stored two edges after it at the earliest, and a
+  // record of the old generation stored meanwhile is ended by the next change.
+  logic [255:0]                  tag_live;
+  logic [MATCH_ENTRIES-1:0]      advance_late;
+  logic                          read_list;
+
+  assign read_list = (read_record.kind == FETCH_PRP) | (read_record.kind == FETCH_SGL);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      advance_late <= '0;
+      tag_live     <= '0;
+    end else begin
+      advance_late <= advance_mask;
+      for (int i = 0; i < 256; i++) begin
+        if (read_store && read_index == 8'(i)) begin
+          tag_live[i] <= read_list;
+        end else if (advance_late[tag_entry[i]]) begin
+          tag_live[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -186,7 +246,8 @@ module tag_table
       lost_reading <= lost_issue;
     end
     if (lost_wait && (!lost_pending || lost_issue)) begin
-      lost_address <= read_index;
+      lost_address      <= read_index;
+      lost_address_live <= tag_live[read_index];
     end
   end
 
@@ -206,10 +267,12 @@ module tag_table
       lost_known <= lost_reading | (read_lost & lost_forward);
     end
     lost_record <= lost_reading ? tag_record_t'(port_read_data[RECORD_BITS-1:0]) : lost_forward_record;
+    lost_stale  <= lost_reading ? ~lost_address_live : ~tag_live[read_index];
   end
 
   // COMPLETION RECORD
   logic        lookup_hit_delayed;
+  logic        lookup_stale_delayed;
   logic        lookup_forward_delayed;
   tag_record_t lookup_forward_record_delayed;
 
@@ -221,6 +284,8 @@ module tag_table
       lookup_hit_delayed <= lookup_hit;
       record_valid       <= lookup_hit_delayed;
     end
+    lookup_stale_delayed          <= ~tag_live[lookup_index];
+    record_stale                  <= lookup_stale_delayed;
     lookup_forward_delayed        <= lookup_forward;
     lookup_forward_record_delayed <= lookup_forward_record;
     record <= lookup_forward_delayed ? lookup_forward_record_delayed
