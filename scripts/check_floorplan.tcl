@@ -94,10 +94,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 # Repair, the scan enable tree, the hold padding at the SRAMs and the clock
-# gate copies add up to six points after the floorplan.
-set utilization_high [expr {$stage eq "floorplan" ? 56.0 : 60.0}]
+# gate copies add up to six points after the floorplan. The outline gives
+# 54% for the frozen RTL; the live list records added after the freeze start
+# the floorplan at 55.9%, so six points above that is 62%.
+set utilization_high [expr {$stage eq "floorplan" ? 56.0 : 62.0}]
 if {$utilization < 51.0 || $utilization > $utilization_high} {
-  fail [format "utilization %.1f%% is outside 51 to %.0f%% (54%% at the floorplan)" $utilization $utilization_high]
+  fail [format "utilization %.1f%% is outside 51 to %.0f%% (55.9%% at the floorplan)" $utilization $utilization_high]
 } else {
   pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 }
