@@ -19,6 +19,7 @@ const
   EARLY_CHAIN: true;
   FLAG_ALIASED_LIST_FETCH: true;
   SINGLE_READ_PER_ELEMENT: true;
+  LIVE_RECORDS: true;
 
 type
   SlotId: 0..SLOT_COUNT-1;
@@ -83,6 +84,7 @@ type
     kind: RecordKind;
     entry: EntryId;
     generation: Generation;
+    live: boolean;                         -- no new generation of the entry since
     slot: SlotId;
     last: Position;                        -- end offset of the read
   end;
@@ -170,6 +172,16 @@ end;
 procedure advance_generation(e: EntryId);
 begin
   generation[e] := (generation[e] + 1) % GENERATION_COUNT;
+  -- the entry's list records end their life
+  for l: TagLow do
+    if tag_record[l].valid then
+      if tag_record[l].kind = LIST_RECORD then
+        if tag_record[l].entry = e then
+          tag_record[l].live := false;
+        endif;
+      endif;
+    endif;
+  endfor;
   for l: TagLow do for h: TagHigh do
     if read[l][h].live then
       if read[l][h].kind = LIST_READ & read[l][h].recorded then
@@ -292,6 +304,7 @@ begin
       tag_record[l].kind := LIST_RECORD;
       tag_record[l].entry := first;
       tag_record[l].generation := generation[first];
+      tag_record[l].live := true;
       tag_record[l].slot := entry[first].slot;
       tag_record[l].last := last;
       read[l][h].recorded := true;
@@ -338,7 +351,8 @@ begin
       error "list data taken as a submission queue entry";
     endif;
     e := tag_record[l].entry;
-    if entry[e].valid & (generation[e] = tag_record[l].generation | !GENERATION_CHECK) then
+    if entry[e].valid & (generation[e] = tag_record[l].generation | !GENERATION_CHECK)
+       & (tag_record[l].live | !LIVE_RECORDS) then
       first := tag_record[l].last + 1 - byte_count;
       if full then
         drop(e, l);
@@ -666,12 +680,8 @@ begin
 end;
 
 -- PROPERTIES
--- A completion is assumed to come back before its entry has had
--- GENERATION_COUNT new owners, after which the generation would match again.
-assume "completion before generation wraps"
-  forall l: TagLow do forall h: TagHigh do
-    !read[l][h].live | !read[l][h].recorded | isundefined(read[l][h].age) | read[l][h].age < GENERATION_COUNT
-  endforall endforall;
+-- Without live records, a completion that comes back after its entry has had
+-- GENERATION_COUNT new owners would match the generation again.
 
 invariant "no tag record outlives its fetch unnoticed"
   forall l: TagLow do
