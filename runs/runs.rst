@@ -190,3 +190,48 @@ worst slack over its modes, with its own parasitics.
      - not run
      - 58.9% (floorplan check)
      - R7_closure.rst
+   * - R8
+     - make signoff --record in a clean checkout of 8d75a42, SIGNOFF PASS (without the release bars)
+     - +37.7 (sign-off, gen5 SS)
+     - 0
+     - +7.1 ps (sign-off, FF)
+     - 
+     - 0 (110 of 546 windows)
+     - 102,220 cells, 58.9% (floorplan check)
+     - R8_live_records.rst
+   * - L1
+     - working build of the live-record RTL, tag entries without clock gates: own checks
+     - not run
+     - 
+     - not run
+     - 
+     - 0 (router)
+     - 109,883 cells, 61.0%
+     - R8_live_records.rst
+   * - L2
+     - working build, a clock gate for each tag row: own checks
+     - not run
+     - 
+     - not run
+     - 
+     - 0 (router)
+     - 106,368 cells, 60.7%
+     - R8_live_records.rst
+   * - L3
+     - working build, a clock gate for each 16 rows: own checks, sign-off slack and electrical
+     - +33.0 (sign-off, gen5 SS)
+     - 0
+     - +6.5 ps (sign-off, FF)
+     - 
+     - 0 (router)
+     - 108,441 cells, 61.1%
+     - R8_live_records.rst
+   * - L4
+     - working build, L3 with a leaf slew aim of 40 ps: own checks, sign-off slack and electrical
+     - +61.2 (sign-off)
+     - 0
+     - +9.0 ps (sign-off)
+     - 
+     - 0 (router)
+     - 108,441 cells, 60.7%
+     - R8_live_records.rst
