@@ -88,9 +88,15 @@ Properties:
   do not expect (list data on a submission-queue record, data of an untracked
   read on any record) is an error.
 
-We assume that a completion comes back before its match entry has had
-``GENERATION_COUNT`` new owners (the ``assume`` clause). Past that point the
-generation would match again.
+A list record holds a live flag, which the next generation change of its
+entry clears (the RTL clears it one edge later, see the specification's
+Match array section), and a completion is walked only on a live record of
+its entry's generation. The model makes no assumption on when a completion
+returns. Its earlier versions assumed that a completion came back before the
+generation wrapped, which the RTL did not ensure. At the depth bound of 12
+the wrap is out of reach: ``make -C model deep`` runs the tag model to a
+bound of 16, which reaches it. That run, on the model of the live-record
+change, found no error in 54,128,228 states (983 s on 4 threads).
 
 Insert and lookup model
 -----------------------
@@ -124,18 +130,30 @@ Broken variants
 ---------------
 
 Each switch below is a constant near the top of its model. Set to false, it
-gives the counterexample shown. ``make -C model variants`` runs all seven.
+gives the counterexample shown. ``make -C model variants`` runs all eight.
+``LIVE_RECORDS`` runs at a depth bound of 16, the others at their model's
+bound. ``GENERATION_CHECK`` alone gives no counterexample at the bound of 12:
+the model ends a record at the same step as its entry's generation changes,
+so the live flag alone rejects the completion. In the RTL the generation
+compare still rejects a record stored in the two edges after a change, so
+the switch is broken together with ``LIVE_RECORDS``.
 
 .. list-table::
    :header-rows: 1
 
    * - Switch
      - Counterexample
-   * - ``GENERATION_CHECK``
+   * - ``GENERATION_CHECK`` and ``LIVE_RECORDS``
      - A list fetch is recorded on entry 0. The entry is freed (by slot reuse in
        the trace, by a drop in the directed case) and taken by a new command.
        The first fetch's completion is then walked as the new command's list,
        and no flag is raised (11 steps).
+   * - ``LIVE_RECORDS``
+     - Two list fetches of an SGL command are recorded on entry 0. A full
+       queue drops the first completion, which frees the entry. Two new
+       commands take the entry in turn, the 1-bit generation wraps, and the
+       second fetch's completion is walked as the last command's list, with
+       no flag (16 steps).
    * - ``TAG_HIGH_CHECK``
      - An untracked read on tag 0x1xx is outstanding when an SQ fetch on tag
        0x0xx is recorded. The untracked read's completion matches the record
@@ -200,9 +218,11 @@ The other findings were settled as follows:
 - The generation of a match entry advances at every allocation and at every
   new span, and the tag record keeps the generation it was recorded with. A
   completion is walked only when the two are equal, which ignores other reads
-  on an entry freed by a drop or by slot reuse. The RTL keeps 3 bits, so a
-  completion that comes back after its entry has had eight new owners can be
-  misattributed. The specification states this.
+  on an entry freed by a drop or by slot reuse. The RTL keeps 3 bits. A
+  completion that came back after its entry had eight new owners was
+  misattributed (the testbench run ``generation_wrap``), until the tag
+  table's live flags were added: a record now ends at its entry's next
+  generation change, which the ``LIVE_RECORDS`` switch models.
 - ``LOST_FETCH`` flags the command of a list record. The loss of an SQ record
   has no command, and it is flagged with its queue and CID 0.
 - The PRP walk counts elements, so a second read of an element that is still

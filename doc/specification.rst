@@ -146,8 +146,9 @@ candidates a cycle in queue order and is told how many were accepted.
        kind, generation, walk state) and the span compare on every request
    * - ``tag_table``
      - ``core_clk``
-     - 256x32 SRAM, 256 valid flops with tag bits 9:8 beside them, 4-entry
-       write buffer with forwarding
+     - 256x32 SRAM, 256 valid flops with tag bits 9:8, the match entry and a
+       live flag of each tag beside them, 4-entry write buffer with
+       forwarding
    * - ``chain_walker``
      - ``core_clk``
      - completion port register and checks, 8 PRP lanes, 4 SGL lanes, next
@@ -229,8 +230,9 @@ Size
 50,000 standard cells, and our first plan allowed 55,000 for a deeper insert
 queue. The specification's cell figure of 100,000 is twice that estimate, and
 the sign-off size check allows 1.5 times the figure. The block as built has
-about twice the estimate, and the planned size is now the synthesized one,
-about 102,000 cells.
+about twice the estimate, and the planned size is now the synthesized one:
+about 102,000 cells at the freeze, and about 108,000 with the live list
+records added after it.
 
 The synthesized netlist of the frozen RTL has 102,227 cells, 32,027 of them
 registers, and 24,591 um2 including the macros (``make synth``, slow corner,
@@ -240,18 +242,28 @@ run S2 comes from the 150 ps of setup margin that synthesis keeps inside the
 core period (about 3,200 cells, run P5) and from the second match entry of a
 chain pointer, the refused-fetch flags and their timing registers.
 
+The one RTL change after the freeze, live list records (Verification, run
+``generation_wrap``), adds 1,302 registers: each tag's match entry (1,024)
+and live flag (256), the registered generation changes (16), the stale flags
+and the 16 clock gates of the tag rows. The synthesized netlist of the
+current RTL has 108,441 cells, 33,329 of them registers, and 25,496.5 um2
+(``make synth``), 6,214 cells and 905 um2 (3.7%) more than the frozen RTL's.
+The outline stays the one fixed at the freeze.
+
 Against the estimate, the excess lies in the list tracker. The insert queue
-alone takes 38,344 cells, because review case SR-5 (*Woodrush-PSD design
-review*) needs 32 beats of 505 bits, so that a 255-entry list sent at a stride
-of four frames on an idle stream is taken without a drop. The first plan gave
+alone took 38,344 cells in the frozen RTL's build by unit (37,038 now),
+because review case SR-5 (*Woodrush-PSD design review*) needs 32 beats of
+505 bits, so that a 255-entry list sent at a stride of four frames on an idle stream is taken without a drop. The first plan gave
 it about 5,000 cells. The match array takes about 575 cells an entry, where
 the plan assumed 300. The table below gives every unit.
 
 The split by unit comes from ``make unit-cells``, a second synthesis of the
-frozen RTL with the same settings that keeps the RTL's modules but optimizes
+current RTL with the same settings that keeps the RTL's modules but optimizes
 across them, and ``scripts/unit_cells.py``, which adds up each unit with its
-submodules. That build has 97,638 cells and the same 32,027 registers, so its
-shares hold for the flat netlist to within about 5%.
+submodules. That build has 103,979 cells and the same 33,329 registers, so
+its shares hold for the flat netlist to within about 5%. On the frozen RTL
+the same build had 97,638 cells, and the tag table 4,955 cells and 995
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -262,68 +274,68 @@ shares hold for the flat netlist to within about 5%.
      - Flops
      - Share of cells
    * - ``list_tracker``: the rows named after it and its SRAM wrappers
-     - 72,810
-     - 25,675
-     - 74.6%
+     - 78,803
+     - 26,977
+     - 75.8%
    * - ``list_tracker.insert_queue``
-     - 38,344
+     - 37,038
      - 17,269
-     - 39.3%
-   * - ``interval_table``
-     - 10,574
-     - 2,797
-     - 10.8%
-   * - ``list_tracker.match_array`` (16 entries)
-     - 9,195
-     - 2,644
-     - 9.4%
-   * - ``list_tracker`` own logic
-     - 8,550
-     - 1,233
-     - 8.8%
-   * - ``register_bank``
-     - 8,507
-     - 2,580
-     - 8.7%
-   * - ``list_tracker.chain_walker``
-     - 7,893
-     - 3,202
-     - 8.1%
+     - 35.6%
    * - ``list_tracker.tag_table``
-     - 4,955
-     - 995
-     - 5.1%
+     - 12,617
+     - 2,295
+     - 12.1%
+   * - ``interval_table``
+     - 10,413
+     - 2,797
+     - 10.0%
+   * - ``list_tracker.match_array`` (16 entries)
+     - 9,068
+     - 2,644
+     - 8.7%
+   * - ``register_bank``
+     - 8,582
+     - 2,580
+     - 8.3%
+   * - ``list_tracker`` own logic
+     - 8,247
+     - 1,233
+     - 7.9%
+   * - ``list_tracker.chain_walker``
+     - 7,948
+     - 3,204
+     - 7.6%
    * - top-level logic
-     - 3,533
+     - 3,977
      - 0
-     - 3.6%
+     - 3.8%
    * - ``list_tracker.queue_filter``
-     - 2,709
+     - 2,707
      - 154
-     - 2.8%
+     - 2.6%
    * - ``record_egress``
-     - 1,173
+     - 1,175
      - 559
-     - 1.2%
-   * - ``list_tracker.entry_extractor``
-     - 1,058
-     - 178
      - 1.1%
+   * - ``list_tracker.entry_extractor``
+     - 1,059
+     - 178
+     - 1.0%
    * - ``ring_node``
-     - 727
+     - 716
      - 186
      - 0.7%
    * - ``request_ingress``
-     - 287
+     - 286
      - 222
      - 0.3%
    * - SRAM wrappers, clock mux, reset synchronizers
-     - 133
+     - 146
      - 8
      - 0.1%
    * - total, macros aside
-     - 97,638
-     - 32,027
+     - 103,979
+     - 33,329
      - 100%
 
 The insert queue dominates. Its 32 beats of 505 bits hold about 16,200 storage
@@ -511,9 +523,15 @@ Walk state. These rules are internal and follow from the rules of
   then takes its next chain element as new.
 * Every entry has a 3-bit generation, which advances at each allocation and
   at each new span. A tag record keeps the generation that it was recorded
-  with, and a completion is walked only when the two agree. A completion that
-  comes back after its entry has had eight new owners can therefore be
-  misattributed.
+  with, and a completion is walked only when the two agree and the record is
+  still live. The tag table keeps each tag's match entry and a live flag in
+  flops beside its valid flop. A list record is live from its store until its
+  entry's generation next changes: one edge after a change, every record of
+  that entry loses its live flag. A record stored in the two edges after a
+  change carries the old generation and is ended by the entry's next change.
+  So no record outlives eight changes of its entry, and a completion that
+  comes back after any number of new owners is treated like one of an older
+  generation: it is not walked, and its loss names no command.
 * An entry of a command that the device ended without reading its list stays
   until the slot comes round again. If the host reuses that list page for a
   new command, the new list hits the old entry. When the new command is
@@ -765,12 +783,16 @@ at 54.0% and an aspect of 1.30. It runs from 2.16 to 198.612 um in x and from
 makes it 200.772 by 259.74 um. After placement P7 reports 55.3% of the core,
 with the scan flops swapped in and the buffers that placement adds.
 
-RTL freeze is declared on the RTL of commit 9d4409d, which rtl/ and
-design.json have kept since. ``scripts/outline.py`` on its synthesized
-netlist gives the outline above: core 196.452 x 255.42 um, die
-200.772 x 259.74 um, die_area_um2 = 52,148.5 (core 50,177.8 um2). The
+RTL freeze is declared on the RTL of commit 9d4409d. ``scripts/outline.py``
+on its synthesized netlist gives the outline above: core 196.452 x 255.42 um,
+die 200.772 x 259.74 um, die_area_um2 = 52,148.5 (core 50,177.8 um2). The
 outline is fixed from here on, and a later RTL change needs a reason from a
-report, a review or a failing test. Band
+report, a review or a failing test. One change has been made since: the live
+list records of the tag table, whose reason is the failing run
+``generation_wrap`` (Verification). It adds 3.7% of cell area inside the
+fixed outline, so the floorplan starts at 55.9% instead of 54.0%, and the
+floorplan check allows 62% after routing instead of 60% (six points over the
+start, as before). Band
 edges are shares of the width and move with it. The figures in um below are
 from the west core edge for a width of 196.452 um.
 
@@ -1135,11 +1157,13 @@ Summary.
      - 6 cycles in both (testbench)
    * - cells
      - 100,000, of which the size check allows 1.5 times
-     - 102,227 (``make synth``, the netlist of P7)
+     - 102,227 (``make synth``, the netlist of P7); 108,441 with the live
+       list records
    * - utilization, aspect
      - 54%, 1.3
      - 54.0%, 1.30 at 196.452 x 255.42 um (``scripts/outline.py``), 55.3%
-       after placement (P7)
+       after placement (P7); 55.9% at the floorplan with the live list
+       records (L4)
    * - setup, gen5, slow corner
      - met
      - WNS 0 ps, TNS 0 after placement (P7), +39.7 ps after routing with the
@@ -1169,7 +1193,7 @@ Verification
 The testbench (``tb/woodrush_psd_tb.sv``) drives the ports and checks every
 record, register read and ring response against a SystemVerilog reference
 model in its package, written from *Woodrush-PSD interface* and this
-specification. ``tb/run.sh`` lists its eleven runs, and all of them pass in
+specification. ``tb/run.sh`` lists its twelve runs, and all of them pass in
 the testbench and in the sign-off command's bench check.
 
 .. list-table::
@@ -1229,6 +1253,10 @@ the testbench and in the sign-off command's bench check.
      - the core clocked from ``scan_clk`` with ``test_mode`` set and the reset
        synchronizers bypassed: traffic, a core reset in traffic with headers
        from the first edge after its release, and traffic after it
+   * - generation_wrap
+     - a list read of a command freed by a bad completion that completes
+       only after its match entry has had 1 to 16 new owners, each taking
+       the lowest free entry, then the last owner's own list
 
 The testbench prints ``FIGURE record_rate`` (records per core cycle with a
 header every cycle), ``FIGURE latency_gen5_cycles`` and
@@ -1272,15 +1300,16 @@ of one run.
      - errors
      - ``case_generation_stale_fetch``
 
-The run ``generation_wrap`` (``make bench-open``) is not among the eleven and
-stands open. A list read completes after its match entry has had one to
-sixteen new owners. With eight and sixteen owners the 3-bit generation
-matches again, the old command's two pages are attributed to the last owner,
-and that owner's own list is lost. Widening the generation only moves the
-wrap (five more bits cost about 150 flops and 500 cells and wrap at 256
-owners). A full fix needs the tag records of an entry cleared when the entry
-is allocated, or a count of the reads in flight for each entry, and is not
-made in the frozen RTL.
+The run ``generation_wrap`` failed on the frozen RTL. With eight and sixteen
+new owners the 3-bit generation matched again, the old command's two pages
+were attributed to the last owner, and that owner's own list was lost.
+Widening the generation would only move the wrap. The RTL now keeps list
+records live only until their entry's generation changes (Match array),
+which is the one RTL change after the freeze, and the run passes in all 16
+owner counts. With the stale check taken out of the chain walker it fails
+again. The protocol model has the same live flag and no longer assumes that
+a completion returns before its generation wraps (*Woodrush-PSD model
+checking*).
 
 A second weakness is accepted by the bench rather than failed. A stale list
 beat whose match entry, or its old slot, already belongs to a command that
@@ -1329,40 +1358,32 @@ The testbench does not cover these cases:
 Status
 ------
 
-R7 ran every level from a clean checkout of commit 1b1cb95 to a routed GDS
-(``make signoff``), built the hand-off views, then the project's own checks
-and the whole sign-off run in gen5, gen4 and shift at SS, TT and FF, beside
-the specification's locked limits (*Runs*, record of R7). The sign-off run
-failed its slack check in shift at SS only: three paths from ``core_rst_n``
-through the reset bypass missed their one-period bound by up to 3.2 ps.
-Commit b009b6a holds the reset paths to 920 ps in the repair after the tree.
-Its layout has passed the own checks and the sign-off command's slack and
-electrical checks in the working build, and its full run is still to be made.
+R8 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+8d75a42, the RTL of the freeze, and ended in SIGNOFF PASS with every own
+check passing and every own check failing on its bad input (*Runs*, record
+of R8). It ran without the release bars, because ``generation_wrap`` then
+stood open.
 
-* Own checks on R7's layout: core_clk insertion 323.3 ps (gen5) and 322.9 ps
-  (gen4) from the capture pin at SS against 350 ps and our 330 ps, skew 57.5,
-  57.9 and 56.0 ps (gen5, gen4, shift) against our 60 ps, SLVT 5.79%,
-  utilization 58.8%, floorplan, pin order and scan rules met, scan shift
-  through all 36 chains, no control output unknown after reset, the mode
-  switch in zero delay and with SS and FF delays, and at least 10 ps of hold
-  at every SRAM input. Each own check also failed on its bad input.
-* On b009b6a's layout the clock figures are 323.1 and 322.6 ps, skew 57.4,
-  57.7 and 55.6 ps, SLVT 10.77% and utilization 58.9%.
-* RTL freeze is declared (Floorplan) on the RTL of 9d4409d, and rtl/ has not
-  changed since.
+The live list records (Match array) are the one RTL change after the
+freeze, with its reason in the run ``generation_wrap`` (Verification). Its
+layout L4 (working build of the same scripts as the release commit) gives:
+
+* core_clk insertion 311.1 ps (gen5) and 310.5 ps (gen4) from the capture
+  pin at SS against 350 ps and our 330 ps, skew 50.2, 50.6 and 48.5 ps
+  (gen5, gen4, shift) against our 60 ps, 333.1 ps from ``scan_clk``;
+* utilization 60.7% after routing (55.9% at the floorplan), SLVT 6.19%;
+* the sign-off command's slack (63 of 63, setup +61.2 ps, hold +9.0 ps) and
+  electrical (19 of 19) checks.
+
+R9, the release run of that commit with the release bars, is recorded in
+*Runs* (record of R8, the live list records and R9) with its verdict.
 
 Open:
 
-* A full sign-off run of b009b6a.
-* The run ``generation_wrap`` fails on the frozen RTL (Verification). A list
-  read that completes after its match entry has had eight or sixteen new
-  owners is misattributed. It stands in signoff/pending, and the sign-off
-  command runs without its release bars because of it.
+* Nothing stands in signoff/pending. The release verdict is R9's.
 
 Known weaknesses:
 
-* Skew has about 2 ps left under our 60 ps and insertion about 7 ps under
-  330 ps. One unrelated floorplan change moved the insertion by 13 ps.
 * A stale list beat whose match entry now belongs to a command that keeps an
   address can make that command walk a looping segment again at a wrong
   offset (Verification).
@@ -1370,6 +1391,12 @@ Known weaknesses:
   (Clocks and modes, Mode switch).
 * One mutant survives, write data bit 62 of interval way 1, which no output
   reads.
+* The live-record change raised the utilization by two points inside the
+  outline fixed at the freeze. The tree builder's leaves then shrank and the
+  insertion rose to 331.4 ps until the leaf slew aim was set to 40 ps; the
+  insertion moves with the placement density.
+* The protocol model reaches the generation wrap only at a depth bound of
+  16 (``make -C model deep``, about 1,000 s), which is not part of CI.
 
 Revision notes
 --------------
