@@ -107,7 +107,7 @@ Clocks
   the same way. Each neighbour's registers at the shared edge must be clocked
   at the mean arrival of ``core_clk`` at our port registers. That arrival is at
   most 350 ps after the capture pin in Gen5 and Gen4 (the specification's
-  insertion limit). The final layout's own clock tree check measures 323.1 ps
+  insertion limit). The final layout's own clock tree check measures 311.1 ps
   to the latest flops at SS, and the Liberty model of each mode gives the built
   value.
 * ``ring_clk`` (100 MHz) comes with the ring on the north edge and is
@@ -294,10 +294,10 @@ files are equal, and the corners differ in the models only by their cell
 libraries. The sign-off run's own extraction is also a single one.
 
 The models give this insertion from the clock pin to the registers
-(``max_clock_tree_path``, for a rising edge with 5 ps of input slew). They
-carry no port driver, where the own clock tree check of the final layout
-counts the 24 ps of the specification's driver model and measures 323.1 ps
-(gen5, SS) with the flow's parasitics.
+(``max_clock_tree_path``, for a rising edge with 5 ps of input slew, views of
+commit fb94029). They carry no port driver, where the own clock tree check
+of the final layout counts the 24 ps of the specification's driver model and
+measures 311.1 ps (gen5, SS) with the flow's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -309,24 +309,24 @@ counts the 24 ps of the specification's driver model and measures 323.1 ps
      - FF (ps)
    * - ``gen5``
      - ``cap_g5_clk``
-     - 277.9
-     - 215.3
-     - 182.2
+     - 269.9
+     - 208.8
+     - 179.8
    * - ``gen4``
      - ``cap_g4_clk``
-     - 277.3
-     - 214.7
-     - 181.7
+     - 269.4
+     - 208.2
+     - 179.3
    * - ``shift``
      - ``scan_clk``
-     - 322.3
-     - 245.6
-     - 205.0
+     - 287.2
+     - 220.9
+     - 189.3
    * - every mode
      - ``ring_clk``
-     - 100.6
-     - 78.7
-     - 67.4
+     - 116.6
+     - 93.8
+     - 81.5
 
 The capture clock pins also carry the minimum period of the registers that
 they clock directly. For ``cap_g5_clk`` in the gen5 models it is 529 ps at
