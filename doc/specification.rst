@@ -1375,12 +1375,16 @@ layout L4 (working build of the same scripts as the release commit) gives:
 * the sign-off command's slack (63 of 63, setup +61.2 ps, hold +9.0 ps) and
   electrical (19 of 19) checks.
 
-R9, the release run of that commit with the release bars, is recorded in
-*Runs* (record of R8, the live list records and R9) with its verdict.
+R9 ran ``make signoff`` on a clean checkout of that commit with
+``--record`` and ``--release`` together. Its own checks passed and failed on
+their bad inputs, but the sign-off command refused the two flags in one run,
+so no sign-off check ran (*Runs*, record of R8, the live list records and
+R9).
 
 Open:
 
-* Nothing stands in signoff/pending. The release verdict is R9's.
+* The release run of fb94029: a recorded full run, then the release bars.
+  Nothing stands in signoff/pending.
 
 Known weaknesses:
 

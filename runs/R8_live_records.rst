@@ -132,9 +132,23 @@ step. Routed, L4 gives 311.1 ps and skew 50.2 ps, utilization 60.7%, SLVT
 The floorplan check's limit after routing moved from 60% to 62%, six points
 over the new start of 55.9%, as the old limit was six over 54%.
 
-R9: the release run
--------------------
+R9: the release run, stopped
+----------------------------
 
-R9 is ``make signoff SIGNOFF_FLAGS="--record --release"`` in a clean
-checkout of fb94029, the first commit with the live records, the 40 ps
-leaf aim and the views of L4. Its result is given below when it has ended.
+R9 ran ``make signoff SIGNOFF_FLAGS="--record --release"`` in a clean
+checkout of fb94029, the first commit with the live records, the 40 ps leaf
+aim and the views of L4. The layout was the same as L4 (insertion 311.13 and
+310.53 ps, skew 50.23, 50.59 and 48.47 ps, utilization 60.7%). Every own
+check passed (floorplan, SLVT, clock tree, scan shift through 36 chains of
+at most 947 flops, four-state, mode switch in zero delay), and
+``own-checks-bad`` ended ``every check failed on its bad input``. The
+sign-off command then stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+No sign-off check ran, and ``mode-switch-delays`` and ``macro-hold`` failed
+for want of the sign-off parasitics (``no input
+'build/signoff/woodrush_psd/parasitics/SS.spef'``). The record and the
+release bars need two runs: ``make signoff SIGNOFF_FLAGS=--record``, then
+``signoff run signoff/woodrush_psd.toml --release``. Neither has been made
+on fb94029.

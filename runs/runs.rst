@@ -235,3 +235,12 @@ worst slack over its modes, with its own parasitics.
      - 0 (router)
      - 108,441 cells, 60.7%
      - R8_live_records.rst
+   * - R9
+     - make signoff with --record and --release together in a clean checkout of fb94029; own checks passed, the sign-off command stopped at SIGNOFF ERROR (the flags need runs of their own)
+     - not run
+     - 
+     - not run
+     - 
+     - 0 (router)
+     - 108,441 cells, 60.7% (floorplan check)
+     - R8_live_records.rst

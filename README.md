@@ -5,137 +5,131 @@ PCIe Gen5 protocol analyzer. It follows the PRP lists and SGL segments of NVMe
 commands on one snooped x16 link and gives every device memory read and write
 a 128-bit record with the command ID, queue and byte offset of the transfer,
 six core cycles after its header came in. It is one flat hard block
-(`woodrush_psd`) in ASAP7 with seven fakeram macros and about 102,000 standard
+(`woodrush_psd`) in ASAP7 with seven fakeram macros and about 108,000 standard
 cells, running at 1.0 GHz in Gen5 captures and 500 MHz in Gen4 captures.
 
 ![Routed layout](runs/images/woodrush_psd_routed.png)
 
-The picture shows the layout of run R7 (runs/R7_closure.rst). The
-macros are blue; the insert queue is orange, the chain walker red, the match
-array pink, the tag table purple, the interval table blue, the register bank
-green and the record assembly cyan.
+The picture shows the routed layout of commit `fb94029`, built by run R9
+(runs/R8_live_records.rst), whose sign-off part did not run. The macros are blue; the insert queue is
+orange, the chain walker red, the match array pink, the tag table purple,
+the interval table blue, the register bank green and the record assembly
+cyan.
 
 ## Status: release 1.0 candidate, not signed off
 
-The release 1.0 candidate is the layout of commit `b009b6a`. Its full
-sign-off run has not been made yet. The last full run, R7
-(runs/R7_closure.rst), ran `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of `1b1cb95` beside the specification's locked limits. It rebuilt
-every level to a routed GDS, built the hand-off views, passed every own check
-and failed every own check's bad input as it must, and in the sign-off run
-it failed one check: slack, in shift at SS, where three paths from
-`core_rst_n` through the reset bypass missed their one-period bound by up to
-3.2 ps (`setup/shift/SS: -0.003163 ns`). Every other check that had reported
-when this was written passed: lock (the locked limits compared), rebuilt,
-size, placement, structure, design, grid, crossings, lvs, coverage, rtl,
-equiv, bench, macros, parasitics, electrical, corners, power, ir, routing,
-gatesim, drc and mutants. The timing audit (clocks, sdc, constrained,
-exceptions) had not reported, and the run's verdict line and its
-runs/signoff.csv were not yet written.
+The release 1.0 candidate is commit `fb94029`: the live list records, a
+leaf clock slew aim of 40 ps and the hand-off views of its layout. Its
+release run has not been made. Run R9, `make signoff SIGNOFF_FLAGS="--record
+--release"` in a clean checkout of `fb94029`, rebuilt every level to a routed
+GDS, built the hand-off views, passed every own check before the sign-off
+run (floorplan, SLVT, clock tree, scan shift, four-state, mode switch in zero
+delay) and failed every own check's bad input as it must. The sign-off
+command then refused the two flags together (`SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own`),
+so no sign-off check ran, and the mode switch with delays and the SRAM hold
+check, which read the sign-off parasitics, could not run. The release run
+is `make signoff SIGNOFF_FLAGS=--record` followed by `signoff run
+signoff/woodrush_psd.toml --release`, and is still to be made.
 
-The only failure, three reset paths in shift at SS, has its cause found and
-fixed in `b009b6a`: the reset's one-period bound starts at the mean clock
-arrival of the port registers, which in shift comes through `scan_clk`, 83 ps
-after the Gen5 arrival that the flow's constraints use, and the repair after
-the tree now holds those paths to 920 ps. On that layout, in the working
-build, the sign-off command's slack and electrical checks passed (63 of 63 and 19
-of 19, run `--only slack,electrical`), with the reset paths in shift at SS at
-+55.4 ps, and the floorplan, SLVT and clock tree checks passed.
+The last full sign-off run is R8 (runs/R8_live_records.rst), `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of `8d75a42`, the RTL of the
+freeze: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels,
+faults, record), without the release bars because `generation_wrap` then
+stood open. runs/signoff.csv holds R8's figures. On `fb94029`'s layout
+(identical in the working build, L4, and in R9's build) the sign-off
+command's slack and electrical checks passed (`--only slack,electrical`).
 
-| Target (the specification's, or ours where marked) | Limit | R7, `1b1cb95` | working build, `b009b6a` |
+| Target (the specification's, or ours where marked) | Limit | `fb94029` (L4 and R9's build) | R8, `8d75a42` (frozen RTL) |
 |---|---|---|---|
-| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | FAIL (slack, shift SS) | not run in full |
-| Setup, sign-off, worst | met | -3.2 ps (shift SS, reset path); gen5 SS +58.4 ps | +37.7 ps (gen5 SS); reset paths in shift SS +55.4 ps |
-| Hold, sign-off, worst | met | +7.8 ps (FF, flop to flop) | +7.1 ps (FF, flop to flop) |
-| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +23.7 ps at FF, +106.5 ps at SS (run after R7 on its layout and parasitics) | not run |
-| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | |
-| Record rate, a header every cycle | 1.0 record per cycle | 1.000 | |
-| Standard cells, synthesized | 100,000 (twice the requirements' estimate of 50,000), 1.5 times allowed | 102,220 | same netlist |
+| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | not run (R9 stopped at SIGNOFF ERROR); slack 63 of 63 and electrical 19 of 19 passed on L4 | SIGNOFF PASS (29 passed), without the release bars |
+| Setup, sign-off, worst | met | +61.2 ps (L4, sign-off slack check) | +37.7 ps (gen5 SS) |
+| Hold, sign-off, worst | met | +9.0 ps (L4, sign-off slack check) | +7.1 ps (FF) |
+| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | not run | +27.4 ps at FF, +107.4 ps at SS |
+| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | 6 and 6 |
+| Record rate, a header every cycle | 1.0 record per cycle | 1.000 | 1.000 |
+| Standard cells, synthesized | 100,000 (twice the requirements' estimate of 50,000), 1.5 times allowed | 108,441 | 102,220 |
 | Outline | die_area_um2 52,148 to 52,149 | 52,148.5 (200.772 x 259.74 um) | same |
-| Starting utilization, aspect | 54%, 1.3:1 | 54.0%, 1.300; 58.8% routed | 58.9% routed |
-| SLVT share | at most 25% | 5.79% | 10.77% |
-| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 323.3 ps (gen5), 322.9 ps (gen4) | 323.1 ps, 322.6 ps |
-| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 57.5 / 57.9 / 56.0 ps | 57.4 / 57.7 / 55.6 ps |
-| Mode switch, no core_clk pulse under 500 ps | 500 ps | no switch pulse shorter than the steady Gen5 pulse: 503.01 / 496.99 ps at SS, 499.67 / 500.33 ps at FF (run after R7 on its parasitics) | not run |
-| Scan chains | at most 1,000 flops | 909 or 910 core, 186 ring (36) | same |
-| No control output unknown after reset | none | none of 38 | |
-| Static IR drop | 3% | 1.21% (VDD), 0.98% (VSS) | not run |
-| DRC | none | passed, on 110 of the die's 546 windows (the deck's sampling) | not run |
-| Mutants caught | 85% all, 70% control | 29 of 30 and 20 of 20 (the survivor is way 1's write data bit 62) | bench unchanged |
+| Starting utilization, aspect | 54%, 1.3:1 | 55.9% at the floorplan (the outline of the freeze, 54.0% for its RTL), 1.300; 60.7% routed | 54.0%; 58.9% routed |
+| SLVT share | at most 25% | 6.19% | 10.77% |
+| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 311.1 ps (gen5), 310.5 ps (gen4) | 323.1 ps, 322.6 ps |
+| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 50.2 / 50.6 / 48.5 ps | 57.4 / 57.7 / 55.6 ps |
+| Mode switch, no core_clk pulse under 500 ps | 500 ps | zero delay passed; with delays not run | no switch pulse shorter than the steady Gen5 pulse (499.674 / 500.326 ps at FF) |
+| Scan chains | at most 1,000 flops | 36 chains, longest 947 flops; scan shift passed (R9's build) | 909 or 910 core, 186 ring (36) |
+| Static IR drop | 3% | not run | 1.32% (VDD), 0.95% (VSS) |
+| DRC | none | 0 router violations; deck not run | 0, on 110 of the die's 546 windows (the deck's sampling) |
+| Mutants caught | 85% all, 70% control | not run | 29 of 30 and 20 of 20 |
+| Bench runs | all pass | 12 of 12, `generation_wrap` included | 11 of 11; `generation_wrap` failed |
 
 The cell count is about twice the requirements' estimate. The insert queue
-takes 38,344 cells, because review case SR-5 needs 32 beats of 505 bits
+takes 37,038 cells, because review case SR-5 needs 32 beats of 505 bits
 (*Woodrush-PSD specification*, Size, gives every unit).
 
-### Closed since R6
+### Closed since R7
 
-- Clock insertion from 347.8 to 323 ps: every clock gate of more than 32
-  registers is copied, one copy for each 16, the tree builder places its own
-  root, and an SRAM's upper clock driver is sized up.
-- Hold at the SRAM inputs from +3.7 ps to over +26 ps at FF, with 15 ps of
-  extra hold margin in the flow's constraints and an own check.
-- The mux synchronizers lost the eleven-buffer chains that the tree builder
-  gave them, and the gen5 model's minimum period fell from 1,033 to 529 ps.
-- Pin order of the west, east and north edges set by rule and checked.
-- The next-address table read is settled on the RTL's rule; the case runs
-  in the sign-off bench and the kept-address mutant is caught.
-- A directed `BUFFER_FULL` case; the mode-switch simulation with SS and FF
-  delays; the hand-off views built by `make handoff` and compared by the
-  sign-off run.
+- The reset paths in shift at SS (R7's only failure): held to 920 ps in the
+  repair after the tree; R8 passed every check.
+- `generation_wrap`: a list read that completed after its match entry had
+  eight or sixteen new owners was attributed to the last owner. The tag
+  table now ends a list record when its entry's generation changes (the one
+  RTL change after the freeze, 1,302 flops). The run passes and is a
+  sign-off bench run; the protocol model no longer assumes a completion
+  comes back before the generation wraps.
+- The clock insertion after that change: the denser placement made the tree
+  builder's leaves smaller and the tree a level deeper (331.4 ps); a leaf
+  slew aim of 40 ps gives 311.1 ps.
 
 ### Open
 
-- A full `make signoff` of `b009b6a`, which is needed before release 1.0 can
-  be signed off.
-- `generation_wrap` (signoff/pending): `make bench-open` fails on the frozen
-  RTL. A list read that completes after its match entry has had eight or
-  sixteen new owners is attributed to the last owner, whose own list is then
-  lost. A fix needs the tag records of an entry cleared at its allocation,
-  which is not made in the frozen RTL. Because of this row the sign-off
-  command's `--release` bars are not used.
+- The release run of `fb94029` (above). Nothing stands in signoff/pending.
 
 Known weaknesses, not failing anything:
 
-- Skew has about 2 ps left under our 60 ps target and insertion about 7 ps
-  under 330 ps. Moving only the ring pins gave 334.2 ps with the same
-  scripts.
 - A stale list beat whose match entry now belongs to a command that keeps an
   address still reads the next-address table and can make that command walk a
   looping segment again at a wrong offset. The bench expects it.
 - Against 500 ps taken absolutely, the steady Gen5 low phase at the mux
   output is 3.0 ps short at SS, from the mux cells' rise and fall
   mismatch. No switch makes a shorter pulse.
-- One mutant survives: interval way 1's write data bit 62, a field that no
-  output reads.
+- One mutant survives in R8's sign-off draw: interval way 1's write
+  data bit 62, a field that no output reads.
+- The insertion follows the placement density: the live-record change moved
+  it by 20 ps until the leaf slew aim was set.
+- The utilization starts at 55.9%, not 54%, because the outline stays the
+  one fixed at the freeze (the locked die area) and the live records came
+  after it.
 - The three SPEF files of the hand-off set are equal, because the kit's
   extraction rules hold one model.
 - 36 scan chains stand where 32 were planned, because 31 core chains would
   exceed 1,000 flops.
+- The protocol model reaches the generation wrap only at a depth bound of 16
+  (`make -C model deep`, about 1,000 s); CI does not run the models.
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit `9d4409d`; rtl/ has not changed
-since. The outline that 54% starting utilization on a 1.3:1 rectangle gives
-for its netlist (`scripts/outline.py`) is fixed from here on: die 200.772 x
-259.74 um, core 196.452 x 255.42 um, die_area_um2 = 52,148.5. A later RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze was declared on the RTL of commit `9d4409d`. The outline that 54%
+starting utilization on a 1.3:1 rectangle gives for its netlist
+(`scripts/outline.py`) is fixed: die 200.772 x 259.74 um, core 196.452 x
+255.42 um, die_area_um2 = 52,148.5. One RTL change came after it, with a
+failing bench run as its reason: the live list records of the tag table
+(`882560a`).
 
-Cells by unit (`make unit-cells`, a synthesis that keeps the modules; 97,638
-cells there against 102,220 in the flat netlist):
+Cells by unit (`make unit-cells`, a synthesis that keeps the modules; 103,979
+cells there against 108,441 in the flat netlist):
 
 | Unit | Cells | Flops |
 |---|---|---|
-| list_tracker, all | 72,810 | 25,675 |
-| of which insert_queue | 38,344 | 17,269 |
-| of which match_array | 9,195 | 2,644 |
-| of which the list tracker's own logic | 8,550 | 1,233 |
-| of which chain_walker | 7,893 | 3,202 |
-| of which tag_table | 4,955 | 995 |
-| of which queue_filter, entry_extractor, SRAM wrappers | 3,873 | 332 |
-| interval_table | 10,574 | 2,797 |
-| register_bank | 8,507 | 2,580 |
-| top-level logic | 3,533 | 0 |
-| record_egress, ring_node, request_ingress, clock_mux, reset_sync | 2,214 | 975 |
+| list_tracker, all | 78,803 | 26,977 |
+| of which insert_queue | 37,038 | 17,269 |
+| of which tag_table | 12,617 | 2,295 |
+| of which match_array | 9,068 | 2,644 |
+| of which the list tracker's own logic | 8,247 | 1,233 |
+| of which chain_walker | 7,948 | 3,204 |
+| of which queue_filter, entry_extractor, SRAM wrappers | 3,885 | 332 |
+| interval_table | 10,413 | 2,797 |
+| register_bank | 8,582 | 2,580 |
+| top-level logic | 3,977 | 0 |
+| record_egress, ring_node, request_ingress, clock_mux, reset_sync | 2,204 | 975 |
 
 ## Using the repository
 
@@ -147,15 +141,14 @@ check on the placed layout.
 
 | Target | What it does |
 |---|---|
-| `make bench` | the eleven testbench runs in Verilator (`tb/run.sh`); fails if a run fails |
-| `make bench-open` | the bench run that stands open (`generation_wrap`); it fails |
+| `make bench` | the twelve testbench runs in Verilator (`tb/run.sh`); fails if a run fails |
 | `make synth`, `make unit-cells` | synthesis to build/synth/woodrush_psd.v; cells by unit |
 | `make place` | synthesis, floorplan, scan insertion and placement, picture |
 | `make layout-cts`, `layout-route`, `layout-final`, `layout-gds` | clock tree with scan reorder and repair, routing, fill, GDS |
 | `make handoff` | the hand-off views of the routed layout into build/handoff (views/ holds the committed ones) |
 | `make layout-check` | the floorplan and scan check on a layout |
 | `make early` | the sign-off command's early check on the placed layout |
-| `make model` | the two Murphi models (needs the rumur package) |
+| `make model` | the two Murphi models (needs the rumur package); `make -C model variants`, `make -C model deep` |
 | `make mode-switch`, `mode-switch-delays`, `xprop`, `scan-shift`, `slvt`, `clock-tree`, `macro-hold` | the project's own checks |
 | `make own-checks-bad` | every own check on a bad input, each of which must fail |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off views, the own checks and the whole sign-off run (about two and a half hours on this machine, outside CI) |
@@ -177,4 +170,4 @@ versions and the step each runs.
 - doc/design_review.rst: the review table
 - doc/model_checking.rst: the protocol models and what they found
 - runs/runs.rst: the run table and a record of each run that decided something
-- views/: the hand-off LEF, Liberty models and pin order of the layout of `b009b6a`
+- views/: the hand-off LEF, Liberty models and pin order of the layout of `fb94029`
