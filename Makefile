@@ -37,6 +37,8 @@ model:
 FINAL_RESULTS = $(LAYOUT_RESULTS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
+# How many checks the sign-off run makes side by side (its -j).
+SIGNOFF_JOBS ?= 4
 signoff: place
 	$(MAKE) layout-cts layout-route layout-final layout-gds layout-picture-final handoff
 	status=0; \
@@ -47,7 +49,7 @@ signoff: place
 	$(MAKE) xprop XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(FINAL_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd || status=1; \
 	$(MAKE) mode-switch-delays MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) macro-hold MACRO_HOLD_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: at least one check failed (see above)"; fi; \
