@@ -239,7 +239,8 @@ Hand-off set
 ``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
 LEF, the nine Liberty models and the pin order file are committed under
 ``views/``, each with a first line that names the target that made it, and
-the sign-off run compares them with the ones it has just built. The GDS, the
+the sign-off run compares them with the ones it has just built; in R10 all
+eleven were equal, and again in R11, the release run. The GDS, the
 netlist, the SDC files and the SPEF stay in the build folder.
 
 .. list-table::

@@ -1322,8 +1322,17 @@ the read on a live entry of the beat's generation would remove it, for about
 
 Mutants. The sign-off mutant check caught 29 of 30 mutants over all modules
 and 20 of 20 in the control logic, against the specification's 85% and 70%
-(sign-off bench, coverage and mutant checks on commit 417e0f7's bench). The
-survivor inverts write data bit 62 of interval way 1, bit 6 of the entry's
+(sign-off bench, coverage and mutant checks on commit 417e0f7's bench). On
+the release RTL (R10) it caught 29 of 30 and 18 of 20. The two control
+survivors sat in the tag table's live flags: one inverted bit 1 of tag row
+221's match entry where the flag reads its entry's generation change, the
+other held bit 1 of row 156's at 1. The ``generation_wrap`` cases had put
+their late read only on tags of their own sequence. The run now also waits
+a list read at every tag row but the 32 that the case's own fetches use,
+through eight owners of the entry, in two cases that cover all 256 rows;
+planted in a copy of the RTL, each survivor fails it with eight failures.
+The entry of these cases is 0, so a stuck-at-0 of an entry bit is not
+caught by them. The survivor of all modules inverts write data bit 62 of interval way 1, bit 6 of the entry's
 command slot field (*Woodrush-PSD interface*, Interval table). A lookup reads
 the field into its way read registers, but the compare and the newest-hit
 select use only the page tag, the DW bounds, the command ID, the queue and the
@@ -1358,33 +1367,34 @@ The testbench does not cover these cases:
 Status
 ------
 
-R8 ran ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
-8d75a42, the RTL of the freeze, and ended in SIGNOFF PASS with every own
-check passing and every own check failing on its bad input (*Runs*, record
-of R8). It ran without the release bars, because ``generation_wrap`` then
-stood open.
+Release 1.0 is commit 89f39cc. R10 ran ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of 40953dc, whose design,
+scripts and views are the release's, and ended in SIGNOFF PASS (29 passed)
+with every own check passing and every own check failing on its bad input.
+R11 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the
+release commit, with the release bars and R10's figures as the record, and
+ended in SIGNOFF PASS (30 passed, the record check among them) with the
+same figures. (*Runs*, record of R10 and R11, release 1.0.)
 
-The live list records (Match array) are the one RTL change after the
-freeze, with its reason in the run ``generation_wrap`` (Verification). Its
-layout L4 (working build of the same scripts as the release commit) gives:
+On the release layout:
 
+* setup +61.2 ps (gen5 SS), hold +9.0 ps (FF), reset paths in shift +124.3
+  ps at SS;
 * core_clk insertion 311.1 ps (gen5) and 310.5 ps (gen4) from the capture
   pin at SS against 350 ps and our 330 ps, skew 50.2, 50.6 and 48.5 ps
   (gen5, gen4, shift) against our 60 ps, 333.1 ps from ``scan_clk``;
-* utilization 60.7% after routing (55.9% at the floorplan), SLVT 6.19%;
-* the sign-off command's slack (63 of 63, setup +61.2 ps, hold +9.0 ps) and
-  electrical (19 of 19) checks.
-
-R9 ran ``make signoff`` on a clean checkout of that commit with
-``--record`` and ``--release`` together. Its own checks passed and failed on
-their bad inputs, but the sign-off command refused the two flags in one run,
-so no sign-off check ran (*Runs*, record of R8, the live list records and
-R9).
+* SRAM input hold at least +23.3 ps at FF and +94.8 ps at SS in every mode;
+* the mode switch with the SS and FF delays of the sign-off parasitics makes
+  no pulse shorter than the steady Gen5 pulse;
+* utilization 60.7% after routing (55.9% at the floorplan), SLVT 6.19%, IR
+  drop 1.33% (VDD) and 1.42% (VSS), power 72.3 mW.
 
 Open:
 
-* The release run of fb94029: a recorded full run, then the release bars.
-  Nothing stands in signoff/pending.
+* Two control mutants of R10's draw survived, both in the tag table's live
+  flags. The ``generation_wrap`` run now waits a list read at every tag row
+  (Verification, Mutants), which each of them fails; this came after the
+  release commit. The sign-off mutant check alone on it (run M1) catches 29 of 30 and 20 of 20; no full sign-off run has this bench yet.
 
 Known weaknesses:
 
@@ -1393,8 +1403,10 @@ Known weaknesses:
   offset (Verification).
 * The steady Gen5 low phase at the mux output is 3.0 ps under 500 ps at SS
   (Clocks and modes, Mode switch).
-* One mutant survives, write data bit 62 of interval way 1, which no output
-  reads.
+* One mutant is unobservable, write data bit 62 of interval way 1, which no
+  output reads.
+* The all-rows case catches a stuck-at-0 of a tag row's entry bit only
+  where that bit is 1; its entry is 0.
 * The live-record change raised the utilization by two points inside the
   outline fixed at the freeze. The tree builder's leaves then shrank and the
   insertion rose to 331.4 ps until the leaf slew aim was set to 40 ps; the

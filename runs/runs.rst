@@ -244,3 +244,30 @@ worst slack over its modes, with its own parasitics.
      - 0 (router)
      - 108,441 cells, 60.7% (floorplan check)
      - R8_live_records.rst
+   * - R10
+     - make signoff SIGNOFF_FLAGS=--record in a clean checkout of 40953dc (fb94029's design): SIGNOFF PASS, 29 passed
+     - +61.2 (sign-off, gen5 SS)
+     - 0
+     - +9.0 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 108,434 cells, 60.7%
+     - R10_release.rst
+   * - M1
+     - the sign-off command's mutant check alone (--only mutants) on e7d9617, the bench with the all-rows generation_wrap cases, working build: 29 of 30 and 20 of 20
+     - not run
+     - 
+     - not run
+     - 
+     - not run
+     - 
+     - R10_release.rst
+   * - R11
+     - make signoff SIGNOFF_FLAGS=--release in a clean checkout of 89f39cc (release 1.0), release bars, figures compared with R10's record: SIGNOFF PASS, 30 passed
+     - +61.2 (sign-off, gen5 SS)
+     - 0
+     - +9.0 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 108,434 cells, 60.7%
+     - R10_release.rst

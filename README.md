@@ -10,56 +10,50 @@ cells, running at 1.0 GHz in Gen5 captures and 500 MHz in Gen4 captures.
 
 ![Routed layout](runs/images/woodrush_psd_routed.png)
 
-The picture shows the routed layout of commit `fb94029`, built by run R9
-(runs/R8_live_records.rst), whose sign-off part did not run. The macros are blue; the insert queue is
-orange, the chain walker red, the match array pink, the tag table purple,
-the interval table blue, the register bank green and the record assembly
-cyan.
+The picture shows the routed layout of release 1.0, as built by runs R10 and
+R11 (runs/R10_release.rst; the same layout as commit `fb94029`'s). The
+macros are blue; the insert queue is orange, the chain walker red, the match
+array pink, the tag table purple, the interval table blue, the register
+bank green and the record assembly cyan.
 
-## Status: release 1.0 candidate, not signed off
+## Status: release 1.0, signed off
 
-The release 1.0 candidate is commit `fb94029`: the live list records, a
-leaf clock slew aim of 40 ps and the hand-off views of its layout. Its
-release run has not been made. Run R9, `make signoff SIGNOFF_FLAGS="--record
---release"` in a clean checkout of `fb94029`, rebuilt every level to a routed
-GDS, built the hand-off views, passed every own check before the sign-off
-run (floorplan, SLVT, clock tree, scan shift, four-state, mode switch in zero
-delay) and failed every own check's bad input as it must. The sign-off
-command then refused the two flags together (`SIGNOFF ERROR: CI and
-releases compare figures with the record; write it in a run of your own`),
-so no sign-off check ran, and the mode switch with delays and the SRAM hold
-check, which read the sign-off parasitics, could not run. The release run
-is `make signoff SIGNOFF_FLAGS=--record` followed by `signoff run
-signoff/woodrush_psd.toml --release`, and is still to be made.
+Release 1.0 is commit `89f39cc` (tag `v1.0`). Run R11, `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of it, with the sign-off
+command's release bars and its figures compared with runs/signoff.csv,
+ended in:
 
-The last full sign-off run is R8 (runs/R8_live_records.rst), `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of `8d75a42`, the RTL of the
-freeze: SIGNOFF PASS (29 passed; not applicable: frozen, antenna, levels,
-faults, record), without the release bars because `generation_wrap` then
-stood open. runs/signoff.csv holds R8's figures. On `fb94029`'s layout
-(identical in the working build, L4, and in R9's build) the sign-off
-command's slack and electrical checks passed (`--only slack,electrical`).
+    SIGNOFF PASS woodrush_psd: 30 passed; not applicable: frozen, antenna, levels, faults
 
-| Target (the specification's, or ours where marked) | Limit | `fb94029` (L4 and R9's build) | R8, `8d75a42` (frozen RTL) |
-|---|---|---|---|
-| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | not run (R9 stopped at SIGNOFF ERROR); slack 63 of 63 and electrical 19 of 19 passed on L4 | SIGNOFF PASS (29 passed), without the release bars |
-| Setup, sign-off, worst | met | +61.2 ps (L4, sign-off slack check) | +37.7 ps (gen5 SS) |
-| Hold, sign-off, worst | met | +9.0 ps (L4, sign-off slack check) | +7.1 ps (FF) |
-| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | not run | +27.4 ps at FF, +107.4 ps at SS |
-| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | 6 and 6 |
-| Record rate, a header every cycle | 1.0 record per cycle | 1.000 | 1.000 |
-| Standard cells, synthesized | 100,000 (twice the requirements' estimate of 50,000), 1.5 times allowed | 108,441 | 102,220 |
-| Outline | die_area_um2 52,148 to 52,149 | 52,148.5 (200.772 x 259.74 um) | same |
-| Starting utilization, aspect | 54%, 1.3:1 | 55.9% at the floorplan (the outline of the freeze, 54.0% for its RTL), 1.300; 60.7% routed | 54.0%; 58.9% routed |
-| SLVT share | at most 25% | 6.19% | 10.77% |
-| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 311.1 ps (gen5), 310.5 ps (gen4) | 323.1 ps, 322.6 ps |
-| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 50.2 / 50.6 / 48.5 ps | 57.4 / 57.7 / 55.6 ps |
-| Mode switch, no core_clk pulse under 500 ps | 500 ps | zero delay passed; with delays not run | no switch pulse shorter than the steady Gen5 pulse (499.674 / 500.326 ps at FF) |
-| Scan chains | at most 1,000 flops | 36 chains, longest 947 flops; scan shift passed (R9's build) | 909 or 910 core, 186 ring (36) |
-| Static IR drop | 3% | not run | 1.32% (VDD), 0.95% (VSS) |
-| DRC | none | 0 router violations; deck not run | 0, on 110 of the die's 546 windows (the deck's sampling) |
-| Mutants caught | 85% all, 70% control | not run | 29 of 30 and 20 of 20 |
-| Bench runs | all pass | 12 of 12, `generation_wrap` included | 11 of 11; `generation_wrap` failed |
+Run R10, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+`40953dc` (the same design, scripts and views), ended in `SIGNOFF PASS
+woodrush_psd: 29 passed; not applicable: frozen, antenna, levels, faults,
+record` and wrote runs/signoff.csv. In both runs every own check passed and
+every own check failed on its bad input. The figures below are R10's; R11
+gave every one of them again (133 figures, equal but for the simulator's run time), its record check passed 20 of 20 against runs/signoff.csv, and its rebuilt check found the committed views equal to the ones built. Nothing stands in signoff/pending.
+
+| Target (the specification's, or ours where marked) | Limit | Release 1.0 (R10, R11) |
+|---|---|---|
+| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | R11 SIGNOFF PASS with the release bars (30 passed, record 20 of 20); R10 SIGNOFF PASS (29 passed) |
+| Setup, sign-off, worst | met | +61.2 ps (gen5 SS); shift SS +124.3 ps |
+| Hold, sign-off, worst | met | +9.0 ps (FF); +28.4 ps at SS |
+| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +23.3 ps at FF, +94.8 ps at SS |
+| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 |
+| Record rate, a header every cycle | 1.0 record per cycle | 1.000 |
+| Standard cells, synthesized | 100,000 (twice the requirements' estimate of 50,000), 1.5 times allowed | 108,434 (sign-off count; 108,441 in the synthesis report) |
+| Outline | die_area_um2 52,148 to 52,149 | 52,148.5 (200.772 x 259.74 um) |
+| Starting utilization, aspect | 54%, 1.3:1 | 55.9% at the floorplan (the outline of the freeze, 54.0% for its RTL), 1.300; 60.7% routed |
+| SLVT share | at most 25% | 6.19% |
+| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 311.1 ps (gen5), 310.5 ps (gen4); 333.1 ps from scan_clk |
+| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 50.2 / 50.6 / 48.5 ps |
+| Mode switch, no core_clk pulse under 500 ps | 500 ps | no switch pulse shorter than the steady Gen5 pulse, with SS and FF delays (3,200 switches each way); the steady low phase is 496.991 ps at SS (below) |
+| Scan chains | at most 1,000 flops | 36 chains, longest 947 flops; scan shift passed |
+| Static IR drop | 3% | 1.33% (VDD), 1.42% (VSS) |
+| DRC | none | 0, on 110 of the die's 546 windows (the deck's sampling) |
+| Power, workload run, gen5, TT | (reported) | 72.3 mW |
+| Mutants caught | 85% all, 70% control | 29 of 30 and 18 of 20 (R10); 29 of 30 and 20 of 20 with the bench of `e7d9617` (M1, the mutant check alone) |
+| Bench runs | all pass | 12 of 12 |
+| Hand-off views, rebuilt and compared | equal | LEF, nine Liberty models and pin order equal (11 of 11) |
 
 The cell count is about twice the requirements' estimate. The insert queue
 takes 37,038 cells, because review case SR-5 needs 32 beats of 505 bits
@@ -78,10 +72,16 @@ takes 37,038 cells, because review case SR-5 needs 32 beats of 505 bits
 - The clock insertion after that change: the denser placement made the tree
   builder's leaves smaller and the tree a level deeper (331.4 ps); a leaf
   slew aim of 40 ps gives 311.1 ps.
+- The release run: R9 gave the record and the release bars in one run,
+  which the sign-off command refuses; R10 and R11 made them one after the
+  other.
 
 ### Open
 
-- The release run of `fb94029` (above). Nothing stands in signoff/pending.
+- Two control mutants survived R10's draw, both in the tag table's live
+  flags (rows 221 and 156). The bench's `generation_wrap` run now waits a
+  list read at every tag row (commit `e7d9617`, after the release), and
+  each mutant fails it when planted in a copy of the RTL. The sign-off command's mutant check alone on that commit (run M1) catches 29 of 30 and 20 of 20, both of them included. No full sign-off run has this bench yet.
 
 Known weaknesses, not failing anything:
 
@@ -91,8 +91,10 @@ Known weaknesses, not failing anything:
 - Against 500 ps taken absolutely, the steady Gen5 low phase at the mux
   output is 3.0 ps short at SS, from the mux cells' rise and fall
   mismatch. No switch makes a shorter pulse.
-- One mutant survives in R8's sign-off draw: interval way 1's write
-  data bit 62, a field that no output reads.
+- One mutant of the draw is unobservable: interval way 1's write data bit 62,
+  a field that no output reads.
+- The bench's new all-rows case catches a stuck-at-0 of a tag row's entry
+  bit only where that bit is 1; its entry is 0.
 - The insertion follows the placement density: the live-record change moved
   it by 20 ps until the leaf slew aim was set.
 - The utilization starts at 55.9%, not 54%, because the outline stays the
@@ -104,6 +106,8 @@ Known weaknesses, not failing anything:
   exceed 1,000 flops.
 - The protocol model reaches the generation wrap only at a depth bound of 16
   (`make -C model deep`, about 1,000 s); CI does not run the models.
+- Figures through the fakeram macros (their arcs, power, IR drop at them and
+  their empty layout) rest on typical-only abstract views and are estimates.
 
 ## RTL freeze
 
@@ -151,7 +155,7 @@ check on the placed layout.
 | `make model` | the two Murphi models (needs the rumur package); `make -C model variants`, `make -C model deep` |
 | `make mode-switch`, `mode-switch-delays`, `xprop`, `scan-shift`, `slvt`, `clock-tree`, `macro-hold` | the project's own checks |
 | `make own-checks-bad` | every own check on a bad input, each of which must fail |
-| `make signoff` | every level from a clean checkout to GDS, the hand-off views, the own checks and the whole sign-off run (about two and a half hours on this machine, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the hand-off views, the own checks and the whole sign-off run (about three hours on this machine, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` then runs with the release bars against it, in a run of its own |
 
 build/ is expected to be a link to a folder under /var/cache; every result
 rebuilds from the committed files.
@@ -170,4 +174,4 @@ versions and the step each runs.
 - doc/design_review.rst: the review table
 - doc/model_checking.rst: the protocol models and what they found
 - runs/runs.rst: the run table and a record of each run that decided something
-- views/: the hand-off LEF, Liberty models and pin order of the layout of `fb94029`
+- views/: the hand-off LEF, Liberty models and pin order of release 1.0's layout (built by `make handoff` from `fb94029`'s layout, compared in R10 and R11)
