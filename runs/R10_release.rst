@@ -124,4 +124,9 @@ release commit. The sign-off part took 2 h 46 min (9,931 s); the mutant check
 run M1 and a local run of the CI command shared the machine with it for
 part of that time.
 
+After the sign-off run, R11's mode switch with the SS and FF delays of its
+parasitics passed with the same pulses as R10's (503.009 / 496.991 ps at SS,
+499.678 / 500.322 ps at FF), and the SRAM hold check gave the same +23.33 ps
+at FF and +94.79 ps at SS; ``make signoff`` exited 0.
+
 Release 1.0 is 89f39cc, tagged ``v1.0``.
