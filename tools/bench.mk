@@ -19,4 +19,5 @@ bench-simulator:
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    verdict=pass; else verdict=FAIL; fi; \
 	  printf '%-28s %-5s %6.2f s  %s\n' "$$name" $$verdict $$took "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
-	done
+	done | tee $(BUILD)/verdicts.txt
+	@! grep -q ' FAIL ' $(BUILD)/verdicts.txt

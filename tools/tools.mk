@@ -62,3 +62,22 @@ EQUIVALENCE_DIR ?= $(realpath $(PROJECT_ROOT)/build)/equivalence
 equivalence:
 	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(TOOLS_DIR)/equivalence.sh \
 	  $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR) $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# ECO 1
+# The patched RTL is synthesized as the base RTL is. Its netlist is the
+# reference of the equivalence checks on the ECO layout.
+ECO1_SOURCE ?= $(PROJECT_ROOT)/build/eco1/src
+ECO1_SYNTH_DIR ?= $(PROJECT_ROOT)/build/eco1/synth
+ECO1_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))
+ECO1_EQUIVALENCE_DIR ?= $(realpath $(PROJECT_ROOT)/build)/eco1/equivalence
+
+.PHONY: eco1-synth eco1-equivalence
+eco1-synth:
+	mkdir -p $(ECO1_SYNTH_DIR)
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn $(TOOLS_DIR)/synth.tcl $(ECO1_SYNTH_DIR) $(SYNTH_SDC) $(ECO1_RTL_FILES) \
+	  > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO1_SYNTH_DIR)/synth.log
+
+eco1-equivalence:
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(TOOLS_DIR)/equivalence.sh \
+	  $(ECO1_RESULTS)/6_final.v $(ECO1_EQUIVALENCE_DIR) $(ECO1_SYNTH_DIR)/stages $(ECO1_RTL_FILES)
