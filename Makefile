@@ -31,30 +31,91 @@ model:
 	$(MAKE) -C model
 
 # FULL PASS
-# Every level from a clean checkout to GDS, the project's own checks on the
-# final layout and netlist, and the whole sign-off run. A failing own check
-# does not stop the later ones; the target fails at the end if any failed.
+# Every level from a clean checkout to GDS for release 1.0 and for ECO 1 on
+# its routed database, the project's own checks on both layouts, and both
+# sign-off runs side by side. A failing own check does not stop the later
+# ones; the target fails at the end if any failed.
 FINAL_RESULTS = $(LAYOUT_RESULTS)
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+# SIGNOFF_FLAGS and ECO1_SIGNOFF_FLAGS go to the two sign-off runs, such as
+# --record, which renews their rows of runs/signoff.csv, then committed.
 SIGNOFF_FLAGS ?=
-# How many checks the sign-off run makes side by side (its -j).
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# How many checks each sign-off run makes side by side (its -j).
 SIGNOFF_JOBS ?= 4
 signoff: place
 	$(MAKE) layout-cts layout-route layout-final layout-gds layout-picture-final handoff
+	$(MAKE) eco1-source eco1-synth
+	$(MAKE) eco1-layout eco1-picture eco1-handoff
 	status=0; \
-	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_CHECK_STAGE=final || status=1; \
-	$(MAKE) slvt SLVT_INPUT=$(FINAL_RESULTS)/6_final.def || status=1; \
-	$(MAKE) clock-tree CTS_ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	$(MAKE) xprop XPROP_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	$(MAKE) mode-switch MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) layout-own-checks OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks || status=1; \
+	$(MAKE) layout-own-checks OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks || status=1; \
 	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(FINAL_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd || status=1; \
-	$(MAKE) mode-switch-delays MUX_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	$(MAKE) macro-hold MACRO_HOLD_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd \
+	  > build/signoff/woodrush_psd.log 2>&1 & base=$$!; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS) --out build/signoff/woodrush_psd_eco1 \
+	  > build/signoff/woodrush_psd_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat build/signoff/woodrush_psd.log build/signoff/woodrush_psd_eco1.log; \
+	$(MAKE) layout-post-checks OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks \
+	  OWN_SIGNOFF=build/signoff/woodrush_psd || status=1; \
+	$(MAKE) layout-post-checks OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks \
+	  OWN_SIGNOFF=build/signoff/woodrush_psd_eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: at least one check failed (see above)"; fi; \
 	exit $$status
 
+# OWN CHECKS ON A LAYOUT
+# Before sign-off on the final DEF, database and netlist in OWN_RESULTS, and
+# after it with the sign-off run's parasitics in OWN_SIGNOFF
+.PHONY: layout-own-checks layout-post-checks
+layout-own-checks:
+	status=0; \
+	$(MAKE) layout-check LAYOUT_CHECK_DEF=$(OWN_RESULTS)/6_final.def LAYOUT_CHECK_STAGE=final || status=1; \
+	$(MAKE) slvt SLVT_INPUT=$(OWN_RESULTS)/6_final.def || status=1; \
+	$(MAKE) clock-tree CTS_ODB=$(OWN_RESULTS)/6_final.odb SPEF=$(OWN_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(OWN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(OWN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) mode-switch MUX_NETLIST=$(OWN_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+layout-post-checks:
+	status=0; \
+	$(MAKE) mode-switch-delays MUX_NETLIST=$(OWN_RESULTS)/6_final.v \
+	  MUX_SPEF_SS=$(OWN_SIGNOFF)/parasitics/SS.spef MUX_SPEF_FF=$(OWN_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(MAKE) macro-hold MACRO_HOLD_ODB=$(OWN_RESULTS)/6_final.odb MACRO_HOLD_SPEF_DIR=$(OWN_SIGNOFF)/parasitics || status=1; \
+	exit $$status
+
+# ECO 1
+# The patches of ECO 1 applied to a copy of the RTL and the bench, with a
+# design description that points at the copy
+ECO1_SOURCE = build/eco1/src
+ECO1_SIGNOFF_CONFIG := signoff/woodrush_psd_eco1.toml
+
+.PHONY: eco1-source eco1-bench eco1-bench-unpatched
+eco1-source:
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)/
+	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < eco/eco1/rtl.patch
+	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < eco/eco1/bench.patch
+	sed -e 's#"rtl/#"$(ECO1_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO1_SOURCE)/tb/#' design.json > $(ECO1_SOURCE)/design.json
+
+eco1-bench: eco1-source
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco1_function
+
+# The patched bench must fail on the unpatched RTL, in its sgl run.
+ECO1_UNPATCHED = build/eco1/unpatched
+eco1-bench-unpatched:
+	rm -rf $(ECO1_UNPATCHED)
+	mkdir -p $(ECO1_UNPATCHED)
+	cp -r rtl tb $(ECO1_UNPATCHED)/
+	patch -d $(ECO1_UNPATCHED) -p1 --no-backup-if-mismatch < eco/eco1/bench.patch
+	if RUNS="+test=sgl" $(ECO1_UNPATCHED)/tb/run.sh > $(ECO1_UNPATCHED)/run.log 2>&1; then \
+	  cat $(ECO1_UNPATCHED)/run.log; echo "eco1-bench-unpatched: the patched bench passed on the unpatched RTL"; exit 1; \
+	fi
+	grep -m 3 'BENCH FAIL' $(ECO1_UNPATCHED)/build/bench/verilator/test=sgl.log
+	echo "eco1-bench-unpatched: the patched bench fails on the unpatched RTL, as it must"
+
 # CONTINUOUS INTEGRATION
-ci: bench-signoff place layout-check equivalence-placed early
-	@echo "5 passed, 0 failed"
+ci: bench-signoff eco1-bench eco1-bench-unpatched place layout-check equivalence-placed early
+	@echo "7 passed, 0 failed"

@@ -235,6 +235,24 @@ which lie over the macros only, are not pins.
 Hand-off set
 ------------
 
+Release 1.1 (ECO 1) changes no pin, port, timing budget or outline. Its
+views are built by ``make eco1-handoff`` into ``build/eco1/handoff/`` and
+committed under ``eco/eco1/views/``, where the ECO's sign-off configuration
+compares them. The LEF and the pin order file are byte for byte those of
+release 1.0, so the front end and the trace memory writer connect as before.
+The records change only in the case that release 1.0 got wrong (the stale
+list beat in *Woodrush-PSD interface*, Errata of release 1.0), where a
+segment that loops on itself is now attributed once at its right offsets.
+
+In the Liberty models the cell area rises by 9.55 um2 (30,290.109 to
+30,299.659 um2), two input capacitances move by about 0.005 fF, and about 70
+setup and hold constraints of the west inputs (``req_valid`` and
+``req_header`` among them) move by up to 3 ps in each SS and TT model, by the
+rerouted nets around the new cells. The FF models differ from release 1.0's
+only in those capacitances and one more table template. These figures come
+from the sign-off command's view comparison of the ECO's views against
+release 1.0's (its rebuilt check run with release 1.0's views as committed).
+
 ``make handoff`` builds these views from the routed layout into
 ``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
 LEF, the nine Liberty models and the pin order file are committed under

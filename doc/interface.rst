@@ -400,21 +400,21 @@ chain pointer that takes no entry leaves it unchanged.
 
 The addresses are held in a single-port SRAM. A list completion beat that
 holds qword 511 of its page (PRP) or a segment descriptor (SGL) reads it in the
-cycle after the third edge from the beat, when the slot of the beat's match
-entry has a kept address and that address is not the one waiting in the write
-buffer. The slot is the one that the entry holds at the read, which for a freed
-entry is that of its last owner. Any other beat would read no valid address, so
-it leaves the port to the waiting write. A new address enters a one-word write
-buffer at the sixth edge after its beat and is written in the first cycle after
-that without a read. When another slot's address enters while it still waits,
-the waiting address is dropped and its slot takes its next chain element as
-new.
+cycle after the third edge from the beat, when three conditions hold at that
+edge. The beat's match entry is valid and has the generation of the beat's tag
+record, and the record is not stale (its entry has kept that generation since
+the fetch). The entry's slot has a kept address. That address is not the one
+waiting in the write buffer. Any other beat leaves the port to the waiting
+write. A new address enters a one-word write buffer at the sixth edge after its
+beat and is written in the first cycle after that without a read. When another
+slot's address enters while it still waits, the waiting address is dropped and
+its slot takes its next chain element as new.
 
-The beat of a freed command whose slot keeps no address therefore leaves the
-port alone and cannot make a live command's waiting address be dropped. A
-dropped address lets that command take its own Segment descriptor or chain
-pointer again as new. A segment that loops on itself is then walked a second
-time at a later offset, which gives its pages a wrong offset.
+A beat of a freed or re-owned entry therefore never reads the table, so it
+cannot make a live command's waiting address be dropped, and a segment that
+loops on itself is found as repeated and walked once. The entry condition is
+new in release 1.1; release 1.0 behaves differently (Errata of release 1.0,
+below).
 
 List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
 a list fetch of that entry. If it overlaps two or more entries, the lowest
@@ -673,3 +673,19 @@ in a cycle, so a ``DOUBLE_HIT`` counts once although it logs two flags.
    * - 13
      - ``LONG_SEGMENT``
      - yes
+
+
+Errata of release 1.0
+---------------------
+
+Stale list beat. In release 1.0 a list beat read the next-address table
+without the entry condition above. The slot read was the one that the beat's
+entry held at the read, which for a freed entry is that of its last owner. A
+stale beat whose entry, or its old slot, already belonged to a command that
+kept an address then took the port from that command's waiting address. When
+the next address entered the write buffer, the waiting one was dropped, and
+the command took its own Segment descriptor or chain pointer again as new. A
+segment that loops on itself was then walked a second time, with its pages at
+an offset 0x1000 too high. Release 1.1 reads the table only for a live entry
+of the beat's generation.
+

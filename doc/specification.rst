@@ -514,10 +514,11 @@ Walk state. These rules are internal and follow from the rules of
   already tracked. It takes no entry and raises no flag, and such a segment
   descriptor also frees its own entry. The kept address is cleared when a new
   command takes the slot. The SRAM is read for a list beat that holds qword
-  511 of its page or a segment descriptor, when the slot of the beat's match
-  entry keeps an address that is not the one waiting in the buffer. Reading
-  it for a freed command's beat would take the port from a live command's
-  waiting address. A new address waits in a
+  511 of its page or a segment descriptor, when the beat's match entry is
+  valid, of the beat's generation and not stale, and its slot keeps an
+  address that is not the one waiting in the buffer. A stale beat would
+  otherwise take the port from a live command's waiting address (the entry
+  condition came with ECO 1, in release 1.1). A new address waits in a
   one-word buffer for a cycle without a read. When another slot's address
   arrives while it still waits, the waiting one is dropped, and its slot
   then takes its next chain element as new.
@@ -1311,14 +1312,20 @@ again. The protocol model has the same live flag and no longer assumes that
 a completion returns before its generation wraps (*Woodrush-PSD model
 checking*).
 
-A second weakness is accepted by the bench rather than failed. A stale list
-beat whose match entry, or its old slot, already belongs to a command that
-keeps an address still reads the next-address table, and can make that
-command's waiting address be dropped. A segment that loops on itself is then
-walked again at an offset 0x1000 too high. The every-slot case meets this
-once in each of its 16 rounds, and the reference model predicts it. Gating
-the read on a live entry of the beat's generation would remove it, for about
-30 cells.
+Release 1.0 had a second weakness, which its bench accepted rather than
+failed. A stale list beat whose match entry, or its old slot, already
+belonged to a command that kept an address still read the next-address
+table, and could make that command's waiting address be dropped. A segment
+that loops on itself was then walked again at an offset 0x1000 too high.
+ECO 1 (release 1.1) reads the table only for a live entry of the beat's
+generation (ECO 1, below). Its bench and reference model expect the address
+kept and the segment walked once: the every-slot case checks each round's
+data-block probe against a fixed hit at offset 0x800 and the sixteen
+``SLOT_REUSED`` flags of the round. That bench fails the ``sgl`` run on the
+release 1.0 RTL (16 records at offset 0x1800, one a round) and passes all 12
+runs on the patched RTL. Every stale beat of the bench has a freed entry;
+none has an entry that is valid again with a new generation, and
+``generation_wrap`` makes no table reads.
 
 Mutants. The sign-off mutant check caught 29 of 30 mutants over all modules
 and 20 of 20 in the control logic, against the specification's 85% and 70%
@@ -1363,6 +1370,77 @@ The testbench does not cover these cases:
 * random SGL traffic (the random runs use SGL segments in fixed patterns
   only)
 * a probe exactly at the third-edge insert bound
+
+ECO 1
+-----
+
+ECO 1 is the one functional change after release 1.0. It makes release 1.1
+on release 1.0's routed database, and leaves the base RTL, bench, scripts
+and flow as they are, so that ``make`` still builds release 1.0 exactly.
+
+The change. ``eco/eco1/rtl.patch`` gates the chain walker's table read flag
+(``next_read``, stage 3 to 4) with the live entry of the beat's fetch: the
+entry's valid flag, its generation against the record's, and the record's
+stale flag. The entry index, generation and stale flag come from the tag
+record on a first beat and from the stage-4 fetch record on later beats, as
+the read's slot does. ``eco/eco1/bench.patch`` changes the reference model
+and the every-slot case to match (Verification). ``make eco1-source``
+applies both to a copy in ``build/eco1/src``, with a design description
+that names the copy, and ``make eco1-bench-unpatched`` shows the patched
+bench failing on the unpatched RTL.
+
+The netlist edit. No tool derives a functional patch, so ``eco/eco1/eco.tcl``
+builds the gate from the RTL expression. It finds its 81 source registers
+by name in the routed database and reads each through its inverted output,
+since every flop of the netlist has only that. The 88 cells, all LVT and
+named ``eco1_*``, fall in five groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Function
+   * - Current fetch
+     - 2 INVx1, 8 AO22x1
+     - entry, generation and stale flag of the beat's record
+   * - Entry decode
+     - 4 INVx1, 24 AND2x2
+     - one line for each of the 16 entries
+   * - Entry read
+     - 32 AO22x1, 8 OR4x1, 4 OR2x2
+     - valid flag and generation of the decoded entry
+   * - Live entry
+     - 3 XNOR2x1, 1 INVx1, 1 AND5x1
+     - valid, same generation, not stale
+   * - Read gate
+     - 1 AND2x2
+     - the old next state of ``next_read`` and the live entry
+
+The first-beat flag feeds a path with 65 ps of setup slack, so it takes one
+new load (an inverter) and the selects are driven from the new cells. The
+read gate lies on the table read flag's longest path, which kept 64.7 ps at
+global route in the ECO's own run.
+
+The stage. ``make eco1-layout`` runs the script in a flow variant of its
+own (``build/eco1/pnr``). It reads release 1.0's final database and
+constraints, starts an incremental global route, makes the edits, takes
+out the fill, locks every start cell and lets the detailed placer place
+only the new cells, destroys the wires of the 82 nets whose pins changed,
+ends the incremental global route, checks the new paths at global route,
+routes in detail, fills and writes ``6_1_fill.odb``. A repair round runs
+only when the read flag misses the flow's 10 ps margins, and may then touch
+only the new cells. The flow's final report and GDS merge follow, and
+``make eco1-handoff`` builds the views.
+
+Sign-off. ``signoff/woodrush_psd_eco1.toml`` includes the same limits and
+design settings as release 1.0 (``signoff/woodrush_psd_block.toml``), takes
+the design and bench from the patched copy and its synthesis as the
+reference of the equivalence checks, and freezes ports, pins, pin order,
+outline, clock tree and placement against release 1.0's routed DEF. Its
+goals bound the change: at most 176 cells added (twice the plan's 88), no
+cell moved, removed or resized, and at most 200 nets rerouted (the 170 that
+the edit explains, and the neighbours that the detailed router moves).
 
 Status
 ------

@@ -162,3 +162,39 @@ handoff:
 	  done; \
 	done
 	ls -l $(HANDOFF_DIR) $(HANDOFF_VIEWS)
+
+# ECO 1
+# A functional change made on release 1.0's routed database, in a flow
+# variant of its own. The change's script writes the filled database, and
+# the flow's final report and GDS merge take it from there.
+ECO1_WORK ?= $(PROJECT_DIR)/build/eco1/pnr
+ECO1_RESULTS = $(ECO1_WORK)/results/asap7/woodrush_psd/eco1
+ECO1_LAYOUT_MAKE = $(LATE_LAYOUT_MAKE) WORK_HOME=$(ECO1_WORK) FLOW_VARIANT=eco1
+
+.PHONY: eco1-layout eco1-final eco1-picture
+eco1-layout:
+	mkdir -p $(ECO1_RESULTS)
+	rm -f $(ECO1_RESULTS)/6_*
+	ECO_START_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_START_SDC=$(LAYOUT_RESULTS)/6_final.sdc \
+	  FLOW_DIR=$(FLOW_DIR) $(ECO1_LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco1
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(MAKE) -f $(FLOW_DIR)/flow.mk eco1-final
+
+eco1-final:
+	$(ECO1_LAYOUT_MAKE) do-6_report do-gds
+	STAGE_ODB=$(ECO1_RESULTS)/6_final.odb STAGE_DEF=$(ECO1_RESULTS)/6_final.def \
+	  STAGE_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	  $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_WORK)/final.def
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_WORK)/final.gds
+
+eco1-picture:
+	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(ECO1_RESULTS)/6_final.def \
+	  $(ECO1_WORK)/woodrush_psd_eco1_routed.png 400
+
+# Hand-off views of the ECO layout, built as release 1.0's are
+.PHONY: eco1-handoff
+eco1-handoff:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk handoff LAYOUT_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(PROJECT_DIR)/build/eco1/handoff
