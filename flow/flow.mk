@@ -190,9 +190,14 @@ eco1-final:
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_WORK)/final.def
 	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_WORK)/final.gds
 
+# The whole layout, and a close view of the window that holds the new cells
+ECO1_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef)
 eco1-picture:
 	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(ECO1_RESULTS)/6_final.def \
 	  $(ECO1_WORK)/woodrush_psd_eco1_routed.png 400
+	python3 $(PROJECT_DIR)/scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def eco1_ \
+	  $(ECO1_WORK)/woodrush_psd_eco1_cells.png 8 $(ECO1_PICTURE_LEFS)
 
 # Hand-off views of the ECO layout, built as release 1.0's are
 .PHONY: eco1-handoff
