@@ -32,9 +32,10 @@ model:
 
 # FULL PASS
 # Every level from a clean checkout to GDS for release 1.0 and for ECO 1 on
-# its routed database, the project's own checks on both layouts, and both
-# sign-off runs side by side. A failing own check does not stop the later
-# ones; the target fails at the end if any failed.
+# its routed database, both sign-off runs side by side with the project's own
+# checks on both layouts, and the own checks that need the sign-off
+# parasitics. A failing check does not stop the later ones; the target fails
+# at the end if any failed.
 FINAL_RESULTS = $(LAYOUT_RESULTS)
 # SIGNOFF_FLAGS and ECO1_SIGNOFF_FLAGS go to the two sign-off runs, such as
 # --record, which renews their rows of runs/signoff.csv, then committed.
@@ -47,14 +48,14 @@ signoff: place
 	$(MAKE) eco1-source eco1-synth
 	$(MAKE) eco1-layout eco1-picture eco1-handoff
 	status=0; \
-	$(MAKE) layout-own-checks OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks || status=1; \
-	$(MAKE) layout-own-checks OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks || status=1; \
-	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(FINAL_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd \
 	  > build/signoff/woodrush_psd.log 2>&1 & base=$$!; \
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS) --out build/signoff/woodrush_psd_eco1 \
 	  > build/signoff/woodrush_psd_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) layout-own-checks OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks || status=1; \
+	$(MAKE) layout-own-checks OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks || status=1; \
+	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(FINAL_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	cat build/signoff/woodrush_psd.log build/signoff/woodrush_psd_eco1.log; \
 	$(MAKE) layout-post-checks OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks \
@@ -115,6 +116,18 @@ eco1-bench-unpatched:
 	fi
 	grep -m 3 'BENCH FAIL' $(ECO1_UNPATCHED)/build/bench/verilator/test=sgl.log
 	echo "eco1-bench-unpatched: the patched bench fails on the unpatched RTL, as it must"
+
+# The listed misses of the patched bench: runs that fail on the RTL of both
+# releases, kept out of the passing set and out of CI. The target prints
+# their verdicts and failures, and itself fails if a listed miss passes.
+ECO1_KNOWN_MISSES = +test=slot_race
+.PHONY: eco1-known-misses
+eco1-known-misses: eco1-source
+	if RUNS="$(ECO1_KNOWN_MISSES)" $(ECO1_SOURCE)/tb/run.sh; then \
+	  echo "eco1-known-misses: a listed miss passed; take it off the list"; exit 1; \
+	fi
+	grep -h 'BENCH FAIL' $(ECO1_SOURCE)/build/bench/verilator/test=slot_race.log
+	echo "eco1-known-misses: slot_race fails, as listed"
 
 # CONTINUOUS INTEGRATION
 ci: bench-signoff eco1-bench eco1-bench-unpatched place layout-check equivalence-placed early

@@ -689,3 +689,16 @@ segment that loops on itself was then walked a second time, with its pages at
 an offset 0x1000 too high. Release 1.1 reads the table only for a live entry
 of the beat's generation.
 
+
+Errata of releases 1.0 and 1.1
+------------------------------
+
+Slot taken behind a list beat. When a new command takes a slot one to three
+``core_clk`` edges after an old command's list beat that holds a chain
+pointer was sampled, the rule that a new command frees every match entry of
+its slot is broken. With one edge the beat's own data elements are not
+attributed. With two or three the chain pointer's next-page entry is taken
+after the free and stays live, so a later read of the next page is
+attributed to the old command (at offsets 0x2000 and 0x3000 in the bench's
+case) where it must not be tracked. With four or more edges the outcome is
+as specified. The bench run ``slot_race`` shows it and is a listed miss.

@@ -1433,6 +1433,42 @@ only when the read flag misses the flow's 10 ps margins, and may then touch
 only the new cells. The flow's final report and GDS merge follow, and
 ``make eco1-handoff`` builds the views.
 
+The bench of release 1.1. Besides the every-slot case, the patched bench
+holds two cases for properties that the mutant check of the ECO's first
+sign-off run (R12) showed untested. ``case_kept_address_every_slot`` opens
+the ``limits`` run: for each of the 256 slots an old command walks a list,
+and the slot's next owner reaches the rewritten old list from its own list
+and must walk it at its own offsets, with no flag. ``case_live_rows`` ends
+``generation_wrap``: one PRP command's 256-element list is read one element
+at a time with every value of tag bits 7:0, and each completion, 4 to 11
+edges after its read, must be walked. The workload run is unchanged, so the
+bench's recorded cycle count stays 11,672.
+
+Mutants of release 1.1. R12 drew 30 mutants over all modules and 21 in the
+control logic from the patched RTL, and caught 28 and 18 (limits 85% and
+70%). Three survived. Write data bit 62 of interval way 1 is the
+unobservable field of release 1.0 (Verification, Mutants). Tag row 90's
+live flag cleared at every edge is caught by ``case_live_rows`` and, through
+its fresh tags, by ``limits``, and the same fault planted on rows 0 and 255
+fails as well. The third holds slot 156's kept address through a new
+command. No passing test can see it: the kept address is read only for a
+beat whose entry is live, the old command's entries are freed at the edge
+that the new command takes the slot, and the new command's own list
+pointer writes the slot's address before any of its beats can read it. The
+one window is the race below, where the RTL itself fails.
+
+A listed miss. ``make eco1-known-misses`` runs ``slot_race``, a bench run
+outside the passing set, which fails on the RTL of both releases. When a
+new command takes a slot one to three edges behind an old command's list
+beat that holds a chain pointer, the beat is walked before the free and the
+chain pointer's next-page entry is taken after it. That entry escapes the
+rule that a new command frees every entry of its slot. With a gap of one
+edge the beat is not walked at all; with two or three the leaked entry is
+later walked with the new owner's context and gives the old command hits
+at offsets 0x2000 and 0x3000 where misses are due. A gap of four passes.
+Five records fail in all. A fix belongs in a later change to the chain
+walker and the match array.
+
 Sign-off. ``signoff/woodrush_psd_eco1.toml`` includes the same limits and
 design settings as release 1.0 (``signoff/woodrush_psd_block.toml``), takes
 the design and bench from the patched copy and its synthesis as the

@@ -16,7 +16,16 @@ macros are blue; the insert queue is orange, the chain walker red, the match
 array pink, the tag table purple, the interval table blue, the register
 bank green and the record assembly cyan.
 
-## Status: release 1.0, signed off
+## Status: release 1.0, signed off; release 1.1 in its release run
+
+Release 1.1 is release 1.0 with ECO 1, the fix of the stale list beat made
+on release 1.0's routed database (eco/eco1/, runs/R12_eco1.rst). Its
+recorded sign-off run R12 (`signoff run signoff/woodrush_psd_eco1.toml
+--record` on the working build of `e257edd`) ended in `SIGNOFF PASS
+woodrush_psd_eco1: 30 passed` and wrote its rows of runs/signoff.csv. Its
+release run is the next full `make signoff` in a clean checkout; until it
+passes, the figures below are release 1.0's.
+
 
 Release 1.0 is commit `89f39cc` (tag `v1.0`). Run R11, `make signoff
 SIGNOFF_FLAGS=--release` in a clean checkout of it, with the sign-off
