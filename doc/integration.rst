@@ -258,7 +258,8 @@ release 1.0's (its rebuilt check run with release 1.0's views as committed).
 LEF, the nine Liberty models and the pin order file are committed under
 ``views/``, each with a first line that names the target that made it, and
 the sign-off run compares them with the ones it has just built; in R10 all
-eleven were equal, and again in R11, the release run. The GDS, the
+eleven were equal, again in R11, the release run, and in R14, a clean
+checkout of release 1.1's commit. The GDS, the
 netlist, the SDC files and the SPEF stay in the build folder.
 
 .. list-table::

@@ -237,3 +237,24 @@ which the ECO lengthened, is not among the worst.
 The mutant survivors and the cases that answer them are described in the
 specification (ECO 1, Mutants of release 1.1). The bench of the release
 commit holds those cases; R12's draw ran on the bench without them.
+
+R14: make signoff in a clean checkout of the release candidate
+--------------------------------------------------------------
+
+R14 ran ``make signoff ECO1_SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` in a
+clean checkout of 8215a27. It rebuilt both layouts from the checkout: the
+final DEF and netlist of release 1.0 and of ECO 1 are byte for byte those
+of the working build that R12 judged, and so is the close view of the new
+cells. The own checks passed on both layouts (floorplan and pin order,
+SLVT, clock tree in every mode, scan shift, four-state reset, mode switch),
+and ``own-checks-bad`` ended ``every check failed on its bad input`` (31
+bad inputs).
+
+The two sign-off runs, six checks each side by side, did not fit the
+machine. Sixteen minutes in, with 48 GB in use, the kernel stopped the ECO
+run for want of memory; each run's own process held 9 to 12 GB beside
+about a dozen timing sessions of 2 to 3 GB. Release 1.0's run had passed
+12 checks (lock, rebuilt, size, structure, design, placement, grid,
+crossings, coverage, lvs, equiv, bench) when it was stopped by hand to free
+the machine for the ECO configuration's release run. The make target's
+default of four checks for each run is untried with two runs side by side.

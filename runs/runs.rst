@@ -271,3 +271,39 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 108,434 cells, 60.7%
      - R10_release.rst
+   * - E1
+     - make eco1-layout: ECO 1 on release 1.0's routed database (88 cells, 190 nets rerouted, no repair), working build of e257edd; read flag +64.7 ps at global route
+     - +64.7 (global route, read flag)
+     - 
+     - +57.9 ps (read flag)
+     - 0
+     - 0 (router)
+     - 88 cells added
+     - R12_eco1.rst
+   * - R12
+     - signoff run of the ECO configuration with --record, working build of e257edd: SIGNOFF PASS, 30 passed
+     - +61.2 (sign-off, gen5 SS)
+     - 0
+     - +9.0 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 109,779 cells (patched RTL's synthesis), 61.2%
+     - R12_eco1.rst
+   * - R13
+     - signoff run of the release 1.0 configuration, working build of e257edd (the bench of e7d9617): 20 checks passed, stopped before the mutant and timing audits to free the machine for R14
+     - passed (slack 63 of 63; no report written)
+     - 
+     - passed
+     - 
+     - not run
+     - 
+     - R12_eco1.rst
+   * - R14
+     - make signoff ECO1_SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6 in a clean checkout of 8215a27: both layouts rebuilt byte for byte, own checks passed on both, 31 bad inputs failed; the ECO run was stopped by the kernel for want of memory, release 1.0's run by hand after 12 checks passed
+     - not reached
+     - 
+     - not reached
+     - 
+     - not reached
+     - 
+     - R12_eco1.rst

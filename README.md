@@ -147,10 +147,13 @@ cells there against 108,441 in the flat netlist):
 ## Using the repository
 
 `make ci` is the test command; `.ci/run` calls it on a clean checkout. It runs
-the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the
+the sign-off command's lock, design, bench, coverage and mutant checks, the
+lock, design and bench checks of the ECO configuration on the patched copy,
+the patched bench against the unpatched RTL (which must fail), synthesis, the
 flow through global placement with the floorplan check, the equivalence proof
 of the placed netlist against the RTL, and the sign-off command's early
-check on the placed layout.
+check on the placed layout. A local run of `.ci/run` in a clean clone of
+`855f647` with an empty HOME ended `7 passed, 0 failed`.
 
 | Target | What it does |
 |---|---|
@@ -164,7 +167,10 @@ check on the placed layout.
 | `make model` | the two Murphi models (needs the rumur package); `make -C model variants`, `make -C model deep` |
 | `make mode-switch`, `mode-switch-delays`, `xprop`, `scan-shift`, `slvt`, `clock-tree`, `macro-hold` | the project's own checks |
 | `make own-checks-bad` | every own check on a bad input, each of which must fail |
-| `make signoff` | every level from a clean checkout to GDS, the hand-off views, the own checks and the whole sign-off run (about three hours on this machine, outside CI); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` then runs with the release bars against it, in a run of its own |
+| `make eco1-source` | the copy of the RTL and bench with ECO 1's patches in build/eco1/src |
+| `make eco1-synth`, `eco1-layout`, `eco1-handoff`, `eco1-picture` | synthesis of the patched RTL; the ECO stage on release 1.0's routed database with the final report and GDS; its hand-off views; its pictures |
+| `make eco1-bench`, `eco1-bench-unpatched`, `eco1-known-misses` | the ECO configuration's lock, design and bench checks; the patched bench on the unpatched RTL, which must fail; the listed miss `slot_race`, which fails |
+| `make signoff` | every level from a clean checkout to GDS for release 1.0 and ECO 1, both hand-off sets, both sign-off runs side by side with the own checks on both layouts (about two and a half hours on this machine, outside CI); `SIGNOFF_FLAGS` and `ECO1_SIGNOFF_FLAGS` go to the two runs (`--record` renews a configuration's rows of runs/signoff.csv, and `--release` then runs with the release bars against them, in a run of its own) |
 
 build/ is expected to be a link to a folder under /var/cache; every result
 rebuilds from the committed files.
@@ -184,3 +190,5 @@ versions and the step each runs.
 - doc/model_checking.rst: the protocol models and what they found
 - runs/runs.rst: the run table and a record of each run that decided something
 - views/: the hand-off LEF, Liberty models and pin order of release 1.0's layout (built by `make handoff` from `fb94029`'s layout, compared in R10 and R11)
+- eco/eco1/: ECO 1's RTL and bench patches, its netlist edit and layout script (`eco.tcl`), and the hand-off views of release 1.1 (built by `make eco1-handoff`, compared in R12)
+- signoff/: the locked limits, the design settings that both configurations share (`woodrush_psd_block.toml`), release 1.0's configuration and ECO 1's
