@@ -1481,42 +1481,54 @@ the edit explains, and the neighbours that the detailed router moves).
 Status
 ------
 
-Release 1.0 is commit 89f39cc. R10 ran ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of 40953dc, whose design,
-scripts and views are the release's, and ended in SIGNOFF PASS (29 passed)
-with every own check passing and every own check failing on its bad input.
-R11 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the
-release commit, with the release bars and R10's figures as the record, and
-ended in SIGNOFF PASS (30 passed, the record check among them) with the
-same figures. (*Runs*, record of R10 and R11, release 1.0.)
+Release 1.1 is commit 8215a27: release 1.0 with ECO 1. R12 ran the ECO
+configuration's sign-off with ``--record`` on the working build of e257edd
+and ended in SIGNOFF PASS (30 passed). R14 ran ``make signoff`` in a clean
+checkout of the release commit, which rebuilt release 1.0 and the ECO
+layout byte for byte and passed every own check on both, but its two
+sign-off runs side by side ran out of memory. R15 then ran the ECO
+configuration alone with ``--release`` in that checkout and ended in
+SIGNOFF PASS (31 passed, the record check 20 of 20 against R12). (*Runs*, record of ECO 1 and release 1.1.)
 
-On the release layout:
+Release 1.0 is commit 89f39cc (R10 with the record, R11 with the release
+bars, both SIGNOFF PASS). It stays as it was signed off.
 
-* setup +61.2 ps (gen5 SS), hold +9.0 ps (FF), reset paths in shift +124.3
-  ps at SS;
-* core_clk insertion 311.1 ps (gen5) and 310.5 ps (gen4) from the capture
-  pin at SS against 350 ps and our 330 ps, skew 50.2, 50.6 and 48.5 ps
-  (gen5, gen4, shift) against our 60 ps, 333.1 ps from ``scan_clk``;
-* SRAM input hold at least +23.3 ps at FF and +94.8 ps at SS in every mode;
+On the release 1.1 layout:
+
+* setup +61.2 ps (gen5 SS), hold +9.0 ps (FF), reset paths in shift +124.0
+  ps at SS, as in release 1.0; the table read flag, which ECO 1 lengthened,
+  kept 64.7 ps at global route;
+* core_clk insertion 311.3 ps (gen5) and 310.7 ps (gen4) from the capture
+  pin at SS against 350 ps and our 330 ps, skew 50.3, 50.6 and 48.5 ps
+  (gen5, gen4, shift) against our 60 ps, 333.2 ps from ``scan_clk``;
+* SRAM input hold at least +23.3 ps at FF and +95.0 ps at SS in every mode;
 * the mode switch with the SS and FF delays of the sign-off parasitics makes
-  no pulse shorter than the steady Gen5 pulse;
-* utilization 60.7% after routing (55.9% at the floorplan), SLVT 6.19%, IR
-  drop 1.33% (VDD) and 1.42% (VSS), power 72.3 mW.
+  no pulse shorter than the steady Gen5 pulse, which is 503.009 ps high and
+  496.991 ps low at SS (3.0 ps under 500 ps, as in release 1.0);
+* utilization 61.2% after routing, SLVT 6.19%, IR drop 1.42% at worst,
+  power 72.3 mW;
+* 88 cells added, none moved, removed or resized, 190 nets rerouted.
 
 Open:
 
-* Two control mutants of R10's draw survived, both in the tag table's live
-  flags. The ``generation_wrap`` run now waits a list read at every tag row
-  (Verification, Mutants), which each of them fails; this came after the
-  release commit. The sign-off mutant check alone on it (run M1) catches 29 of 30 and 20 of 20; no full sign-off run has this bench yet.
+* ``make signoff`` with both sign-off runs side by side has not ended on
+  this machine (R14, six checks each; four each is untried).
+* ``slot_race``, a listed miss of both releases (ECO 1, A listed miss).
+* One mutant of R12's draw cannot be seen by a passing test (ECO 1, Mutants
+  of release 1.1).
 
 Known weaknesses:
 
-* A stale list beat whose match entry now belongs to a command that keeps an
-  address can make that command walk a looping segment again at a wrong
-  offset (Verification).
+* Every stale beat of the bench has a freed entry; the generation compare
+  of ECO 1 is proved equal to the RTL but driven by no bench case.
+* Two differences between the reference model and the RTL were found by
+  reading and are exercised by no case: a walked segment descriptor whose
+  second page finds no free entry (the model frees the command's own entry,
+  the RTL moves it onto the new segment), and a PRP ``QUEUE_FULL`` drop (the
+  model frees every entry of the command, the RTL the dropped beat's entry
+  and its successor).
 * The steady Gen5 low phase at the mux output is 3.0 ps under 500 ps at SS
-  (Clocks and modes, Mode switch).
+  (Clocks and modes, Mode switch); no switch makes a shorter pulse.
 * One mutant is unobservable, write data bit 62 of interval way 1, which no
   output reads.
 * The all-rows case catches a stuck-at-0 of a tag row's entry bit only

@@ -258,3 +258,24 @@ about a dozen timing sessions of 2 to 3 GB. Release 1.0's run had passed
 crossings, coverage, lvs, equiv, bench) when it was stopped by hand to free
 the machine for the ECO configuration's release run. The make target's
 default of four checks for each run is untried with two runs side by side.
+
+R15: the release run of release 1.1
+-----------------------------------
+
+R15 ran ``signoff run signoff/woodrush_psd_eco1.toml -j 9 --release`` alone
+in R14's clean checkout of 8215a27, on the build that R14 had made. It
+ended::
+
+  SIGNOFF PASS woodrush_psd_eco1: 31 passed; not applicable: antenna, levels, faults
+
+with the release bars, and its record check passed 20 of 20 against R12's
+rows. Every figure of the table above came out again: setup +61.2 ps, hold
++9.0 ps, power 72.29 mW, IR drop 1.421%, 0 DRC violations, wire 1,386,445
+um, 88 cells added and 190 nets rerouted. Its mutant check, with the bench
+of the release commit, caught 28 of 30 and 19 of 21: tag row 90's live flag
+is now caught (in ``limits``), slot 156's kept address and way 1's write
+data bit 62 survive as described, and of the other two control mutants
+one is equivalent and one hangs the workload run. Coverage is 98.97% of
+lines and 98.33% of branches. The run took 60 min (3,583 s). The mode
+switch with delays and the SRAM hold check passed again on R15's
+parasitics with R12's figures.

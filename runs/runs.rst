@@ -307,3 +307,12 @@ worst slack over its modes, with its own parasitics.
      - not reached
      - 
      - R12_eco1.rst
+   * - R15
+     - signoff run of the ECO configuration with --release, alone in R14's clean checkout of 8215a27: SIGNOFF PASS, 31 passed, record 20 of 20 (release 1.1)
+     - +61.2 (sign-off, gen5 SS)
+     - 0
+     - +9.0 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 88 cells added, 61.2%
+     - R12_eco1.rst
