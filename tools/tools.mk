@@ -81,3 +81,21 @@ eco1-synth:
 eco1-equivalence:
 	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(TOOLS_DIR)/equivalence.sh \
 	  $(ECO1_RESULTS)/6_final.v $(ECO1_EQUIVALENCE_DIR) $(ECO1_SYNTH_DIR)/stages $(ECO1_RTL_FILES)
+
+# ECO 2
+# As ECO 1, from the copy that holds both ECOs' patches
+ECO2_SOURCE ?= $(PROJECT_ROOT)/build/eco2/src
+ECO2_SYNTH_DIR ?= $(PROJECT_ROOT)/build/eco2/synth
+ECO2_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO2_SOURCE)/rtl/%,$(RTL_FILES))
+ECO2_EQUIVALENCE_DIR ?= $(realpath $(PROJECT_ROOT)/build)/eco2/equivalence
+
+.PHONY: eco2-synth eco2-equivalence
+eco2-synth:
+	mkdir -p $(ECO2_SYNTH_DIR)
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn $(TOOLS_DIR)/synth.tcl $(ECO2_SYNTH_DIR) $(SYNTH_SDC) $(ECO2_RTL_FILES) \
+	  > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO2_SYNTH_DIR)/synth.log
+
+eco2-equivalence:
+	ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) $(TOOLS_DIR)/equivalence.sh \
+	  $(ECO2_RESULTS)/6_final.v $(ECO2_EQUIVALENCE_DIR) $(ECO2_SYNTH_DIR)/stages $(ECO2_RTL_FILES)
