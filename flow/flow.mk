@@ -176,7 +176,7 @@ eco1-layout:
 	mkdir -p $(ECO1_RESULTS)
 	rm -f $(ECO1_RESULTS)/6_*
 	ECO_START_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_START_SDC=$(LAYOUT_RESULTS)/6_final.sdc \
-	  FLOW_DIR=$(FLOW_DIR) $(ECO1_LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1/eco.tcl \
+	  ECO_DIR=$(PROJECT_DIR)/eco FLOW_DIR=$(FLOW_DIR) $(ECO1_LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco1/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco1
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc

@@ -1,103 +1,9 @@
-# START
-# Release 1.0's routed database, its constraints and both corners' libraries
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_START_ODB)
-read_sdc $::env(ECO_START_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_thread_count $::env(NUM_CORES)
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set start_instances [llength [$block getInsts]]
-
-# Unchanged cells are locked for the placement below, each with its status
-# kept so that it can be given back.
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
-
-# REGISTERS
-# A flop keeps its RTL name, with the bracket escapes and the suffix that
-# synthesis gives each kind of flop. Every flop of the netlist has an
-# inverted output only, so each state bit is read as its complement.
-set registers [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9]*_?$} $name -> register]} {
-    dict set registers $register $inst
-  }
-}
-
-proc register_inst {register} {
-  if {![dict exists $::registers $register]} {
-    utl::error FLW 950 "register $register not found"
-  }
-  return [dict get $::registers $register]
-}
-
-proc register_inverted {register} {
-  set net [[[register_inst $register] findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 951 "register $register drives no net"
-  }
-  dict set ::changed_nets [$net getName] $net
-  return $net
-}
-
-# GATES
-# Every new cell and net is named eco1_*, so that the frozen check can list
-# them. A new cell starts at the mean location of the cells that drive its
-# inputs, and the detailed placer then moves it to the nearest free site.
-set eco_cells {}
-set changed_nets [dict create]
-set planned [dict create]
-
-proc add_gate {name master pins} {
-  set lib_master [$::db findMaster $master]
-  if {$lib_master eq "NULL"} {
-    utl::error FLW 952 "no master $master"
-  }
-  set inst [odb::dbInst_create $::block $lib_master eco1_$name]
-  set output_net [odb::dbNet_create $::block eco1_${name}_y]
-  set x 0
-  set y 0
-  set drivers 0
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect $net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_name [[$driver getInst] getName]
-    if {[dict exists $::planned $driver_name]} {
-      lassign [dict get $::planned $driver_name] driver_x driver_y
-    } else {
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-    }
-    set x [expr {$x + $driver_x}]
-    set y [expr {$y + $driver_y}]
-    incr drivers
-  }
-  [$inst findITerm Y] connect $output_net
-  if {$drivers > 0} {
-    set x [expr {$x / $drivers}]
-    set y [expr {$y / $drivers}]
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict set ::planned [$inst getName] [list $x $y]
-  lappend ::eco_cells $inst
-  return $output_net
-}
-
-# ROUTER STATE
-# The global router tracks the edits from here on, and routes only the
-# nets they touch when the increment ends.
-source $::env(FLOW_DIR)/route_layers.tcl
-global_route -start_incremental
+# ECO 1
+# The live-entry gate of the next-address table read, on release 1.0's
+# routed database
+set eco_name eco1
+set eco_label "ECO 1"
+source $::env(ECO_DIR)/start.tcl
 
 # CURRENT FETCH
 # Stage 3 takes the fetch fields from the tag table's record on a first beat
@@ -202,93 +108,8 @@ $read_input disconnect
 set gated [add_gate read_gate AND2x2_ASAP7_75t_L [list A $read_next B $live]]
 $read_input connect $gated
 
-set added [llength $eco_cells]
-utl::info FLW 953 "ECO 1: $added cells added, [dict size $changed_nets] existing nets take new pins"
+# The new paths end at the table read flag.
+set eco_timing_pins [get_pins -of_objects [get_cells [$read_flag getName]] -filter "name == D"]
+set eco_report_pins $eco_timing_pins
 
-# SUPPLIES
-global_connect
-
-# PLACEMENT
-# Fill is taken out so that the new cells find room, every start cell is
-# locked, and the detailed placer moves only the new cells.
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
-    $inst setPlacementStatus [dict get $start_status [$inst getName]]
-  }
-}
-check_placement -verbose
-
-set moved 0
-foreach inst $eco_cells {
-  lassign [dict get $planned [$inst getName]] x y
-  lassign [$inst getLocation] placed_x placed_y
-  set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
-}
-utl::info FLW 954 "ECO 1: largest move from a planned location [expr {$moved / double([$block getDbUnitsPerMicron])}] um"
-
-# GLOBAL ROUTE
-# Wires go only on the new nets and on the nets whose pins changed.
-foreach net [dict values $changed_nets] {
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
-
-# TIMING AT GLOBAL ROUTE
-# The new paths end at the table read flag. A repair runs only if that flag
-# or a register read by the new cells misses the flow's margins, and then it
-# may change only the new cells and nets.
-estimate_parasitics -global_routing
-set read_pin [get_pins -of_objects [get_cells [$read_flag getName]] -filter "name == D"]
-set setup_slack [get_property $read_pin slack_max]
-set hold_slack [get_property $read_pin slack_min]
-utl::info FLW 955 "ECO 1: table read flag setup slack $setup_slack, hold slack $hold_slack"
-report_checks -path_delay max -to $read_pin -format full_clock_expanded -digits 1
-report_checks -path_delay min -to $read_pin -format full_clock_expanded -digits 1
-
-if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN)} {
-  set eco_names {}
-  foreach inst $eco_cells {
-    lappend eco_names [$inst getName]
-  }
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $eco_names [$inst getName]] < 0} {
-      set_dont_touch [get_cells [$inst getName]]
-    }
-  }
-  utl::info FLW 956 "ECO 1: repair round on the new cells"
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $eco_names [$inst getName]] < 0} {
-      unset_dont_touch [get_cells [$inst getName]]
-    }
-  }
-  detailed_placement
-} else {
-  utl::info FLW 957 "ECO 1: no repair, the new paths meet the margins"
-}
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco1_maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-if {![design_is_routed]} {
-  utl::error FLW 958 "ECO 1: nets left unrouted"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# RESULT
-# The flow's final report then writes the DEF, netlist and parasitics from
-# this database.
-utl::info FLW 959 "ECO 1: [llength [$block getInsts]] instances, [expr {[llength [$block getInsts]] - $start_instances}] more than at the start"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(ECO_DIR)/finish.tcl
