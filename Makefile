@@ -129,6 +129,41 @@ eco1-known-misses: eco1-source
 	grep -h 'BENCH FAIL' $(ECO1_SOURCE)/build/bench/verilator/test=slot_race.log
 	echo "eco1-known-misses: slot_race fails, as listed"
 
+# ECO 2
+# The patches of ECO 2 applied on top of ECO 1's patched copy. The design
+# description adds the slot race run to the passing set.
+ECO2_SOURCE = build/eco2/src
+ECO2_SIGNOFF_CONFIG := signoff/woodrush_psd_eco2.toml
+
+.PHONY: eco2-source eco2-bench eco2-bench-unpatched
+eco2-source: eco1-source
+	rm -rf $(ECO2_SOURCE)
+	mkdir -p $(ECO2_SOURCE)
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO2_SOURCE)/
+	patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < eco/eco2/rtl.patch
+	patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < eco/eco2/bench.patch
+	sed -e 's#"rtl/#"$(ECO2_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO2_SOURCE)/tb/#' \
+	  -e 's#"+test=generation_wrap"#"+test=generation_wrap",\n      "+test=slot_race"#' \
+	  design.json > $(ECO2_SOURCE)/design.json
+	grep -q '"+test=slot_race"' $(ECO2_SOURCE)/design.json
+
+eco2-bench: eco2-source
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco2_function
+
+# The bench of release 1.2 must fail on release 1.1's RTL, in its slot_race
+# run.
+ECO2_UNPATCHED = build/eco2/unpatched
+eco2-bench-unpatched: eco1-source
+	rm -rf $(ECO2_UNPATCHED)
+	mkdir -p $(ECO2_UNPATCHED)
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO2_UNPATCHED)/
+	patch -d $(ECO2_UNPATCHED) -p1 --no-backup-if-mismatch < eco/eco2/bench.patch
+	if RUNS="+test=slot_race" $(ECO2_UNPATCHED)/tb/run.sh > $(ECO2_UNPATCHED)/run.log 2>&1; then \
+	  cat $(ECO2_UNPATCHED)/run.log; echo "eco2-bench-unpatched: the bench of 1.2 passed on the RTL of 1.1"; exit 1; \
+	fi
+	grep -m 5 'BENCH FAIL' $(ECO2_UNPATCHED)/build/bench/verilator/test=slot_race.log
+	echo "eco2-bench-unpatched: the bench of 1.2 fails on the RTL of 1.1, as it must"
+
 # CONTINUOUS INTEGRATION
 ci: bench-signoff eco1-bench eco1-bench-unpatched place layout-check equivalence-placed early
 	@echo "7 passed, 0 failed"

@@ -203,3 +203,38 @@ eco1-picture:
 .PHONY: eco1-handoff
 eco1-handoff:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk handoff LAYOUT_RESULTS=$(ECO1_RESULTS) HANDOFF_DIR=$(PROJECT_DIR)/build/eco1/handoff
+
+# ECO 2
+# A functional change made on release 1.1's routed database, the ECO 1
+# layout, in the same way
+ECO2_WORK ?= $(PROJECT_DIR)/build/eco2/pnr
+ECO2_RESULTS = $(ECO2_WORK)/results/asap7/woodrush_psd/eco2
+ECO2_LAYOUT_MAKE = $(LATE_LAYOUT_MAKE) WORK_HOME=$(ECO2_WORK) FLOW_VARIANT=eco2
+
+.PHONY: eco2-layout eco2-final eco2-picture eco2-handoff
+eco2-layout:
+	mkdir -p $(ECO2_RESULTS)
+	rm -f $(ECO2_RESULTS)/6_*
+	ECO_START_ODB=$(ECO1_RESULTS)/6_final.odb ECO_START_SDC=$(ECO1_RESULTS)/6_final.sdc \
+	  ECO_DIR=$(PROJECT_DIR)/eco FLOW_DIR=$(FLOW_DIR) $(ECO2_LAYOUT_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco2/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco2
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(MAKE) -f $(FLOW_DIR)/flow.mk eco2-final
+
+eco2-final:
+	$(ECO2_LAYOUT_MAKE) do-6_report do-gds
+	STAGE_ODB=$(ECO2_RESULTS)/6_final.odb STAGE_DEF=$(ECO2_RESULTS)/6_final.def \
+	  STAGE_NETLIST=$(ECO2_RESULTS)/6_final.v \
+	  $(or $(OPENROAD_EXE),openroad) -no_init -exit $(FLOW_DIR)/write_def.tcl
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_WORK)/final.def
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_WORK)/final.gds
+
+eco2-picture:
+	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(ECO2_RESULTS)/6_final.def \
+	  $(ECO2_WORK)/woodrush_psd_eco2_routed.png 400
+	python3 $(PROJECT_DIR)/scripts/eco_picture.py $(ECO2_RESULTS)/6_final.def eco2_ \
+	  $(ECO2_WORK)/woodrush_psd_eco2_cells.png 8 $(ECO1_PICTURE_LEFS)
+
+eco2-handoff:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk handoff LAYOUT_RESULTS=$(ECO2_RESULTS) HANDOFF_DIR=$(PROJECT_DIR)/build/eco2/handoff
