@@ -31,38 +31,51 @@ model:
 	$(MAKE) -C model
 
 # FULL PASS
-# Every level from a clean checkout to GDS for release 1.0 and for ECO 1 on
-# its routed database, both sign-off runs side by side with the project's own
-# checks on both layouts, and the own checks that need the sign-off
-# parasitics. A failing check does not stop the later ones; the target fails
-# at the end if any failed.
+# Every level from a clean checkout to GDS for release 1.0, ECO 1 on its
+# routed database and ECO 2 on ECO 1's, with the hand-off views of each;
+# then the sign-off run of release 1.2's configuration beside the project's
+# own checks on its layout and on the bad inputs, and the own checks that
+# need the sign-off parasitics. A failing check does not stop the later
+# ones; the target fails at the end if any failed. One sign-off run at a
+# time: at nine checks side by side one took 31.7 GiB of the machine's 48.
 FINAL_RESULTS = $(LAYOUT_RESULTS)
-# SIGNOFF_FLAGS and ECO1_SIGNOFF_FLAGS go to the two sign-off runs, such as
-# --record, which renews their rows of runs/signoff.csv, then committed.
+# SIGNOFF_FLAGS goes to the sign-off run, such as --record, which renews its
+# rows of runs/signoff.csv, then committed.
 SIGNOFF_FLAGS ?=
-ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-# How many checks each sign-off run makes side by side (its -j).
-SIGNOFF_JOBS ?= 4
+# How many checks a sign-off run makes side by side (its -j)
+SIGNOFF_JOBS ?= 9
 signoff: place
 	$(MAKE) layout-cts layout-route layout-final layout-gds layout-picture-final handoff
 	$(MAKE) eco1-source eco1-synth
 	$(MAKE) eco1-layout eco1-picture eco1-handoff
+	$(MAKE) eco2-source eco2-synth
+	$(MAKE) eco2-layout eco2-picture eco2-handoff
+	$(MAKE) signoff-run SIGNOFF_RUN_CONFIG=$(ECO2_SIGNOFF_CONFIG) SIGNOFF_RUN_NAME=woodrush_psd_eco2 \
+	  OWN_RESULTS=$(ECO2_RESULTS) CHECKS_DIR=build/eco2/checks
+
+# Release 1.0's and release 1.1's configurations, each alone on a build that
+# make signoff has made
+.PHONY: signoff-1.0 signoff-1.1 signoff-run
+signoff-1.0:
+	$(MAKE) signoff-run SIGNOFF_RUN_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RUN_NAME=woodrush_psd \
+	  OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks
+
+signoff-1.1:
+	$(MAKE) signoff-run SIGNOFF_RUN_CONFIG=$(ECO1_SIGNOFF_CONFIG) SIGNOFF_RUN_NAME=woodrush_psd_eco1 \
+	  OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks
+
+signoff-run:
 	status=0; \
 	mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/woodrush_psd \
-	  > build/signoff/woodrush_psd.log 2>&1 & base=$$!; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS) --out build/signoff/woodrush_psd_eco1 \
-	  > build/signoff/woodrush_psd_eco1.log 2>&1 & eco=$$!; \
-	$(MAKE) layout-own-checks OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks || status=1; \
-	$(MAKE) layout-own-checks OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks || status=1; \
-	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(FINAL_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat build/signoff/woodrush_psd.log build/signoff/woodrush_psd_eco1.log; \
-	$(MAKE) layout-post-checks OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks \
-	  OWN_SIGNOFF=build/signoff/woodrush_psd || status=1; \
-	$(MAKE) layout-post-checks OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks \
-	  OWN_SIGNOFF=build/signoff/woodrush_psd_eco1 || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: at least one check failed (see above)"; fi; \
+	signoff run $(SIGNOFF_RUN_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_RUN_NAME) \
+	  > build/signoff/$(SIGNOFF_RUN_NAME).log 2>&1 & run=$$!; \
+	$(MAKE) layout-own-checks OWN_RESULTS=$(OWN_RESULTS) CHECKS_DIR=$(CHECKS_DIR) || status=1; \
+	$(MAKE) own-checks-bad BAD_FINAL_DEF=$(OWN_RESULTS)/6_final.def BAD_FINAL_NETLIST=$(OWN_RESULTS)/6_final.v || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff/$(SIGNOFF_RUN_NAME).log; \
+	$(MAKE) layout-post-checks OWN_RESULTS=$(OWN_RESULTS) CHECKS_DIR=$(CHECKS_DIR) \
+	  OWN_SIGNOFF=build/signoff/$(SIGNOFF_RUN_NAME) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make $(SIGNOFF_RUN_NAME): at least one check failed (see above)"; fi; \
 	exit $$status
 
 # OWN CHECKS ON A LAYOUT
@@ -130,8 +143,8 @@ eco1-known-misses: eco1-source
 	echo "eco1-known-misses: slot_race fails, as listed"
 
 # ECO 2
-# The patches of ECO 2 applied on top of ECO 1's patched copy. The design
-# description adds the slot race run to the passing set.
+# The patches of ECO 2 applied on top of ECO 1's patched copy. The slot race
+# cases close the limits run, since the sign-off set allows twelve runs.
 ECO2_SOURCE = build/eco2/src
 ECO2_SIGNOFF_CONFIG := signoff/woodrush_psd_eco2.toml
 
@@ -142,10 +155,7 @@ eco2-source: eco1-source
 	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO2_SOURCE)/
 	patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < eco/eco2/rtl.patch
 	patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < eco/eco2/bench.patch
-	sed -e 's#"rtl/#"$(ECO2_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO2_SOURCE)/tb/#' \
-	  -e 's#"+test=generation_wrap"#"+test=generation_wrap",\n      "+test=slot_race"#' \
-	  design.json > $(ECO2_SOURCE)/design.json
-	grep -q '"+test=slot_race"' $(ECO2_SOURCE)/design.json
+	sed -e 's#"rtl/#"$(ECO2_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO2_SOURCE)/tb/#' design.json > $(ECO2_SOURCE)/design.json
 
 eco2-bench: eco2-source
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco2_function
@@ -165,5 +175,6 @@ eco2-bench-unpatched: eco1-source
 	echo "eco2-bench-unpatched: the bench of 1.2 fails on the RTL of 1.1, as it must"
 
 # CONTINUOUS INTEGRATION
-ci: bench-signoff eco1-bench eco1-bench-unpatched place layout-check equivalence-placed early
-	@echo "7 passed, 0 failed"
+ci: bench-signoff eco1-bench eco1-bench-unpatched eco2-bench eco2-bench-unpatched place layout-check \
+  equivalence-placed early
+	@echo "9 passed, 0 failed"

@@ -315,6 +315,51 @@ namespace entry whose NSID matches, else the default. If the slot still holds
 a list that a match entry tracks, that entry is freed and the old command is
 flagged (``SLOT_REUSED``).
 
+Slot taken behind a list beat. The old command's entries are freed at the
+third ``core_clk`` edge after the edge that sampled the new command's SQ
+beat. A list beat is walked against its entry as that entry stands after
+the fourth edge from its own sampling, and what the walk gives (a next
+page's entry, a new span or successor, a kept address) is written at the
+sixth. Where the new command's SQ beat is sampled *d* edges after an old
+command's list beat, release 1.2 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *d*
+     - The old command's beat
+     - What its walk gives
+   * - 0 or less
+     - not walked (the SQ beat came first, or the completion port carries
+       one beat an edge)
+     - nothing
+   * - 1
+     - not walked: its entry is freed before the walk, so its data elements
+       are not inserted
+     - nothing
+   * - 2
+     - walked, its data elements are inserted for the old command
+     - a next page's entry is taken at the sixth edge and freed at the
+       seventh; the kept address is written at the sixth edge
+   * - 3
+     - walked, its data elements are inserted for the old command
+     - a next page's entry is taken at the sixth edge and freed at the
+       seventh; the new command's take clears the kept address at that same
+       edge
+   * - 4 or more
+     - walked, its data elements are inserted for the old command
+     - freed with the old command's other entries
+
+The old command is flagged (``SLOT_REUSED``) once in each case where it
+still held an entry. An entry that stands for the one edge after the sixth
+can be met only by a read whose header is sampled exactly at the fifth edge
+after the beat. Such a read is a list fetch of that entry, and its
+completion is ignored because the entry has been freed. The kept address of
+*d* = 2 is never read: only a beat of a live entry reads the table, and the
+slot's live entries are then the new command's, whose own list pointer
+writes the slot's address three edges after the take, before any of its
+beats.
+
 PRP commands (PSDT = 00). With o the page offset of PRP1 and n the length:
 
 * PRP1's page is inserted: start DW o/4, end DW min(1023, (o + n - 1)/4),
@@ -375,7 +420,9 @@ flagged (``LONG_SEGMENT``). With no free entry the list is not tracked and the
 command is flagged (``ARRAY_FULL``). An SGL1 segment that crosses its page
 needs two free entries. A walked Segment descriptor moves its own entry on to
 the next segment, so only a next segment that crosses a page needs a free
-entry. The block has 16 match entries.
+entry. Without one, neither page of the next segment is tracked: the command
+is flagged (``ARRAY_FULL``) and its entry is freed at the edge after the one
+that moved it. The block has 16 match entries.
 
 A walked PRP chain pointer takes a second entry (the lowest free one) for the
 next list page at once, even while the rest of its own page is still to be
@@ -701,4 +748,12 @@ attributed. With two or three the chain pointer's next-page entry is taken
 after the free and stays live, so a later read of the next page is
 attributed to the old command (at offsets 0x2000 and 0x3000 in the bench's
 case) where it must not be tracked. With four or more edges the outcome is
-as specified. The bench run ``slot_race`` shows it and is a listed miss.
+as specified. Release 1.2 gives the outcome under Commands. The bench run
+``slot_race`` fails on releases 1.0 and 1.1 and passes on 1.2.
+
+Segment second page with no free entry. In releases 1.0 and 1.1 a walked
+Segment descriptor whose next segment crosses its page, with no free entry
+for the second page, kept its own entry on the next segment's first page.
+That page was tracked and the second was not, and the command was flagged
+(``ARRAY_FULL``). Release 1.2 tracks neither page, as for an SGL1 segment
+that finds one free entry of the two it needs.

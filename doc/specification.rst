@@ -1478,6 +1478,133 @@ goals bound the change: at most 176 cells added (twice the plan's 88), no
 cell moved, removed or resized, and at most 200 nets rerouted (the 170 that
 the edit explains, and the neighbours that the detailed router moves).
 
+ECO 2
+-----
+
+ECO 2 makes release 1.2 on release 1.1's routed database, the ECO 1 layout.
+It closes the slot race that both earlier releases carry and makes a walked
+segment all-or-nothing where its second page finds no free entry. The base
+RTL, ECO 1 and their builds stay as they are: ``make eco2-source`` applies
+``eco/eco2/rtl.patch`` and ``eco/eco2/bench.patch`` on top of ECO 1's
+patched copy, in ``build/eco2/src``.
+
+Cause. A list beat sampled at edge *e* is walked at stage 5 against its
+entry as it stands after edge *e* + 4, and its stage-6 result is written at
+*e* + 6: the next page's entry of a chain pointer, the new span and
+successor of a Segment descriptor, and the slot's kept address. A new
+command's SQ beat sampled at *e* + *d* frees the slot's entries at its
+stage 3, at edge *e* + *d* + 3. With *d* = 1 the free comes at *e* + 4,
+before the walk, and the beat finds its entry gone. With *d* = 2 the free
+comes at *e* + 5, between the walk and its result, and the next page's
+entry written at *e* + 6 was never in the freed set. With *d* = 3 the free
+and that write share edge *e* + 6, and the write wins, since the free mask
+holds only entries valid before the edge and a new entry takes the valid
+flag over a free. From *d* = 4 the entry is valid when the free comes. The
+outcome of release 1.2 keeps the order of the stages: a beat walked before
+the free is the old command's, and what its walk gives after the free is
+freed (*Woodrush-PSD interface*, Commands).
+
+The change. Entries taken, or given a new span, at an edge are freed at the
+next edge when the write buffer's slot (every entry taken at an edge comes
+with an address write of its slot at that edge) equals the slot that a new
+command took one or two edges before, or when that edge refused a segment's
+second page (the only ``ARRAY_FULL`` that can come with a renewed entry).
+The free has priority over a new allocation, which cannot fall on an entry
+taken at the edge before. The tag table's registered advance mask, the
+extractor's stage-4 and stage-5 slot registers, the write buffer's slot and
+the ``ARRAY_FULL`` event register are all flops already, so the change adds
+no register and no clock sink.
+
+Gate plan. We wrote the first plan before any edit: gate every stage-6
+action with the walked entry's valid flag (a 16-way read of the valid flags
+by the stage-6 entry index, two OR gates on the stage-6 valid and
+chain-pointer flags) and free at the next edge only for *d* = 3, in 56
+cells. Its layout (E2, first attempt) met hold but missed setup by 252 ps
+at global route: the read put six levels ahead of the walk result's loads,
+whose paths had about 220 ps. The second plan moves *d* = 2 into the late
+free as well, which adds nothing to the walker's paths, in 38 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Function
+   * - Taken slot compare
+     - 16 XOR2x1, 4 OR4x1
+     - write buffer slot against the stage-4 and stage-5 taken slots
+   * - Late free
+     - 2 OA31x2
+     - kept unless ``ARRAY_FULL`` or a new command of the same slot
+   * - Valid flags
+     - 16 OA21x2
+     - each entry's next valid flag, cleared where its advance flag is set
+       and the late free applies
+
+With the second plan the old command's kept address of *d* = 2 is written
+one edge after the take. Only a beat of a live entry reads the table, and
+the slot's live entries are then the new command's, whose list pointer
+rewrites the address first, so no output shows it.
+
+The stage. ``eco/start.tcl`` and ``eco/finish.tcl`` hold the parts that
+both ECOs share, and each ECO's ``eco.tcl`` its edits and the pins its
+timing check reads. ECO 1 rebuilt with the shared scripts gives release
+1.1's database, DEF, netlist and parasitics byte for byte (its GDS differs
+only in the time stamps of the GDS headers). ``make eco2-layout`` reads
+release 1.1's final database, adds the 38 cells, places them between the
+locked start cells (largest move 1.6 um), destroys the wires of the 59 nets
+whose pins changed (43 register outputs and the 16 old inputs of the valid
+flags), and checks the new paths at global route: setup +47.5 ps and hold
++29.3 ps at the 16 valid flags, so no repair round ran. The detailed router
+ended with no violation. Compared with release 1.1's DEF, 100 nets are
+rerouted: the 38 new ones, the 59 with new pins and 3 neighbours.
+
+The bench of release 1.2. ``eco/eco2/bench.patch`` moves the reference
+model to the outcome of 1.2. A new command's take undoes what a walk of
+the old command did in the two edges before it: the whole walk of a beat
+sampled one edge ahead, and only the walk result (entries taken, spans,
+kept addresses and their flags) of a beat sampled two edges ahead. An
+entry that a walk result takes at the take's own edge is freed one edge
+later. A walked Segment descriptor moves its own entry onto the next
+segment, and a refused second page frees it one edge after the move. A
+PRP beat dropped for ``QUEUE_FULL`` frees only its own entry (the model of
+1.1 freed every entry of the command, where the RTL and this specification
+free the beat's entry and a segment's second page). The slot race cases,
+for a chain pointer (``case_slot_taken_behind_list_beat``) and for a
+Segment descriptor whose next segment crosses its page
+(``case_slot_taken_behind_segment_beat``), each at gaps of one to four
+edges, open the ``limits`` run, because the sign-off set allows twelve
+runs; the run ``slot_race`` gives them alone. On release 1.1's RTL they
+fail with 12 failures at gaps 2 and 3 (hits of the old command at offsets
+0x2000 and 0x3000, an entry still in use after the take, and an
+``OUT_OF_ORDER`` flag from the leaked segment entry), and ``make
+eco2-bench-unpatched`` repeats that on every CI run. All twelve runs pass
+on release 1.2 in Verilator and in the simulator, and the workload run is
+unchanged (11,672 cycles).
+
+Not in the bench yet, and listed as open: a case in which a stale beat
+meets its entry valid again with a new generation, so that ECO 1's
+generation compare decides, and directed cases for the refused second page
+of a walked segment and for the ``QUEUE_FULL`` drop of a chained PRP list.
+The model follows the RTL in both, but no case shows it.
+
+Slot 156's kept address. The mutant of R12's draw that held slot 156's
+kept address through a new command is still unobservable in release 1.2.
+The old command's late address write of *d* = 3 falls on the take's own
+edge, and the take's clear wins. That of *d* = 2 comes one edge after the
+take, and with or without the mutant the slot then keeps an address that
+only a beat of a live entry can read. The slot's live entries are then the
+new command's, and its own list pointer writes the slot's address before
+any of its beats can read it.
+
+Sign-off. ``signoff/woodrush_psd_eco2.toml`` includes the shared design
+settings and locked limits, takes the design and bench from the ECO 2 copy
+and its synthesis as the reference of equiv and rtl, and freezes ports,
+pins, pin order, outline, clock tree and placement against release 1.1's
+routed DEF with no except. Its goals: at most 76 cells added (twice the
+plan's 38), none moved, removed or resized, and at most 120 nets rerouted
+(the 97 that the edit explains and the router's neighbours).
+
 Status
 ------
 

@@ -316,3 +316,30 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 88 cells added, 61.2%
      - R12_eco1.rst
+   * - R16
+     - signoff run of the release 1.0 configuration, -j 9, alone, working build of 0afebbc (the bench of e7d9617): SIGNOFF PASS, 30 passed, mutants 29 of 30 and 20 of 20, peak 31.7 GiB, 77 min
+     - +61.2 (sign-off, gen5 SS)
+     - 0
+     - +9.0 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 108,434 cells
+     - R16_eco2.rst
+   * - E2a
+     - ECO 2 stage, first plan (a gate on every stage-6 walk result, 56 cells): global route
+     - -252.2 (new paths, global route); -94.5 after repair
+     - 
+     - +36.1 ps
+     - 
+     - not judged
+     - 56 cells added
+     - R16_eco2.rst
+   * - E2
+     - ECO 2 stage, second plan (late free, 38 cells): detailed route, fill, final report, GDS
+     - +47.5 (new paths, global route)
+     - 
+     - +29.3 ps
+     - 
+     - 0 (router)
+     - 38 cells added, 100 nets rerouted
+     - R16_eco2.rst
