@@ -253,6 +253,24 @@ only in those capacitances and one more table template. These figures come
 from the sign-off command's view comparison of the ECO's views against
 release 1.0's (its rebuilt check run with release 1.0's views as committed).
 
+Release 1.2 (ECO 2) changes no pin, port, timing budget or outline either.
+Its views come from ``make eco2-handoff`` into ``build/eco2/handoff/`` and
+are committed under ``eco/eco2/views/``. The LEF and the pin order file are
+byte for byte those of releases 1.0 and 1.1. For the front end nothing
+changes. The trace memory writer sees different records only where an old
+command's list beat meets a new command in its slot (*Woodrush-PSD
+interface*, Commands): a read of the old command's next list page is no
+longer attributed to it, and a walked segment whose second page finds no
+free entry leaves its whole next segment untracked. Both cases still flag
+the old command as before (``SLOT_REUSED``, ``ARRAY_FULL``).
+
+In the Liberty models the cell area rises by 5.28 um2 (30,299.659 to
+30,304.937 um2). About 420 of the 4,657 arcs of each model move, by at
+most 1.33 ps (a setup constraint of ``req_header[84]`` at SS, 0.61 ps at FF),
+and one input capacitance falls by 0.45 fF (``req_header[86]``), by the
+nets around the new cells. These figures come from a comparison of the
+tables of ``eco/eco2/views`` with ``eco/eco1/views``, model by model.
+
 ``make handoff`` builds these views from the routed layout into
 ``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
 LEF, the nine Liberty models and the pin order file are committed under

@@ -1578,15 +1578,21 @@ runs; the run ``slot_race`` gives them alone. On release 1.1's RTL they
 fail with 12 failures at gaps 2 and 3 (hits of the old command at offsets
 0x2000 and 0x3000, an entry still in use after the take, and an
 ``OUT_OF_ORDER`` flag from the leaked segment entry), and ``make
-eco2-bench-unpatched`` repeats that on every CI run. All twelve runs pass
-on release 1.2 in Verilator and in the simulator, and the workload run is
-unchanged (11,672 cycles).
+eco2-bench-unpatched`` repeats that on every CI run. Two more cases stand
+in ``limits``. ``case_segment_second_page_refused`` fills the array so that
+a walked Last Segment descriptor's crossing next segment finds no entry for
+its second page; neither page may be tracked, and release 1.1's RTL fails
+it with hits at both descriptors of the first page. ``case_chain_kept_after_queue_full``
+walks a PRP page's chain-pointer beat, then fills the queue under a header
+in every cycle so that the page's first beats are dropped for
+``QUEUE_FULL``; the next page must stay tracked. It passes on both RTLs and
+fails with the model of release 1.1. All twelve runs pass on release 1.2
+in Verilator and in the simulator, and the workload run is unchanged
+(11,672 cycles).
 
 Not in the bench yet, and listed as open: a case in which a stale beat
 meets its entry valid again with a new generation, so that ECO 1's
-generation compare decides, and directed cases for the refused second page
-of a walked segment and for the ``QUEUE_FULL`` drop of a chained PRP list.
-The model follows the RTL in both, but no case shows it.
+generation compare decides the outcome.
 
 Slot 156's kept address. The mutant of R12's draw that held slot 156's
 kept address through a new command is still unobservable in release 1.2.

@@ -507,8 +507,92 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
          cpl_active = 0;
 diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
 --- a/tb/woodrush_psd_tb.sv	2026-12-24 12:12:05.726982794 +0000
-+++ b/tb/woodrush_psd_tb.sv	2026-12-24 12:33:46.622992630 +0000
-@@ -1566,10 +1566,10 @@
++++ b/tb/woodrush_psd_tb.sv	2026-12-24 13:08:02.627478187 +0000
+@@ -1108,6 +1108,83 @@
+     check_state("chain array full");
+   endtask
+ 
++  // A walked Last Segment descriptor whose next segment crosses its page finds no free entry
++  // for the second page. The segment is tracked whole or not at all, so neither page of the
++  // next segment is tracked and the command is flagged.
++  task automatic case_segment_second_page_refused(bit [63:0] base);
++    core_script s;
++    bit [63:0] segment = base + 64'h5000_0100;
++    bit [63:0] next_segment = base + 64'h5100_0FE0;
++    bit [511:0] cmds [$];
++    int fillers = MATCH_ENTRIES - model.entries_in_use() - 1;
++    int t = 4;
++    host.write_descriptor(segment, descriptor(base + 64'h6000_0000, 32'h1000, 4'h0));
++    host.write_descriptor(segment + 16, descriptor(next_segment, 64, 4'h3));
++    for (int k = 0; k < 4; k++)
++      host.write_descriptor(next_segment + 64'(16 * k),
++                            descriptor(base + 64'h7000_0000 + 64'(k) * 64'h100_0000, 32'h1000, 4'h0));
++    s = new();
++    for (int i = 0; i < fillers; i++)
++      cmds.push_back(prp_command(8'h02, 16'h0140 + 16'(i), 2, base + 64'h4100_0000,
++                                 base + 64'h5800_0000 + 64'(32 * i), 3));
++    cmds.push_back(sgl_command(8'h02, 16'h0014, 2, descriptor(segment, 32, 4'h3), 5));
++    t = submit(s, t, 0, cmds) + 40;
++    t = tagged_fetch(s, t, segment, 32, 10'h024, 20) + 20;
++
++    // both pages of the next segment are read, and neither is a list fetch
++    t = tagged_fetch(s, t, next_segment, 32, 10'h025, 20) + 20;
++    t = tagged_fetch(s, t, next_segment + 64'h20, 32, 10'h026, 20) + 40;
++    probe_expect(s, t, base + 64'h6000_0000, hit(16'h0014, 0, 0));
++    for (int k = 0; k < 4; k++)
++      probe_expect(s, t + 1 + k, base + 64'h7000_0000 + 64'(k) * 64'h100_0000, miss());
++    run(s);
++    expect_flags("segment second page refused", '{ARRAY_FULL}, '{16'h0014});
++    check_state("segment second page refused");
++  endtask
++
++  // A chained PRP list under full request load. The beat that holds the chain pointer is
++  // walked first and its next page takes an entry. The page's earlier beats then find the
++  // queue full and are dropped, which frees their own entry only, so the next page stays
++  // tracked.
++  task automatic case_chain_kept_after_queue_full();
++    core_script s;
++    bit [511:0] cmds [$];
++    bit [63:0] list = list_page(50) + 64'hF00;
++    string where = "chain pointer kept after a queue full drop";
++    int t;
++    int c;
++    cmds = '{prp_with_list(16'hC700, 7000, 0, 40, 7100, list),
++             prp_with_list(16'hC701, 7200, 0, 249, 7300, list_page(54))};
++    s = new();
++    t = submit(s, 4, 1, cmds) + 80;
++    s.request(t, request_header(0, list + 64'hC0, 16, 10'h0A1));
++    s.request(t + 1, request_header(0, list_page(54), 496, 10'h0A2));
++    s.request(t + 2, request_header(0, list, 48, 10'h0A3));
++    for (int k = 3; k < 200; k++)
++      probe(s, t + k, page(7900 + k % 16));
++
++    // the chain pointer's beat, the filler's 31 beats, then the page's first beats
++    c = s.completion(t + 30, completion(10'h0A1, list + 64'hC0, 64, 64));
++    begin
++      cpl_packet parts [$];
++      split_read(10'h0A2, list_page(54), 1984, 512, parts);
++      foreach (parts[i])
++        c = s.completion(c, parts[i]);
++    end
++    void'(s.completion(c + 4, completion(10'h0A3, list, 192, 192)));
++    run(s);
++
++    // the next page is still a list fetch of the command
++    s = new();
++    t = fetch(s, 4, list_page(52), 64) + 60;
++    probe_expect(s, t, page(7131), hit(16'hC700, 1, 64'h2_0000));
++    probe_expect(s, t + 1, page(7124), hit(16'hC700, 1, 64'h1_9000));
++    probe_expect(s, t + 2, page(7100), miss());
++    run(s);
++    expect_flags(where, '{QUEUE_FULL}, '{16'hC700});
++    check_state(where);
++  endtask
++
+   // model_prp_element_reread
+   task automatic case_element_reread(bit [63:0] base);
+     core_script s;
+@@ -1566,10 +1643,10 @@
      check_state("kept address in every slot");
    endtask
  
@@ -523,7 +607,7 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    task automatic case_slot_taken_behind_list_beat(bit [63:0] base, int gap);
      core_script s;
      bit [511:0] cmds [$];
-@@ -1610,8 +1610,13 @@
+@@ -1610,8 +1687,13 @@
      q = t + 30;
      void'(s.completion(q - gap, completion(list_tag, list, 16, 16)));
      void'(s.completion(q, completion(new_tag, new_entry, 64, 64)));
@@ -539,7 +623,7 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
      probe_expect(s, t + 1, base + 64'h7000_0000, miss());
      probe_expect(s, t + 2, base + 64'h7100_0000, miss());
      probe_expect(s, t + 3, base + 64'h4900_0000, hit(16'h0E01, 3, 0));
-@@ -1621,6 +1626,67 @@
+@@ -1621,6 +1703,67 @@
      check_state(where);
    endtask
  
@@ -607,7 +691,7 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    // Eight one-beat completions of an earlier list read keep the tag table's port busy, so the
    // write buffer cannot drain. Four list fetches fill it and the fifth is refused.
    task automatic case_buffer_full(bit [63:0] base);
-@@ -1926,13 +1992,18 @@
+@@ -1926,13 +2069,18 @@
    endtask
  
    // SLOT RACE
@@ -631,15 +715,25 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    endtask
  
    // LIMITS
-@@ -1944,7 +2015,10 @@
+@@ -1944,7 +2092,12 @@
      bit [9:0] burst_tags [$];
      configure();
  
 -    // every slot, before the array holds anything
-+    // slot taken behind a list beat, before the array holds anything
++    // slot taken behind a list beat, and a chain pointer kept after a queue full drop, before
++    // the array holds anything
 +    slot_race_cases();
++    case_chain_kept_after_queue_full();
 +
 +    // every slot
      case_kept_address_every_slot(64'h8_0000_0000);
  
      // several lists in one page, then two overlapping lists
+@@ -2108,6 +2261,7 @@
+     case_stale_entry_reused_page(64'h4_0000_0000, 10'h00A);
+     case_buffer_full(64'h6_0000_0000);
+     case_chain_array_full(64'h5_0000_0000);
++    case_segment_second_page_refused(64'h7_0000_0000);
+   endtask
+ 
+   // ERRORS
