@@ -1592,7 +1592,15 @@ in Verilator and in the simulator, and the workload run is unchanged
 
 Not in the bench yet, and listed as open: a case in which a stale beat
 meets its entry valid again with a new generation, so that ECO 1's
-generation compare decides the outcome.
+generation compare decides the outcome. The compare decides only for a
+list fetch whose lookup read the entry's generation at the edge before the
+entry was renewed, and whose record the tag table stored at the edge that
+the renewal reached it, so that the record stays live with the old
+generation. Its beat is not walked in any case, since stage 5 compares the
+generation too. The compare only keeps the beat off the next-address
+table's port, so a mutant without it shows only where that read takes the
+port from a waiting address and another slot's write in the next cycle
+drops it. No case of the bench lines these up yet.
 
 Slot 156's kept address. The mutant of R12's draw that held slot 156's
 kept address through a new command is still unobservable in release 1.2.
