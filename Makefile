@@ -37,7 +37,8 @@ model:
 # own checks on its layout and on the bad inputs, and the own checks that
 # need the sign-off parasitics. A failing check does not stop the later
 # ones; the target fails at the end if any failed. One sign-off run at a
-# time: at nine checks side by side one took 31.7 GiB of the machine's 48.
+# time: at nine checks side by side one took 31.7 GiB of the machine's 47
+# (R16), and the whole target peaked at 36.8 GiB (R17).
 FINAL_RESULTS = $(LAYOUT_RESULTS)
 # SIGNOFF_FLAGS goes to the sign-off run, such as --record, which renews its
 # rows of runs/signoff.csv, then committed.

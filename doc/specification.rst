@@ -1466,8 +1466,7 @@ rule that a new command frees every entry of its slot. With a gap of one
 edge the beat is not walked at all; with two or three the leaked entry is
 later walked with the new owner's context and gives the old command hits
 at offsets 0x2000 and 0x3000 where misses are due. A gap of four passes.
-Five records fail in all. A fix belongs in a later change to the chain
-walker and the match array.
+Five records fail in all. ECO 2 fixes it in release 1.2.
 
 Sign-off. ``signoff/woodrush_psd_eco1.toml`` includes the same limits and
 design settings as release 1.0 (``signoff/woodrush_psd_block.toml``), takes
@@ -1622,56 +1621,50 @@ plan's 38), none moved, removed or resized, and at most 120 nets rerouted
 Status
 ------
 
-Release 1.1 is commit 8215a27: release 1.0 with ECO 1. R12 ran the ECO
-configuration's sign-off with ``--record`` on the working build of e257edd
-and ended in SIGNOFF PASS (30 passed). R14 ran ``make signoff`` in a clean
-checkout of the release commit, which rebuilt release 1.0 and the ECO
-layout byte for byte and passed every own check on both, but its two
-sign-off runs side by side ran out of memory. R15 then ran the ECO
-configuration alone with ``--release`` in that checkout and ended in
-SIGNOFF PASS (31 passed, the record check 20 of 20 against R12). (*Runs*, record of ECO 1 and release 1.1.)
+Release 1.2 is commit 8aae26c: release 1.1 with ECO 2. R17 ran ``make
+signoff`` with ``--record`` in a clean checkout of d76d421. It rebuilt the
+three layouts byte for byte, passed every own check on release 1.2's
+layout and ended in SIGNOFF PASS (30 passed), with make's exit 0 after
+70 minutes at a peak of 36.8 GiB. R18 ran the ECO 2 configuration with
+``--release`` on that build, brought to 8aae26c, and ended in SIGNOFF PASS
+(31 passed, the record check 20 of 20 against R17) (*Runs*, record of ECO 2
+and release 1.2). Release 1.1 (8215a27; R12, R15) and release 1.0
+(89f39cc; R10, R11) stay as they were signed off, and R16 ran release
+1.0's configuration in full again with the bench of e7d9617 (SIGNOFF PASS,
+30 passed).
 
-Release 1.0 is commit 89f39cc (R10 with the record, R11 with the release
-bars, both SIGNOFF PASS). It stays as it was signed off.
+On the release 1.2 layout (R17):
 
-On the release 1.1 layout:
-
-* setup +61.2 ps (gen5 SS), hold +9.0 ps (FF), reset paths in shift +124.0
-  ps at SS, as in release 1.0; the table read flag, which ECO 1 lengthened,
-  kept 64.7 ps at global route;
+* setup +61.2 ps (gen5 SS), hold +9.0 ps (FF), reset paths in shift +123.4
+  ps at SS; the late free kept 47.5 ps at global route;
 * core_clk insertion 311.3 ps (gen5) and 310.7 ps (gen4) from the capture
   pin at SS against 350 ps and our 330 ps, skew 50.3, 50.6 and 48.5 ps
   (gen5, gen4, shift) against our 60 ps, 333.2 ps from ``scan_clk``;
-* SRAM input hold at least +23.3 ps at FF and +95.0 ps at SS in every mode;
+* SRAM input hold at least +23.3 ps at FF and +111.4 ps at SS in every mode;
 * the mode switch with the SS and FF delays of the sign-off parasitics makes
   no pulse shorter than the steady Gen5 pulse, which is 503.009 ps high and
   496.991 ps low at SS (3.0 ps under 500 ps, as in release 1.0);
 * utilization 61.2% after routing, SLVT 6.19%, IR drop 1.42% at worst,
-  power 72.3 mW;
-* 88 cells added, none moved, removed or resized, 190 nets rerouted.
+  power 72.3 mW, mutants 28 of 30 and 20 of 20;
+* 38 cells added, none moved, removed or resized, 100 nets rerouted.
 
 Open:
 
-* ``make signoff`` with both sign-off runs side by side has not ended on
-  this machine (R14, six checks each; four each is untried).
-* ``slot_race``, a listed miss of both releases (ECO 1, A listed miss).
-* One mutant of R12's draw cannot be seen by a passing test (ECO 1, Mutants
-  of release 1.1).
+* No bench case drives ECO 1's generation compare (ECO 2, The bench of
+  release 1.2).
+* ``make signoff-1.0`` and ``make signoff-1.1`` have not run in that form.
 
 Known weaknesses:
 
-* Every stale beat of the bench has a freed entry; the generation compare
-  of ECO 1 is proved equal to the RTL but driven by no bench case.
-* Two differences between the reference model and the RTL were found by
-  reading and are exercised by no case: a walked segment descriptor whose
-  second page finds no free entry (the model frees the command's own entry,
-  the RTL moves it onto the new segment), and a PRP ``QUEUE_FULL`` drop (the
-  model frees every entry of the command, the RTL the dropped beat's entry
-  and its successor).
+* With a gap of two or three edges the old command's next-page entry
+  stands for one edge before the late free, and with two the old kept
+  address is written after the take (ECO 2). No output shows either.
 * The steady Gen5 low phase at the mux output is 3.0 ps under 500 ps at SS
   (Clocks and modes, Mode switch); no switch makes a shorter pulse.
 * One mutant is unobservable, write data bit 62 of interval way 1, which no
-  output reads.
+  output reads. One of each draw in the kept-address logic, a slot's kept
+  address held through a new command, cannot be seen by a passing test
+  (ECO 2, Slot 156's kept address).
 * The all-rows case catches a stuck-at-0 of a tag row's entry bit only
   where that bit is 1; its entry is 0.
 * The live-record change raised the utilization by two points inside the

@@ -90,3 +90,106 @@ release 1.1's byte for byte. The Liberty area grew by 5.28 um2 (30,299.659
 to 30,304.937), about 420 arcs of 4,657 moved in each model, by at most
 1.33 ps (a setup constraint of ``req_header[84]`` at SS), and one input
 capacitance fell by 0.45 fF (``req_header[86]``).
+
+R17: make signoff with the record, clean checkout
+-------------------------------------------------
+
+In a clean clone of ``d76d421`` with ``build`` linked to a new folder under
+/var/cache:
+
+    python3 scripts/peak_memory.py /var/cache/r17.peak -- make signoff SIGNOFF_FLAGS=--record
+
+The target synthesized and laid out release 1.0, applied and laid out ECO 1
+and ECO 2, built the three hand-off sets, and ran release 1.2's sign-off
+at nine checks side by side with its own checks beside it. The DEF,
+netlist and parasitics of all three layouts have the MD5 sums of the
+working build's. It ended::
+
+    SIGNOFF PASS woodrush_psd_eco2: 30 passed; not applicable: antenna, levels, faults, record
+    exit_status: 0
+    wall_s: 4190
+    tree_pss_peak_gib: 36.79 (at 987 s)
+    machine_used_peak_gib: 37.53 (at 987 s)
+
+The peak came 16 minutes in, while the own checks' simulations ran beside
+the sign-off run's first checks. Own checks on the ECO 2 layout: floorplan,
+pin order, SLVT 6.19%, insertion 311.28 / 310.69 ps and skew 50.26 / 50.61
+/ 48.50 ps at SS, 333.21 ps from ``scan_clk``, 36 chains shift (longest
+947), four-state reset, mode switch without and with delays (steady Gen5
+pulse 503.009 / 496.991 ps at SS, 499.678 / 500.322 ps at FF, no shorter
+pulse in 3,200 switches each way), SRAM input hold +23.33 ps at FF and
++111.43 ps at SS (705 inputs timed, 101 tied), and each of the 31 bad
+inputs failed its check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R12)
+     - Release 1.2 (R17)
+   * - setup, worst (gen5 SS); shift SS
+     - +61.2 ps; +124.0 ps
+     - +61.2 ps; +123.4 ps
+   * - hold, worst (FF); SS
+     - +9.0 ps; +28.4 ps
+     - +9.0 ps; +28.4 ps
+   * - power (workload, gen5, TT)
+     - 72.29 mW
+     - 72.29 mW
+   * - synthesized cells
+     - 109,779
+     - 108,058
+   * - cell area, utilization
+     - 22,388 um2, 61.2%
+     - 22,393 um2, 61.2%
+   * - wire
+     - 1,386,445 um
+     - 1,387,670 um
+   * - cells added, moved, removed, resized
+     - 88, 0, 0, 0
+     - 38, 0, 0, 0
+   * - nets rerouted
+     - 190
+     - 100
+   * - mutants, all; control
+     - 28 of 30; 18 of 21
+     - 28 of 30; 20 of 20
+   * - lines, branches covered
+     - 98.97%, 98.33%
+     - 98.98%, 98.34%
+
+.. image:: images/woodrush_psd_eco2_routed.png
+
+.. image:: images/woodrush_psd_eco2_cells.png
+
+The routed ECO 2 layout, and the 43.7 x 47.6 um window that holds its 38
+cells (in yellow, drawn at their real widths), from R17's build.
+
+The two survivors of R17's draw: write data bit 62 of interval way 1, and
+``context_write_slot == i`` stuck at 0 in the clear of a slot's kept
+address (``list_tracker.sv``), the kept address held through a new
+command, which the specification explains (ECO 2, Slot 156's kept
+address). The synthesized cell count of the ECO 2 RTL is 1,721 below ECO
+1's: synthesis of the changed netlist differs, and only its equivalence
+with the layout's netlist matters here (equiv and rtl passed).
+
+R18: the release run
+--------------------
+
+R17's clean checkout was brought to ``8aae26c``, which adds the bench's
+refused-segment and queue-full cases and R17's rows of runs/signoff.csv and
+changes no layout input. ``make eco2-source`` renewed the patched copy, and
+
+    python3 scripts/peak_memory.py /var/cache/r18.peak -- \
+      signoff run signoff/woodrush_psd_eco2.toml -j 9 --release --out build/signoff/R18_release
+
+ended::
+
+    PASS  mutants      2 of 2 items passed, 2047 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS woodrush_psd_eco2: 31 passed; not applicable: antenna, levels, faults
+    wall_s: 3619
+    tree_pss_peak_gib: 35.30 (at 378 s)
+
+Mutants 28 of 30 and 20 of 20, with the same two survivors as R17. This
+makes ``8aae26c`` release 1.2.

@@ -343,3 +343,21 @@ worst slack over its modes, with its own parasitics.
      - 0 (router)
      - 38 cells added, 100 nets rerouted
      - R16_eco2.rst
+   * - R17
+     - make signoff SIGNOFF_FLAGS=--record in a clean checkout of d76d421: three layouts rebuilt byte for byte, own checks pass on release 1.2's layout, 31 bad inputs fail, SIGNOFF PASS woodrush_psd_eco2 (30 passed), exit 0, 70 min, peak 36.8 GiB
+     - +61.2 (sign-off, gen5 SS)
+     - 0
+     - +9.0 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 38 cells added, 61.2%
+     - R16_eco2.rst
+   * - R18
+     - signoff run of the ECO 2 configuration with --release on R17's build brought to 8aae26c: SIGNOFF PASS, 31 passed, record 20 of 20 (release 1.2), 60 min, peak 35.3 GiB
+     - +61.2 (sign-off, gen5 SS)
+     - 0
+     - +9.0 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 38 cells added, 61.2%
+     - R16_eco2.rst
