@@ -1589,17 +1589,30 @@ fails with the model of release 1.1. All twelve runs pass on release 1.2
 in Verilator and in the simulator, and the workload run is unchanged
 (11,672 cycles).
 
-Not in the bench yet, and listed as open: a case in which a stale beat
-meets its entry valid again with a new generation, so that ECO 1's
-generation compare decides the outcome. The compare decides only for a
-list fetch whose lookup read the entry's generation at the edge before the
-entry was renewed, and whose record the tag table stored at the edge that
-the renewal reached it, so that the record stays live with the old
-generation. Its beat is not walked in any case, since stage 5 compares the
-generation too. The compare only keeps the beat off the next-address
-table's port, so a mutant without it shows only where that read takes the
-port from a waiting address and another slot's write in the next cycle
-drops it. No case of the bench lines these up yet.
+After release 1.2 (on main after 8aae26c) the bench adds two cases, run so
+far only by ``make eco2-bench`` (the design and bench checks), not by a
+full sign-off run. ``case_old_generation_record`` (``sgl``) drives ECO 1's
+generation compare: a read of a segment sampled three edges after the beat
+that moves its entry gets the old generation, and the tag table stores it
+live because its live flag lags by an edge. Its completion comes with two
+other commands' list pointers due at the next two edges, so only the
+compare keeps the beat off the next-address table and the waiting command
+walks its looping segment once. With the compare taken out of the RTL,
+``sgl`` fails (offset 0x1FFC where 0xFFC is due). The model's drop for
+``BAD_COMPLETION`` and ``OUT_OF_ORDER`` now frees the beat's entry and its
+segment's second page, as the RTL and this specification do, not every
+entry of the command; ``case_bad_completion_keeps_next_page`` (``errors``)
+fails with the old model.
+
+Differences between the model and the RTL still known, none exercised by a
+passing case: a read of the old command's next page sampled exactly at the
+fifth edge after the beat (gaps 2 to 4) is a list fetch in the RTL, and
+with an aliasing tag the RTL counts ``TAG_ALIAS`` where the model, which
+frees the old entries three edges earlier, predicts nothing; a
+``QUEUE_FULL`` drop of an SGL beat that holds a Segment descriptor (the RTL
+still moves the entry); a completion of the same entry right after a
+``QUEUE_FULL`` drop (the RTL walks it); and segment lengths of 1 to 15
+bytes (the model flags ``BAD_DESCRIPTOR``, the RTL only length 0).
 
 Slot 156's kept address. The mutant of R12's draw that held slot 156's
 kept address through a new command is still unobservable in release 1.2.
@@ -1650,8 +1663,9 @@ On the release 1.2 layout (R17):
 
 Open:
 
-* No bench case drives ECO 1's generation compare (ECO 2, The bench of
-  release 1.2).
+* The bench after release 1.2, with the generation-compare case, has run
+  only the design and bench checks (ECO 2, The bench of release 1.2).
+* Four model-against-RTL differences that no case exercises (ECO 2).
 * ``make signoff-1.0`` and ``make signoff-1.1`` have not run in that form.
 
 Known weaknesses:

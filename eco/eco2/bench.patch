@@ -1,6 +1,6 @@
 diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
---- a/tb/woodrush_psd_model_pkg.sv	2026-12-24 12:12:05.726242316 +0000
-+++ b/tb/woodrush_psd_model_pkg.sv	2026-12-24 12:12:05.730773733 +0000
+--- a/tb/woodrush_psd_model_pkg.sv	2026-12-24 10:28:31.510834999 +0000
++++ b/tb/woodrush_psd_model_pkg.sv	2026-12-24 14:50:29.145726569 +0000
 @@ -325,6 +325,7 @@
      int             slot_before = -1;
      int             slot_after = -1;
@@ -394,7 +394,19 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
        c = new();
        c.slot = next_slot;
        next_slot = (next_slot + 1) % 256;
-@@ -1198,6 +1399,37 @@
+@@ -1190,14 +1391,48 @@
+     endfunction
+ 
+     // COMPLETIONS
++    // A bad or out-of-order completion frees its entry and the second page of its segment,
++    // and leaves a next page that a chain pointer of the page took earlier.
+     function void drop(int e, int reason);
+       command_context c = entries[e].command;
+-      free_command(c);
++      free_partner(e);
++      free(e);
+       flag(reason, c);
+       cpl_ignore = 1;
        cpl_record.valid = 0;
      endfunction
  
@@ -432,7 +444,7 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
      function void walk_prp_element(int e, bit [63:0] address, bit [63:0] value,
                                     ref interval_insert inserts [$]);
        match_entry m = entries[e];
-@@ -1231,6 +1463,8 @@
+@@ -1231,6 +1466,8 @@
        bit chain_walked = m.chain_walked;
        int next;
        m.chain_walked = 0;
@@ -441,7 +453,7 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
        if (m.walked >= (m.end_byte - m.start_byte) / 8)
          free(e);
        if (!chain_walked || repeated_next(c, pointer))
-@@ -1265,10 +1499,13 @@
+@@ -1265,10 +1502,13 @@
          end
          4'h1: m.running_offset += length;
          4'h2, 4'h3: begin
@@ -459,7 +471,7 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
            return 0;
          end
          default: begin
-@@ -1336,6 +1573,7 @@
+@@ -1336,6 +1576,7 @@
          if (!cpl_ignore && !cpl_record.sq) begin
            int size = entries[e].sgl ? 16 : 8;
            bit [63:0] end_byte = cpl_first_byte + 64'(4 * cpl.dwords);
@@ -467,7 +479,7 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
            if (cpl.status != 0 || cpl.poisoned || !cpl.data ||
                cpl_first_byte[6:0] != cpl.lower_address ||
                cpl_first_byte % size != 0 || end_byte % size != 0)
-@@ -1368,6 +1606,7 @@
+@@ -1368,6 +1609,7 @@
            command_context c = entries[e].command;
            bit [63:0] beat_address = cpl_first_byte + 64'(64 * cpl_beat);
            int valid_bytes = 4 * cpl.dwords - 64 * cpl_beat;
@@ -475,7 +487,7 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
            if (!entries[e].sgl) begin
              for (int k = 0; k < 8; k++) begin
                bit [63:0] address = beat_address + 64'(8 * k);
-@@ -1375,10 +1614,9 @@
+@@ -1375,10 +1617,9 @@
                    address < entries[e].last_address())
                  walk_prp_element(e, address, payload[64*k +: 64], inserts);
              end
@@ -489,7 +501,7 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
                prp_entry_done(e);
            end else begin
              bit going = 1;
-@@ -1388,6 +1626,7 @@
+@@ -1388,6 +1629,7 @@
                    address < entries[e].last_address())
                  going = walk_sgl_descriptor(e, address, payload[128*k +: 128], inserts);
              end
@@ -497,7 +509,7 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
              if (!push_beat(inserts)) begin
                free_command(c);
                flag(QUEUE_FULL, c);
-@@ -1398,6 +1637,7 @@
+@@ -1398,6 +1640,7 @@
            end
          end
        end
@@ -506,8 +518,8 @@ diff -ru a/tb/woodrush_psd_model_pkg.sv b/tb/woodrush_psd_model_pkg.sv
        if (last)
          cpl_active = 0;
 diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
---- a/tb/woodrush_psd_tb.sv	2026-12-24 12:12:05.726982794 +0000
-+++ b/tb/woodrush_psd_tb.sv	2026-12-24 13:08:02.627478187 +0000
+--- a/tb/woodrush_psd_tb.sv	2026-12-24 10:28:31.511531295 +0000
++++ b/tb/woodrush_psd_tb.sv	2026-12-24 14:50:29.147343231 +0000
 @@ -1108,6 +1108,83 @@
      check_state("chain array full");
    endtask
@@ -592,7 +604,109 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    // model_prp_element_reread
    task automatic case_element_reread(bit [63:0] base);
      core_script s;
-@@ -1566,10 +1643,10 @@
+@@ -1287,6 +1364,35 @@
+     check_state(where);
+   endtask
+ 
++  // A chain pointer's beat takes the next page's entry, then a read of the page's first element
++  // completes with an error. The drop frees the page's entry only, so the next page is still
++  // a list fetch of the command.
++  task automatic case_bad_completion_keeps_next_page(bit [63:0] base);
++    core_script s;
++    bit [63:0] list = base + 64'h5000_0FF0;
++    bit [63:0] next_list = base + 64'h5000_1000;
++    bit [9:0] bad = fresh_tag();
++    int t;
++    host.write64(list, base + 64'h6000_0000);
++    host.write64(list + 8, next_list);
++    host.write64(next_list, base + 64'h7000_0000);
++    host.write64(next_list + 8, base + 64'h7100_0000);
++    s = new();
++    t = tagged_fetch(s, 4, sq_entry(0, prp_command(8'h02, 16'h0E30, 2, base + 64'h4000_0000, list, 3)),
++                     64, fresh_tag(), 20) + 20;
++    t = tagged_fetch(s, t, list + 8, 8, fresh_tag(), 20) + 20;
++    read_at(s, t, list, 8, bad);
++    t = s.completion(t + 20, completion(bad, list, 8, 8, 3'b001, 0, 0)) + 20;
++    t = tagged_fetch(s, t, next_list, 16, fresh_tag(), 20) + 40;
++    probe_expect(s, t, base + 64'h6000_0000, miss());
++    probe_expect(s, t + 1, base + 64'h7000_0040, hit(16'h0E30, 0, 64'h2040));
++    probe_expect(s, t + 2, base + 64'h7100_0FFC, hit(16'h0E30, 0, 64'h3FFC), 1);
++    run(s);
++    reg_expect(REG_STATUS, 32'h3F, 32'h0, "bad completion keeps the next page: STATUS");
++    expect_flags("bad completion keeps the next page", '{BAD_COMPLETION}, '{16'h0E30});
++    check_state("bad completion keeps the next page");
++  endtask
++
+   // model_generation_stale_fetch
+   task automatic case_generation_stale_fetch(bit [63:0] base);
+     core_script s;
+@@ -1375,6 +1481,65 @@
+     check_state("stale table read, end");
+   endtask
+ 
++  // A list read sampled three edges after the beat whose Segment descriptor moves its entry
++  // reads the entry's old generation, and the tag table stores the record live, because the
++  // live flag follows the move one edge late. Its completion then finds the entry valid with a
++  // new generation while one command's list pointer waits in the next-address write buffer
++  // and another's arrives an edge later. Only the generation compare keeps the beat off the
++  // table port, so the waiting command keeps its address, finds its looping Last Segment
++  // repeated and walks its segment once.
++  task automatic case_old_generation_record(bit [63:0] base);
++    core_script s;
++    bit [63:0] segment = base + 64'h5000_0100;
++    bit [63:0] next_segment = base + 64'h5100_0100;
++    bit [63:0] loop = base + 64'h5200_0100;
++    bit [63:0] z_list = base + 64'h5300_0000;
++    bit [511:0] cmds [$];
++    bit [9:0] moving_tag = fresh_tag();
++    bit [9:0] old_tag = fresh_tag();
++    int t;
++    int b;
++    int c;
++    host.write_descriptor(segment, descriptor(base + 64'h6000_0000, 32'h1000, 4'h0));
++    host.write_descriptor(segment + 16, descriptor(next_segment, 16, 4'h3));
++    host.write_descriptor(next_segment, descriptor(base + 64'h6100_0000, 32'h1000, 4'h0));
++    host.write_descriptor(loop, descriptor(base + 64'h6200_0000, 32'h1000, 4'h0));
++    host.write_descriptor(loop + 16, descriptor(loop, 32, 4'h3));
++    host.write64(z_list, base + 64'h6300_0000);
++    host.write64(z_list + 8, base + 64'h6400_0000);
++
++    s = new();
++    t = tagged_fetch(s, 4, sq_entry(0, sgl_command(8'h02, 16'h0E20, 2, descriptor(segment, 32, 4'h2), 1)),
++                     64, fresh_tag(), 20) + 20;
++
++    // the segment's beat at b moves the entry at b + 6, and the read at b + 3 sees it unmoved
++    read_at(s, t, segment, 32, moving_tag);
++    b = s.completion(t + 20, completion(moving_tag, segment, 32, 32)) - 1;
++    read_at(s, b + 3, segment, 32, old_tag);
++
++    // list pointers written at c + 3 and c + 4, the old record's beat at c
++    c = b + 12;
++    cmds = '{sgl_command(8'h02, 16'h0E21, 2, descriptor(loop, 32, 4'h3), 1),
++             prp_command(8'h02, 16'h0E22, 2, base + 64'h4100_0000, z_list, 2)};
++    void'(submit(s, c - 23, 2, cmds));
++    void'(s.completion(c, completion(old_tag, segment, 32, 32)));
++
++    // the loop is walked once, and a second read of it walks nothing
++    t = tagged_fetch(s, c + 40, loop, 32, fresh_tag(), 20) + 20;
++    t = tagged_fetch(s, t, z_list, 16, fresh_tag(), 20) + 20;
++    t = tagged_fetch(s, t, loop, 32, fresh_tag(), 20) + 20;
++    t = tagged_fetch(s, t, next_segment, 16, fresh_tag(), 20) + 40;
++    probe_expect(s, t, base + 64'h6200_0FFC, hit(16'h0E21, 2, 64'hFFC), 1);
++    probe_expect(s, t + 1, base + 64'h6000_0000, hit(16'h0E20, 0, 0));
++    probe_expect(s, t + 2, base + 64'h6100_0000, hit(16'h0E20, 0, 64'h1000));
++    probe_expect(s, t + 3, base + 64'h6300_0000, hit(16'h0E22, 2, 64'h1000));
++    probe_expect(s, t + 4, base + 64'h6400_0FFC, hit(16'h0E22, 2, 64'h2FFC), 1);
++    run(s);
++    reg_expect(REG_STATUS, 32'h3F, 32'h0, "old generation record: STATUS");
++    expect_no_flags("old generation record");
++    check_state("old generation record");
++  endtask
++
+   // The stale beat above, once for every slot. In each round sixteen old commands keep a list
+   // read outstanding while the slots come round, and each read then completes between the list
+   // pointers of two new commands. A round moves the slots on by 304, so sixteen rounds give the
+@@ -1566,10 +1731,10 @@
      check_state("kept address in every slot");
    endtask
  
@@ -607,7 +721,7 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    task automatic case_slot_taken_behind_list_beat(bit [63:0] base, int gap);
      core_script s;
      bit [511:0] cmds [$];
-@@ -1610,8 +1687,13 @@
+@@ -1610,8 +1775,13 @@
      q = t + 30;
      void'(s.completion(q - gap, completion(list_tag, list, 16, 16)));
      void'(s.completion(q, completion(new_tag, new_entry, 64, 64)));
@@ -623,7 +737,7 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
      probe_expect(s, t + 1, base + 64'h7000_0000, miss());
      probe_expect(s, t + 2, base + 64'h7100_0000, miss());
      probe_expect(s, t + 3, base + 64'h4900_0000, hit(16'h0E01, 3, 0));
-@@ -1621,6 +1703,67 @@
+@@ -1621,6 +1791,67 @@
      check_state(where);
    endtask
  
@@ -691,7 +805,15 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    // Eight one-beat completions of an earlier list read keep the tag table's port busy, so the
    // write buffer cannot drain. Four list fetches fill it and the fifth is refused.
    task automatic case_buffer_full(bit [63:0] base);
-@@ -1926,13 +2069,18 @@
+@@ -1834,6 +2065,7 @@
+     case_stale_beat_every_slot(64'hC_0000_0000);
+     case_newest_hit_flops(64'h0);
+     case_segment_loop(64'h1_0000_0000);
++    case_old_generation_record(64'h2_0000_0000);
+ 
+     // data block in the command, a segment chain with a bit bucket
+     s = new();
+@@ -1926,13 +2158,18 @@
    endtask
  
    // SLOT RACE
@@ -715,7 +837,7 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    endtask
  
    // LIMITS
-@@ -1944,7 +2092,12 @@
+@@ -1944,7 +2181,12 @@
      bit [9:0] burst_tags [$];
      configure();
  
@@ -729,7 +851,7 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
      case_kept_address_every_slot(64'h8_0000_0000);
  
      // several lists in one page, then two overlapping lists
-@@ -2108,6 +2261,7 @@
+@@ -2108,6 +2350,7 @@
      case_stale_entry_reused_page(64'h4_0000_0000, 10'h00A);
      case_buffer_full(64'h6_0000_0000);
      case_chain_array_full(64'h5_0000_0000);
@@ -737,3 +859,11 @@ diff -ru a/tb/woodrush_psd_tb.sv b/tb/woodrush_psd_tb.sv
    endtask
  
    // ERRORS
+@@ -2119,6 +2362,7 @@
+ 
+     // model case
+     case_generation_stale_fetch(64'h0);
++    case_bad_completion_keeps_next_page(64'h1_0000_0000);
+ 
+     // SQ fetches answered with an error status or poisoned data
+     s = new();

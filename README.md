@@ -106,11 +106,16 @@ count them twice. Our own 60 ps target is judged the same way.
 
 ## Open
 
-- No bench case yet drives ECO 1's generation compare. Its stale beat must
-  meet its entry valid again with a new generation in a one-edge window,
-  and the compare then only keeps the beat off the table port
-  (*Woodrush-PSD specification*, ECO 2). The equiv and rtl checks prove the
-  netlist equal to the RTL that holds it.
+- After release 1.2, main's bench adds `case_old_generation_record`,
+  which drives ECO 1's generation compare (`sgl` fails with the compare
+  taken out), and a model fix for `BAD_COMPLETION` and `OUT_OF_ORDER`
+  drops with its case. `make eco2-bench` (design and bench checks) passes
+  with it, and it fails on 1.1's RTL; no full sign-off run has used it yet.
+- Four differences between the model and the RTL that no case exercises
+  (*Woodrush-PSD specification*, ECO 2): a read of the old next page at
+  exactly the fifth edge with an aliasing tag (the RTL counts `TAG_ALIAS`),
+  an SGL `QUEUE_FULL` drop of a Segment descriptor's beat, a completion
+  right after a `QUEUE_FULL` drop, and segment lengths of 1 to 15 bytes.
 - `make signoff-1.0` and `make signoff-1.1` were not run in this form. R16
   ran release 1.0's configuration by the same command line on the working
   build; release 1.1's last full run is R15.
