@@ -25,6 +25,8 @@ module entry_extractor
   output flag_t                      reuse_flag,
   output logic                       command_pulse,
   output logic                       untracked_pulse,
+  output logic [1:0]                 taken_valid,       // a slot taken one and two edges ago
+  output logic [1:0][7:0]            taken_slot,
 
   // FIRST INSERTS AND LIST POINTERS, STAGE 5
   output logic                       push_valid,
@@ -132,6 +134,9 @@ module entry_extractor
     queue4  <= sq_queue;
     queue5  <= queue4;
   end
+
+  assign taken_valid = {tracked5, tracked4};
+  assign taken_slot  = {slot5, slot4};
 
   // ENTRY FIELDS
   logic [15:0]  command_id;

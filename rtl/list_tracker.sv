@@ -73,6 +73,7 @@ module list_tracker
   logic [ENTRIES-1:0]         release_mask;
   logic [ENTRIES-1:0]         reuse_free_mask;
   logic [ENTRIES-1:0]         drop_free_mask;
+  logic [ENTRIES-1:0]         late_free_mask;
   match_entry_t [ENTRIES-1:0] entries;
   logic [ENTRIES-1:0]         advance_mask;
 
@@ -103,6 +104,7 @@ module list_tracker
     .update_offset       (update_offset),
     .update_walked       (update_walked),
     .free_mask           (free_mask),
+    .late_free_mask      (late_free_mask),
     .entries             (entries),
     .advance_mask        (advance_mask),
     .used                (match_entries_used)
@@ -140,6 +142,7 @@ module list_tracker
   logic        lost_stale;
   logic        alias_pulse;
   logic        buffer_full_pulse;
+  logic [ENTRIES-1:0] advanced;
 
   tag_table u_tag_table (
     .clock             (clock),
@@ -150,6 +153,7 @@ module list_tracker
     .read_tracked      (read_tracked),
     .read_record       (read_record),
     .advance_mask      (advance_mask),
+    .advanced          (advanced),
     .lookup_valid      (tag_lookup_valid),
     .lookup_tag        (tag_lookup_tag),
     .lookup_last       (tag_lookup_last),
@@ -251,6 +255,8 @@ module list_tracker
   flag_t        reuse_flag;
   logic         new_command;
   logic         untracked_pulse;
+  logic [1:0]       taken_valid;
+  logic [1:0][7:0]  taken_slot;
 
   entry_extractor #(
     .ENTRIES (ENTRIES)
@@ -270,6 +276,8 @@ module list_tracker
     .reuse_flag      (reuse_flag),
     .command_pulse   (new_command),
     .untracked_pulse (untracked_pulse),
+    .taken_valid     (taken_valid),
+    .taken_slot      (taken_slot),
     .push_valid      (extract_push_valid),
     .push_beat       (extract_push_beat),
     .alloc_valid     (extract_alloc_valid),
@@ -444,6 +452,25 @@ module list_tracker
     stored_data <= write_here ? address_write_data : waiting_data;
     next_stored <= write_late ? address_write_data : stored_read ? table_data : stored_data;
   end
+
+  // LATE FREES
+  // Entries taken, or given a new span, at the last edge are freed at this
+  // one in two cases. A walked Segment descriptor moved its own entry onto
+  // the next segment, and the segment's second page found no free entry: a
+  // segment is tracked whole or not at all, and the refusal is the only
+  // ARRAY_FULL of that edge. Or a new command took the slot of those entries
+  // one or two edges before: an old command's chain pointer or Segment
+  // descriptor was walked ahead of that free, and its stage-6 result took
+  // them at the free's own edge or one later. A new command's own entries
+  // come three edges after it takes its slot. Every entry taken at an edge
+  // comes with an address write at that edge, so the write buffer holds
+  // their slot.
+  logic late_free;
+
+  assign late_free      = event_pulse[REASON_ARRAY_FULL]
+                        | (taken_valid[0] & (waiting_slot == taken_slot[0]))
+                        | (taken_valid[1] & (waiting_slot == taken_slot[1]));
+  assign late_free_mask = advanced & {ENTRIES{late_free}};
 
   // REFUSED LIST FETCHES
   // The tag table reports an alias or a full write buffer one edge after the

@@ -36,6 +36,7 @@ module match_array
   input  logic [9:0]                 update_walked,
 
   input  logic [ENTRIES-1:0]         free_mask,
+  input  logic [ENTRIES-1:0]         late_free_mask, // taken at the last edge and freed now
 
   // STATE
   output match_entry_t [ENTRIES-1:0] entries,
@@ -238,7 +239,11 @@ module match_array
         valid      <= 1'b0;
         generation <= '0;
       end else begin
-        if (alloc_here) begin
+        // An entry is never taken at the edge after it was taken, so the
+        // late free comes first.
+        if (late_free_mask[i]) begin
+          valid <= 1'b0;
+        end else if (alloc_here) begin
           valid <= 1'b1;
         end else if (free_mask[i]) begin
           valid <= 1'b0;

@@ -14,6 +14,7 @@ module tag_table
 
   // MATCH ENTRIES WHOSE GENERATION CHANGES AT THIS EDGE
   input  logic [MATCH_ENTRIES-1:0] advance_mask,
+  output logic [MATCH_ENTRIES-1:0] advanced,      // changed at the last edge
 
   // COMPLETION SIDE, AT THE PORT REGISTER
   input  logic        lookup_valid,
@@ -193,6 +194,8 @@ module tag_table
   logic                          read_list;
 
   assign read_list = (read_record.kind == FETCH_PRP) | (read_record.kind == FETCH_SGL);
+
+  assign advanced = advance_late;
 
   always_ff @(posedge clock) begin
     if (reset) begin
