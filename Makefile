@@ -31,14 +31,11 @@ model:
 	$(MAKE) -C model
 
 # FULL PASS
-# Every level from a clean checkout to GDS for release 1.0, ECO 1 on its
-# routed database and ECO 2 on ECO 1's, with the hand-off views of each;
-# then the sign-off run of release 1.2's configuration beside the project's
-# own checks on its layout and on the bad inputs, and the own checks that
-# need the sign-off parasitics. A failing check does not stop the later
-# ones; the target fails at the end if any failed. One sign-off run at a
-# time: at nine checks side by side one took 31.7 GiB of the machine's 47
-# (R16), and the whole target peaked at 36.8 GiB (R17).
+# Release 2.0 from a clean checkout to GDS with its hand-off views, then its
+# sign-off run beside the project's own checks on its layout and on the bad
+# inputs, and the own checks that need the sign-off parasitics. A failing
+# check does not stop the later ones; the target fails at the end if any
+# failed. One sign-off run at a time.
 FINAL_RESULTS = $(LAYOUT_RESULTS)
 # SIGNOFF_FLAGS goes to the sign-off run, such as --record, which renews its
 # rows of runs/signoff.csv, then committed.
@@ -47,24 +44,10 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 9
 signoff: place
 	$(MAKE) layout-cts layout-route layout-final layout-gds layout-picture-final handoff
-	$(MAKE) eco1-source eco1-synth
-	$(MAKE) eco1-layout eco1-picture eco1-handoff
-	$(MAKE) eco2-source eco2-synth
-	$(MAKE) eco2-layout eco2-picture eco2-handoff
-	$(MAKE) signoff-run SIGNOFF_RUN_CONFIG=$(ECO2_SIGNOFF_CONFIG) SIGNOFF_RUN_NAME=woodrush_psd_eco2 \
-	  OWN_RESULTS=$(ECO2_RESULTS) CHECKS_DIR=build/eco2/checks
-
-# Release 1.0's and release 1.1's configurations, each alone on a build that
-# make signoff has made
-.PHONY: signoff-1.0 signoff-1.1 signoff-run
-signoff-1.0:
 	$(MAKE) signoff-run SIGNOFF_RUN_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RUN_NAME=woodrush_psd \
 	  OWN_RESULTS=$(FINAL_RESULTS) CHECKS_DIR=build/checks
 
-signoff-1.1:
-	$(MAKE) signoff-run SIGNOFF_RUN_CONFIG=$(ECO1_SIGNOFF_CONFIG) SIGNOFF_RUN_NAME=woodrush_psd_eco1 \
-	  OWN_RESULTS=$(ECO1_RESULTS) CHECKS_DIR=build/eco1/checks
-
+.PHONY: signoff-run
 signoff-run:
 	status=0; \
 	mkdir -p build/signoff; \
@@ -78,6 +61,40 @@ signoff-run:
 	  OWN_SIGNOFF=build/signoff/$(SIGNOFF_RUN_NAME) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make $(SIGNOFF_RUN_NAME): at least one check failed (see above)"; fi; \
 	exit $$status
+
+# EARLIER RELEASES
+# Each release rebuilds from its own commit, in a clone of this repository
+# under build/releases, by the layout steps of that commit's Makefile. The
+# MD5 sums of its final DEF, netlist and parasitics must equal the ones in
+# runs/releases.md5. For example: make release-build RELEASE=1.2
+RELEASE ?= 1.2
+RELEASE_DIR = build/releases/$(RELEASE)
+RELEASE_COMMIT_1.0 = 89f39cc4ecfc5b00d5da70a734dc923617baecd0
+RELEASE_COMMIT_1.1 = 8215a273ae23e0050162d743fd42daf32f46caf0
+RELEASE_COMMIT_1.2 = 8aae26cf3cbe9fb16d101cdfd64a00775f9e60fb
+RELEASE_STEPS_1.0 = place "layout-cts layout-route layout-final layout-gds"
+RELEASE_STEPS_1.1 = $(RELEASE_STEPS_1.0) "eco1-source eco1-synth" eco1-layout
+RELEASE_STEPS_1.2 = $(RELEASE_STEPS_1.1) "eco2-source eco2-synth" eco2-layout
+RELEASE_RESULTS_1.0 = build/pnr/results/asap7/woodrush_psd/base
+RELEASE_RESULTS_1.1 = build/eco1/pnr/results/asap7/woodrush_psd/eco1
+RELEASE_RESULTS_1.2 = build/eco2/pnr/results/asap7/woodrush_psd/eco2
+
+.PHONY: release-build
+release-build:
+	test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release-build: no release $(RELEASE)"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(dir $(RELEASE_DIR))
+	git clone -q --no-checkout --no-hardlinks $(CURDIR) $(RELEASE_DIR)
+	git -C $(RELEASE_DIR) checkout -q $(RELEASE_COMMIT_$(RELEASE))
+	for step in $(RELEASE_STEPS_$(RELEASE)); do \
+	  $(MAKE) -C $(RELEASE_DIR) $$step >> $(RELEASE_DIR)/build.log 2>&1 \
+	    || { tail -20 $(RELEASE_DIR)/build.log; echo "release-build: $(RELEASE) failed at $$step"; exit 1; }; \
+	done
+	cd $(RELEASE_DIR)/$(RELEASE_RESULTS_$(RELEASE)) && md5sum 6_final.def 6_final.v 6_final.spef \
+	  | sed 's#  #  $(RELEASE)/#' > $(CURDIR)/$(RELEASE_DIR).md5
+	cat $(RELEASE_DIR).md5
+	grep -F ' $(RELEASE)/' runs/releases.md5 | diff - $(RELEASE_DIR).md5 \
+	  && echo "release-build: release $(RELEASE) rebuilt with the recorded MD5 sums"
 
 # OWN CHECKS ON A LAYOUT
 # Before sign-off on the final DEF, database and netlist in OWN_RESULTS, and
@@ -100,82 +117,6 @@ layout-post-checks:
 	$(MAKE) macro-hold MACRO_HOLD_ODB=$(OWN_RESULTS)/6_final.odb MACRO_HOLD_SPEF_DIR=$(OWN_SIGNOFF)/parasitics || status=1; \
 	exit $$status
 
-# ECO 1
-# The patches of ECO 1 applied to a copy of the RTL and the bench, with a
-# design description that points at the copy
-ECO1_SOURCE = build/eco1/src
-ECO1_SIGNOFF_CONFIG := signoff/woodrush_psd_eco1.toml
-
-.PHONY: eco1-source eco1-bench eco1-bench-unpatched
-eco1-source:
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl tb $(ECO1_SOURCE)/
-	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < eco/eco1/rtl.patch
-	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < eco/eco1/bench.patch
-	sed -e 's#"rtl/#"$(ECO1_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO1_SOURCE)/tb/#' design.json > $(ECO1_SOURCE)/design.json
-
-eco1-bench: eco1-source
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco1_function
-
-# The patched bench must fail on the unpatched RTL, in its sgl run.
-ECO1_UNPATCHED = build/eco1/unpatched
-eco1-bench-unpatched:
-	rm -rf $(ECO1_UNPATCHED)
-	mkdir -p $(ECO1_UNPATCHED)
-	cp -r rtl tb $(ECO1_UNPATCHED)/
-	patch -d $(ECO1_UNPATCHED) -p1 --no-backup-if-mismatch < eco/eco1/bench.patch
-	if RUNS="+test=sgl" $(ECO1_UNPATCHED)/tb/run.sh > $(ECO1_UNPATCHED)/run.log 2>&1; then \
-	  cat $(ECO1_UNPATCHED)/run.log; echo "eco1-bench-unpatched: the patched bench passed on the unpatched RTL"; exit 1; \
-	fi
-	grep -m 3 'BENCH FAIL' $(ECO1_UNPATCHED)/build/bench/verilator/test=sgl.log
-	echo "eco1-bench-unpatched: the patched bench fails on the unpatched RTL, as it must"
-
-# The listed misses of the patched bench: runs that fail on the RTL of both
-# releases, kept out of the passing set and out of CI. The target prints
-# their verdicts and failures, and itself fails if a listed miss passes.
-ECO1_KNOWN_MISSES = +test=slot_race
-.PHONY: eco1-known-misses
-eco1-known-misses: eco1-source
-	if RUNS="$(ECO1_KNOWN_MISSES)" $(ECO1_SOURCE)/tb/run.sh; then \
-	  echo "eco1-known-misses: a listed miss passed; take it off the list"; exit 1; \
-	fi
-	grep -h 'BENCH FAIL' $(ECO1_SOURCE)/build/bench/verilator/test=slot_race.log
-	echo "eco1-known-misses: slot_race fails, as listed"
-
-# ECO 2
-# The patches of ECO 2 applied on top of ECO 1's patched copy. The slot race
-# cases close the limits run, since the sign-off set allows twelve runs.
-ECO2_SOURCE = build/eco2/src
-ECO2_SIGNOFF_CONFIG := signoff/woodrush_psd_eco2.toml
-
-.PHONY: eco2-source eco2-bench eco2-bench-unpatched
-eco2-source: eco1-source
-	rm -rf $(ECO2_SOURCE)
-	mkdir -p $(ECO2_SOURCE)
-	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO2_SOURCE)/
-	patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < eco/eco2/rtl.patch
-	patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < eco/eco2/bench.patch
-	sed -e 's#"rtl/#"$(ECO2_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO2_SOURCE)/tb/#' design.json > $(ECO2_SOURCE)/design.json
-
-eco2-bench: eco2-source
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco2_function
-
-# The bench of release 1.2 must fail on release 1.1's RTL, in its slot_race
-# run.
-ECO2_UNPATCHED = build/eco2/unpatched
-eco2-bench-unpatched: eco1-source
-	rm -rf $(ECO2_UNPATCHED)
-	mkdir -p $(ECO2_UNPATCHED)
-	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO2_UNPATCHED)/
-	patch -d $(ECO2_UNPATCHED) -p1 --no-backup-if-mismatch < eco/eco2/bench.patch
-	if RUNS="+test=slot_race" $(ECO2_UNPATCHED)/tb/run.sh > $(ECO2_UNPATCHED)/run.log 2>&1; then \
-	  cat $(ECO2_UNPATCHED)/run.log; echo "eco2-bench-unpatched: the bench of 1.2 passed on the RTL of 1.1"; exit 1; \
-	fi
-	grep -m 5 'BENCH FAIL' $(ECO2_UNPATCHED)/build/bench/verilator/test=slot_race.log
-	echo "eco2-bench-unpatched: the bench of 1.2 fails on the RTL of 1.1, as it must"
-
 # CONTINUOUS INTEGRATION
-ci: bench-signoff eco1-bench eco1-bench-unpatched eco2-bench eco2-bench-unpatched place layout-check \
-  equivalence-placed early
-	@echo "9 passed, 0 failed"
+ci: bench-signoff place layout-check equivalence-placed early
+	@echo "5 passed, 0 failed"
