@@ -1188,6 +1188,259 @@ Summary.
      - 1,000 flops
      - 909 or 910 flops (35 core chains), 186 (ring chain), P7
 
+Power and clock gating
+----------------------
+
+The sign-off power check runs the workload test on the final netlist with its
+parasitics at TT and writes the power of every instance. Release 1.2 read
+72.29 mW (R18): 42.75 mW of macros (19.75 mW from their Liberty views and the
+23 mW that the specification adds for the arrays) and 29.54 mW of cells and
+clock. The breakdown below comes from R18's instance power, split by
+``scripts/power_breakdown.py``. It gives logic to the unit of the registers
+that its output reaches and each clock buffer to the units of the sinks below
+it.
+
+.. list-table:: Release 1.2, cells and clock by unit and kind (mW, R18)
+   :header-rows: 1
+   :widths: 28 12 12 14 12 12
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Clock buffers
+     - Logic
+     - Total
+   * - chain walker
+     - 4.04
+     - 0
+     - 1.85
+     - 0.01
+     - 5.90
+   * - insert queue
+     - 1.51
+     - 0.76
+     - 2.73
+     - 0.12
+     - 5.11
+   * - interval table
+     - 3.48
+     - 0
+     - 1.73
+     - 0.19
+     - 5.40
+   * - register bank
+     - 3.26
+     - 0
+     - 1.39
+     - 0.02
+     - 4.68
+   * - list tracker, own registers
+     - 1.55
+     - 0
+     - 0.86
+     - 0.02
+     - 2.43
+   * - tag table
+     - 0.97
+     - 0.09
+     - 0.75
+     - 0.07
+     - 1.88
+   * - match array
+     - 0.53
+     - 0.15
+     - 0.82
+     - 0.10
+     - 1.60
+   * - record egress
+     - 0.75
+     - 0
+     - 0.35
+     - 0.02
+     - 1.13
+   * - others
+     - 0.78
+     - 0
+     - 0.43
+     - 0.21
+     - 1.42
+   * - total
+     - 16.86
+     - 1.00
+     - 10.92
+     - 0.75
+     - 29.54
+
+Of 33,329 flops, 19,921 sit behind the 1,362 clock gates of the insert queue,
+the match array and the tag table. A gated flop costs 0.004 uW, since its gate
+opens in well under 0.1% of the cycles, while a flop on the free-running tree
+costs 1.26 uW whatever its data does. The 13,408 ungated flops take 16.8 mW of
+the 16.86. Clock buffers follow the number of sinks on the free-running
+tree, about 0.55 uW for each ungated flop below them.
+
+Plan. Target: ``power_mw`` at most 64.0 mW, a goal of the configuration.
+The macros keep their 42.75 mW, so cells and clock must come down from 29.54
+to 21.25 mW, a saving of 8.3 mW.
+
+* Every bank that is loaded in few cycles gets clock gates in the RTL, one
+  ICGx2 for each slice of at most 16 flops (``gated_bank``), with
+  ``scan_enable`` on the gate's test enable so that shift clocks every flop.
+  We gate in the RTL and do not let synthesis infer gates. The pipeline
+  registers have no enable to infer from, since they load every cycle and
+  only their readers look at the valid bit. Synthesis keeps the registers
+  by name, and inferred gates would come with tied test enables. Gates of 16
+  flops also serve as the tree's leaf drivers, as the 1,362 gates of release
+  1.2 do, so the tree keeps the shape that met the skew target.
+* An enable is the load condition or a superset of it. Where a register now
+  holds its value instead of loading a don't-care, every reader of it was
+  checked to qualify it with the same valid bit. Registers with a synchronous
+  reset take ``reset`` into their enable.
+* Enables are register outputs or one to three gates from them, with two
+  exceptions noted below. A gate clocks its flops through its own delay
+  only, because it drives them directly, and its enable must settle a setup
+  time before the gate's clock pin, which the tree reaches 10 to 20 ps
+  before the flops. The worst path of release 1.2 had +61.2 ps (R17), and
+  the enables are far from it.
+
+.. list-table:: Ungated banks of release 1.2 and their gating
+   :header-rows: 1
+   :widths: 22 8 8 26 18 10
+
+   * - Bank
+     - Flops
+     - mW
+     - Load condition and enable
+     - Activity (workload)
+     - Saving (mW)
+   * - chain walker payload pipeline (``port_payload``, ``payload2`` to
+       ``extract_payload``, stage 5 lanes and entry copy)
+     - 2,760
+     - 3.48
+     - a completion beat in the stage before: ``cpl_valid`` (input pin,
+       arrives at 40% of the period), then ``port_valid`` and the beat valid
+       flags of stages 2 to 4
+     - completions in 0.7% of cycles
+     - 3.4
+   * - interval table ``entry_valid``
+     - 1,024
+     - 1.25
+     - a way write: ``reset`` or any ``write_valid``
+     - inserts, Q toggles 0.00004 a cycle
+     - 1.2
+   * - interval table ``next_way``, write registers
+     - 1,056
+     - 1.24
+     - an insert candidate offered: any candidate valid bit while no lookup
+       is in the port register (the acceptance itself comes too late for a
+       gate)
+     - inserts, about 1%
+     - 1.2
+   * - interval table lookup stages 1 to 3 and result
+     - 720
+     - 0.94
+     - the valid bit of the stage before
+     - lookups, about 40%
+     - 0.5
+   * - register bank settings (SQ ranges, namespaces, control)
+     - 1,805
+     - 2.29
+     - a mailbox write from the ring, or ``reset``
+     - none in the workload
+     - 2.3
+   * - register bank flag log, event and wide counts
+     - 691
+     - 0.87
+     - a log push, or the counter's pulse, or ``reset``
+     - record count up to 40%, the rest rare
+     - 0.8
+   * - list tracker own registers (push beat, write buffer, next-address
+       copies, kept addresses, flags)
+     - 1,100
+     - 1.38
+     - a push, a table write or a read in flight
+     - under 1%
+     - 1.3
+   * - insert queue window and block registers
+     - 874
+     - 1.09
+     - a new beat in expansion
+     - under 1%
+     - 1.0
+   * - tag table live and valid flags, buffer record
+     - 620
+     - 0.78
+     - a tag allocation, free or buffered record
+     - under 0.1%
+     - 0.7
+   * - record egress side pipe and record data
+     - 556
+     - 0.75
+     - the valid bit of the stage before
+     - records, about 40%
+     - 0.3
+
+The banks add about 700 clock gates at 0.7 uW each, 0.5 mW. Together the flops
+save about 12.2 mW net. The free-running tree then drives about 700 gates
+where it drove about 11,000 flops, and we count 40% of the 6 mW of clock
+buffers of these units as saved, 2.4 mW. The plan's total is 14.6 mW, which
+brings cells and clock to about 15 mW and ``power_mw`` to about 58 mW, so
+gating alone reaches the target with 6 mW to spare. Had it not, the next lever
+would have been the tree itself: its SLVT BUFx12f and BUFx16f leaves driven at
+a 40 ps slew aim, and its wire on M5 and above.
+
+Banks left free: the request ingress (0.31 mW) and the queue filter (0.22 mW)
+load on most requests, the synchronizers and the mailbox registers are named
+by the crossing checks, and the clock mux has its own gates.
+
+Spare cells
+-----------
+
+Metal-only ECOs draw on 45 spare groups of 24 cells, 1,080 cells or 1% of the
+netlist, placed after the first global placement (``flow/spare_cells.tcl``).
+The groups stand at the points of a 7 x 9 grid over the core, 28 um apart
+across and 28 um up, less the points that fall on a macro or within 4 um of
+one. Each group holds what ECO 1 and ECO 2 were built from, in LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cells
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - any small gate
+   * - NAND3x1, NOR3x1, AND2x2, OR2x2, AND4x1, OR4x1
+     - 1 each
+     - wide terms and decodes
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compares
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1, OA21x2
+     - 1 each
+     - complex gates, muxes
+   * - INVx2, BUFx2
+     - 2, 1
+     - polarity and repeaters
+   * - SDFHx1
+     - 1
+     - a new register
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - a constant for the change, and the group's own tie
+
+Every input of a group is tied to its TIELO cell, and every output stays open.
+Cells are named ``spare_r<row>c<column>_<cell>_<index>``, so a later ECO's
+frozen check lists them as ``spare_*``. The spare flop's clock, data, scan-in
+and scan-enable pins are tied low. It is on no chain and no clock tree, since
+an ECO that takes it connects its clock to the nearest leaf buffer and its scan
+pins where the change needs them, and a flop on the tree would cost clock power
+and skew for nothing. The gates and the tie nets carry dont_touch, so repair
+leaves them. The flop does not, because the tree builder stops on a flop under
+dont_touch. The spare cells add about 0.3% of the core to the utilization and
+a leakage of a few uW, and none is SLVT.
+
 Verification
 ------------
 
