@@ -42,7 +42,13 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_done.tcl
+export FLOW_DIR_HOOKS = $(FLOW_ROOT)
+
+# SPARE CELLS
+# Groups on a 7 x 9 grid over the core, less the points on macros
+export SPARE_COLUMNS = 7
+export SPARE_ROWS = 9
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/layer_rc.tcl

@@ -38,8 +38,11 @@ vdd = "\n".join(line for line in text[start:end].split("\n") if " M9 " not in li
 cut = text[start:end].count("\n") - vdd.count("\n")
 text = text[:start] + vdd + text[end:]
 
-if mirrored != 1 or stacked != 1 or moved != 1 or swapped != 1 or cut == 0:
-    sys.exit(f"expected one change of each kind, got {mirrored}, {stacked}, {moved}, {swapped} and {cut} pin shapes")
+# A spare inverter's output joined to its group's tie net
+text, joined = re.subn(r"(- (spare_r\d+c\d+)_low \( \2_TIELOx1 L \))", r"\1 ( \2_INVx2_18 Y )", text, count=1)
+
+if mirrored != 1 or stacked != 1 or moved != 1 or swapped != 1 or cut == 0 or joined != 1:
+    sys.exit(f"expected one change of each kind, got {mirrored}, {stacked}, {moved}, {swapped}, {joined} and {cut} pin shapes")
 
 if not re.search(r"^UNITS DISTANCE MICRONS 1000 ;$", text, re.M):
     sys.exit("expected 1000 DEF units per micron")

@@ -484,8 +484,9 @@ if {$high_wires > 0} {
 }
 
 # SCAN CHAINS
+# Spare flops stay off the chains, so they are not counted here.
 proc is_scan_flop {inst} {
-  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+  return [expr {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # Loads reached from a net through buffers, inverters and the scan_enable
@@ -683,6 +684,72 @@ if {!$stitched && $stage eq "floorplan"} {
     fail "$loose scan enable pins are not buffered from scan_enable"
   } else {
     pass "every scan enable pin is buffered from scan_enable"
+  }
+}
+
+# SPARE CELLS
+# Each group holds the kinds that the flow's spare-cell script lists and its
+# own low tie. Every spare input must sit on the group's tie net and every
+# output must be open.
+if {$stage eq "floorplan"} {
+  puts "note spare cells are placed after global placement"
+} else {
+  set handle [open [file join [file dirname $::env(LAYOUT_CONFIG)] spare_cells.tcl]]
+  regexp {set spare_kinds \{([^\}]*)\}} [read $handle] -> kind_list
+  close $handle
+  set expected [lsort [concat [string trim $kind_list] TIELOx1]]
+  set groups [dict create]
+  set spare_faults {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      incr cells
+    }
+    if {![regexp {^spare_(r[0-9]+c[0-9]+)_([A-Za-z0-9]+?)(_[0-9]+)?$} [$inst getName] -> group kind]} {
+      continue
+    }
+    dict lappend groups $group $kind
+    if {$master ne "${kind}_ASAP7_75t_L"} {
+      lappend spare_faults "[$inst getName] is $master"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[$mterm getName]"
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
+          lappend spare_faults "$pin is not on spare_${group}_low"
+        }
+      } elseif {$kind eq "TIELOx1"} {
+        if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
+          lappend spare_faults "$pin does not drive spare_${group}_low"
+        }
+      } elseif {$net ne "NULL"} {
+        lappend spare_faults "$pin drives [$net getName]"
+      }
+    }
+  }
+  dict for {group kinds} $groups {
+    if {[lsort $kinds] ne $expected} {
+      lappend spare_faults "group $group holds [lsort $kinds]"
+    }
+  }
+  set spares [expr {[dict size $groups] * [llength $expected]}]
+  set share [expr {$cells > 0 ? 100.0 * $spares / $cells : 0}]
+  set grid_points [expr {[config_value SPARE_COLUMNS] * [config_value SPARE_ROWS]}]
+  if {[llength $spare_faults] > 0} {
+    fail "[llength $spare_faults] spare cell faults: [lrange $spare_faults 0 4]"
+  } elseif {[dict size $groups] == 0 || [dict size $groups] > $grid_points} {
+    fail "[dict size $groups] spare groups, 1 to $grid_points expected"
+  } elseif {$share < 0.8 || $share > 1.5} {
+    fail [format "spare cells are %.2f%% of the cells, 0.8 to 1.5%% expected" $share]
+  } else {
+    pass [format "%d spare groups of %d cells, %.2f%% of %d cells, inputs tied and outputs open" \
+      [dict size $groups] [llength $expected] $share $cells]
   }
 }
 

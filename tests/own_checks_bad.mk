@@ -30,6 +30,7 @@ stray-flop         ^FAIL 1 flops are neither scan flops nor synchronizers
 chain-break        ^FAIL chain [0-9]+ branches or breaks
 chain-coverage     ^FAIL [0-9]+ of [0-9]+ scan flops are on a chain
 scan-enable        ^FAIL 1 scan enable pins are not buffered from scan_enable
+spare-output       ^FAIL [0-9]+ spare cell faults: .*spare_r[0-9]+c[0-9]+_INVx2_18/Y drives
 power-grid         ^FAIL VDD: power grid is not connected \(PSM-0025\)
 endef
 export BAD_LAYOUT_RULES
