@@ -4,6 +4,7 @@
     "rtl/woodrush_psd_pkg.sv",
     "rtl/synchronizer.sv",
     "rtl/clock_gate.sv",
+    "rtl/gated_bank.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_256x128.sv",

@@ -6,6 +6,7 @@ module chain_walker
 ) (
   input  logic                       clock,
   input  logic                       reset,
+  input  logic                       scan_enable,
 
   // COMPLETION PORTS
   input  logic                       cpl_valid,
@@ -65,7 +66,12 @@ module chain_walker
   output logic [8:0]                 update_start_qword,
   output logic [8:0]                 update_end_qword,
   output logic [31:0]                update_offset,
-  output logic [9:0]                 update_walked
+  output logic [9:0]                 update_walked,
+
+  // STAGE VALIDS FOR CLOCK ENABLES
+  output logic                       stage3_valid,
+  output logic                       stage5_valid,
+  output logic                       walk_valid         // stage 6 walk result
 );
 
   // COMPLETION INFORMATION CARRIED WITH THE BEATS
@@ -90,15 +96,32 @@ module chain_walker
   } fetch_info_t;
 
   // STAGE 1: PORT REGISTER
+  // The beat is loaded only with its valid. Every reader of the port fields
+  // and payload, here and in the extractor and tag table, qualifies them with
+  // the valid of their stage.
+  typedef struct packed {
+    logic        start;
+    logic [2:0]  format;
+    logic [9:0]  tag;
+    logic        poisoned;
+    logic [9:0]  length;
+    logic [2:0]  status;
+    logic [11:0] byte_count;
+    logic [6:0]  lower_address;
+  } port_header_t;
+
   logic         port_valid;
-  logic         port_start;
-  logic [2:0]   port_format;
-  logic [9:0]   port_tag;
-  logic         port_poisoned;
-  logic [9:0]   port_length;
-  logic [2:0]   port_status;
-  logic [11:0]  port_byte_count;
-  logic [6:0]   port_lower_address;
+  port_header_t cpl_fields;
+  port_header_t port_header;
+
+  assign cpl_fields.start         = cpl_start;
+  assign cpl_fields.format        = cpl_header[31:29];
+  assign cpl_fields.tag           = {cpl_header[23], cpl_header[19], cpl_header[79:72]};
+  assign cpl_fields.poisoned      = cpl_header[14];
+  assign cpl_fields.length        = cpl_header[9:0];
+  assign cpl_fields.status        = cpl_header[47:45];
+  assign cpl_fields.byte_count    = cpl_header[43:32];
+  assign cpl_fields.lower_address = cpl_header[70:64];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -106,29 +129,36 @@ module chain_walker
     end else begin
       port_valid <= cpl_valid;
     end
-    port_start         <= cpl_start;
-    port_format        <= cpl_header[31:29];
-    port_tag           <= {cpl_header[23], cpl_header[19], cpl_header[79:72]};
-    port_poisoned      <= cpl_header[14];
-    port_length        <= cpl_header[9:0];
-    port_status        <= cpl_header[47:45];
-    port_byte_count    <= cpl_header[43:32];
-    port_lower_address <= cpl_header[70:64];
-    port_payload       <= cpl_payload;
   end
+
+  gated_bank #(.WIDTH($bits(port_header_t)), .SLICE(16)) u_port_header (
+    .clock       (clock),
+    .enable      (cpl_valid),
+    .test_enable (scan_enable),
+    .data_in     (cpl_fields),
+    .data_out    (port_header)
+  );
+
+  gated_bank #(.WIDTH(512), .SLICE(16)) u_port_payload (
+    .clock       (clock),
+    .enable      (cpl_valid),
+    .test_enable (scan_enable),
+    .data_in     (cpl_payload),
+    .data_out    (port_payload)
+  );
 
   logic         port_first;
   header_info_t port_info;
 
-  assign port_first   = port_valid & port_start;
+  assign port_first   = port_valid & port_header.start;
   assign lookup_valid = port_first;
-  assign lookup_tag   = port_tag;
-  assign lookup_last  = (port_status != 3'b000) | (port_byte_count == {port_length, 2'b00});
+  assign lookup_tag   = port_header.tag;
+  assign lookup_last  = (port_header.status != 3'b000) | (port_header.byte_count == {port_header.length, 2'b00});
 
-  assign port_info.bad_header    = (port_status != 3'b000) | port_poisoned | (port_format != 3'b010);
-  assign port_info.byte_count    = {port_byte_count == '0, port_byte_count};
-  assign port_info.length_bytes  = {port_length == '0, port_length, 2'b00};
-  assign port_info.lower_address = port_lower_address;
+  assign port_info.bad_header    = (port_header.status != 3'b000) | port_header.poisoned | (port_header.format != 3'b010);
+  assign port_info.byte_count    = {port_header.byte_count == '0, port_header.byte_count};
+  assign port_info.length_bytes  = {port_header.length == '0, port_header.length, 2'b00};
+  assign port_info.lower_address = port_header.lower_address;
 
   // STAGE 2
   logic         beat2_valid;
@@ -144,14 +174,26 @@ module chain_walker
       beat2_valid <= port_valid;
     end
     if (port_valid) begin
-      beat2_first <= port_start;
-      beat2_index <= port_start ? 6'd0 : beat2_index + 6'd1;
+      beat2_first <= port_header.start;
+      beat2_index <= port_header.start ? 6'd0 : beat2_index + 6'd1;
     end
-    if (port_first) begin
-      info2 <= port_info;
-    end
-    payload2 <= port_payload;
   end
+
+  gated_bank #(.WIDTH($bits(header_info_t)), .SLICE(16)) u_info2 (
+    .clock       (clock),
+    .enable      (port_first),
+    .test_enable (scan_enable),
+    .data_in     (port_info),
+    .data_out    (info2)
+  );
+
+  gated_bank #(.WIDTH(512), .SLICE(16)) u_payload2 (
+    .clock       (clock),
+    .enable      (port_valid),
+    .test_enable (scan_enable),
+    .data_in     (port_payload),
+    .data_out    (payload2)
+  );
 
   // STAGE 3: TAG RECORD
   logic         beat3_valid;
@@ -168,11 +210,23 @@ module chain_walker
     end
     beat3_first <= beat2_first;
     beat3_index <= beat2_index;
-    if (beat2_valid && beat2_first) begin
-      info3 <= info2;
-    end
-    payload3 <= payload2;
   end
+
+  gated_bank #(.WIDTH($bits(header_info_t)), .SLICE(16)) u_info3 (
+    .clock       (clock),
+    .enable      (beat2_valid & beat2_first),
+    .test_enable (scan_enable),
+    .data_in     (info2),
+    .data_out    (info3)
+  );
+
+  gated_bank #(.WIDTH(512), .SLICE(16)) u_payload3 (
+    .clock       (clock),
+    .enable      (beat2_valid),
+    .test_enable (scan_enable),
+    .data_in     (payload2),
+    .data_out    (payload3)
+  );
 
   // Fetch checks, made once on the first beat from its record
   logic [13:0]  first_byte;
@@ -281,11 +335,23 @@ module chain_walker
     end
     beat4_first <= beat3_first;
     beat4_index <= beat3_index;
-    if (beat3_valid && beat3_first) begin
-      info4 <= fetch3;
-    end
-    payload4 <= payload3;
   end
+
+  gated_bank #(.WIDTH($bits(fetch_info_t)), .SLICE(16)) u_info4 (
+    .clock       (clock),
+    .enable      (beat3_valid & beat3_first),
+    .test_enable (scan_enable),
+    .data_in     (fetch3),
+    .data_out    (info4)
+  );
+
+  gated_bank #(.WIDTH(512), .SLICE(16)) u_payload4 (
+    .clock       (clock),
+    .enable      (beat3_valid),
+    .test_enable (scan_enable),
+    .data_in     (payload3),
+    .data_out    (payload4)
+  );
 
   // Lane positions and the bytes of the beat that the completion carries
   logic [9:0]  beat_qword;
@@ -329,41 +395,83 @@ module chain_walker
       beat5_valid <= beat4_valid;
     end
     beat5_first <= beat4_first;
-    if (beat4_valid && beat4_first) begin
-      info5          <= info4;
-      command_length <= context_data[31:0];
-    end
-    qword5          <= beat_qword;
-    prp_lanes5      <= prp_data_lanes;
-    sgl_lanes5      <= sgl_data_lanes;
-    extract_payload <= payload4;
-    index5          <= index4;
-    entry5          <= entries[index4];
+    qword5      <= beat_qword;
+    prp_lanes5  <= prp_data_lanes;
+    sgl_lanes5  <= sgl_data_lanes;
+    index5      <= index4;
   end
 
-  // Updates in flight: written at the next edge, and written at the last one
-  logic               walk6_valid;
-  logic [4:0]         walk6_entry;
-  logic               walk6_span;          // new segment
-  logic [9:0]         walk6_walked;
-  logic [31:0]        walk6_offset;
-  logic               walk6_chain;         // PRP chain pointer walked
-  logic [9:0]         walk6_next_pages;
-  logic [63:0]        walk6_pointer;       // chain pointer or segment address
-  logic [31:0]        walk6_segment_length;
-  logic               walk6_has_successor;
-  logic [4:0]         walk6_successor;
-  logic [7:0]         walk6_slot;
-  logic [15:0]        walk6_command_id;
-  logic [3:0]         walk6_queue;
-  logic [ENTRIES-1:0] free6;
-  flag_t              flag6;
+  gated_bank #(.WIDTH($bits(fetch_info_t)), .SLICE(16)) u_info5 (
+    .clock       (clock),
+    .enable      (beat4_valid & beat4_first),
+    .test_enable (scan_enable),
+    .data_in     (info4),
+    .data_out    (info5)
+  );
 
-  logic        written_valid;
-  logic [4:0]  written_entry;
-  logic        written_span;
-  logic [9:0]  written_walked;
-  logic [31:0] written_offset;
+  gated_bank #(.WIDTH(32), .SLICE(16)) u_command_length (
+    .clock       (clock),
+    .enable      (beat4_valid & beat4_first),
+    .test_enable (scan_enable),
+    .data_in     (context_data[31:0]),
+    .data_out    (command_length)
+  );
+
+  // The walk reads the payload and the entry only for a valid beat.
+  gated_bank #(.WIDTH(512), .SLICE(16)) u_extract_payload (
+    .clock       (clock),
+    .enable      (beat4_valid),
+    .test_enable (scan_enable),
+    .data_in     (payload4),
+    .data_out    (extract_payload)
+  );
+
+  gated_bank #(.WIDTH($bits(match_entry_t)), .SLICE(16)) u_entry5 (
+    .clock       (clock),
+    .enable      (beat4_valid),
+    .test_enable (scan_enable),
+    .data_in     (entries[index4]),
+    .data_out    (entry5)
+  );
+
+  // Updates in flight: written at the next edge, and written at the last one
+  typedef struct packed {
+    logic [4:0]  entry;
+    logic        span;            // new segment
+    logic [9:0]  walked;
+    logic [31:0] offset;
+    logic [9:0]  next_pages;
+    logic [63:0] pointer;         // chain pointer or segment address
+    logic [31:0] segment_length;
+    logic        has_successor;
+    logic [4:0]  successor;
+    logic [7:0]  slot;
+    logic [15:0] command_id;
+    logic [3:0]  queue;
+    reason_t     reason;          // walk flag
+  } walk_state_t;
+
+  typedef struct packed {
+    logic [4:0]  entry;
+    logic        span;
+    logic [9:0]  walked;
+    logic [31:0] offset;
+  } written_state_t;
+
+  logic               walk6_valid;
+  logic               walk6_chain;         // PRP chain pointer walked
+  walk_state_t        walk6;
+  logic [ENTRIES-1:0] free6;
+  logic               flag6_valid;
+
+  logic           written_valid;
+  written_state_t update_state;
+  written_state_t written;
+
+  assign update_state.entry  = update_entry;
+  assign update_state.span   = update_span;
+  assign update_state.walked = update_walked;
+  assign update_state.offset = update_offset;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -371,11 +479,15 @@ module chain_walker
     end else begin
       written_valid <= update_write;
     end
-    written_entry      <= update_entry;
-    written_span       <= update_span;
-    written_walked     <= update_walked;
-    written_offset     <= update_offset;
   end
+
+  gated_bank #(.WIDTH($bits(written_state_t)), .SLICE(16)) u_written (
+    .clock       (clock),
+    .enable      (walk6_valid),
+    .test_enable (scan_enable),
+    .data_in     (update_state),
+    .data_out    (written)
+  );
 
   match_entry_t entry;
   logic         beat5_list;
@@ -390,12 +502,12 @@ module chain_walker
   logic [9:0]   span_length;
   logic [9:0]   next_qword;
 
-  assign pending_walk = walk6_valid & ~walk6_span & (walk6_entry == index5);
-  assign recent_walk  = written_valid & ~written_span & (written_entry == index5);
+  assign pending_walk = walk6_valid & ~walk6.span & (walk6.entry == index5);
+  assign recent_walk  = written_valid & ~written.span & (written.entry == index5);
 
   // A beat whose entry ends or takes a new span at the next edge is behind its
   // fetch and is not walked.
-  assign pending_end  = (walk6_valid & (walk6_entry == index5) & walk6_span)
+  assign pending_end  = (walk6_valid & (walk6.entry == index5) & walk6.span)
                       | free6[index5];
 
   always_comb begin
@@ -404,12 +516,12 @@ module chain_walker
     entry.generation = entries[index5].generation;
     if (pending_walk) begin
       entry.waiting = 1'b0;
-      entry.walked  = walk6_walked;
-      entry.offset  = walk6_offset;
+      entry.walked  = walk6.walked;
+      entry.offset  = walk6.offset;
     end else if (recent_walk) begin
       entry.waiting = 1'b0;
-      entry.walked  = written_walked;
-      entry.offset  = written_offset;
+      entry.walked  = written.walked;
+      entry.offset  = written.offset;
     end
   end
 
@@ -605,7 +717,7 @@ module chain_walker
       walk6_valid <= 1'b0;
       walk6_chain <= 1'b0;
       free6       <= '0;
-      flag6       <= '0;
+      flag6_valid <= 1'b0;
     end else begin
       walk6_valid <= walking | activate;
       walk6_chain <= prp_walk_chain;
@@ -616,26 +728,40 @@ module chain_walker
       if (drop && entry.has_successor) begin
         free6[entry.successor] <= 1'b1;
       end
-      flag6.valid <= drop_bad | drop_order | (walking & entry.sgl & sgl_bad_type);
+      flag6_valid <= drop_bad | drop_order | (walking & entry.sgl & sgl_bad_type);
     end
-    walk6_entry           <= activate ? entry.successor : info5.entry;
-    walk6_span            <= ~activate & entry.sgl & sgl_segment;
-    walk6_walked          <= activate ? 10'd0 : walked_next;
-    walk6_offset          <= entry.sgl ? sgl_offset : entry.offset;
-    walk6_next_pages      <= prp_next_pages;
-    walk6_pointer         <= entry.sgl ? segment_address : prp_pointer;
-    walk6_segment_length  <= segment_length;
-    walk6_has_successor   <= entry.has_successor;
-    walk6_successor       <= entry.successor;
-    walk6_slot            <= entry.slot;
-    walk6_command_id      <= entry.command_id;
-    walk6_queue           <= entry.queue;
-    flag6.reason          <= drop_bad ? REASON_BAD_COMPLETION
-                           : drop_order ? REASON_OUT_OF_ORDER
-                           : REASON_BAD_DESCRIPTOR;
-    flag6.queue           <= entry.queue;
-    flag6.command_id      <= entry.command_id;
   end
+
+  walk_state_t walk_next;
+
+  always_comb begin
+    walk_next.entry          = activate ? entry.successor : info5.entry;
+    walk_next.span           = ~activate & entry.sgl & sgl_segment;
+    walk_next.walked         = activate ? 10'd0 : walked_next;
+    walk_next.offset         = entry.sgl ? sgl_offset : entry.offset;
+    walk_next.next_pages     = prp_next_pages;
+    walk_next.pointer        = entry.sgl ? segment_address : prp_pointer;
+    walk_next.segment_length = segment_length;
+    walk_next.has_successor  = entry.has_successor;
+    walk_next.successor      = entry.successor;
+    walk_next.slot           = entry.slot;
+    walk_next.command_id     = entry.command_id;
+    walk_next.queue          = entry.queue;
+    walk_next.reason         = drop_bad ? REASON_BAD_COMPLETION
+                             : drop_order ? REASON_OUT_OF_ORDER
+                             : REASON_BAD_DESCRIPTOR;
+  end
+
+  // Every reader of the stage 6 state qualifies it with walk6_valid,
+  // walk6_chain or the flag valid, and each of them follows a valid beat at
+  // stage 5.
+  gated_bank #(.WIDTH($bits(walk_state_t)), .SLICE(16)) u_walk6 (
+    .clock       (clock),
+    .enable      (beat5_valid),
+    .test_enable (scan_enable),
+    .data_in     (walk_next),
+    .data_out    (walk6)
+  );
 
   // Next segment span: one page, two pages, or two pages of a longer segment
   logic        segment_bad;
@@ -643,16 +769,16 @@ module chain_walker
   logic        segment_cross;
   logic        retarget;
 
-  assign segment_bad   = (walk6_pointer[3:0] != '0) | (walk6_segment_length == '0);
-  assign segment_last  = {21'd0, walk6_pointer[11:0]} + {1'b0, walk6_segment_length} - 33'd1;
+  assign segment_bad   = (walk6.pointer[3:0] != '0) | (walk6.segment_length == '0);
+  assign segment_last  = {21'd0, walk6.pointer[11:0]} + {1'b0, walk6.segment_length} - 33'd1;
   assign segment_cross = segment_last[32:12] != '0;
-  assign retarget      = walk6_valid & walk6_span & ~segment_bad;
+  assign retarget      = walk6_valid & walk6.span & ~segment_bad;
 
   // Next list already given to the slot's entries
   logic repeated;
   logic span_repeated;
 
-  assign repeated      = next_stored_valid & (walk6_pointer[63:3] == next_stored[63:3]);
+  assign repeated      = next_stored_valid & (walk6.pointer[63:3] == next_stored[63:3]);
   assign span_repeated = retarget & repeated;
 
   // A bad segment pointer ends the command's tracking; a new segment ends
@@ -660,21 +786,23 @@ module chain_walker
   // the segment were done.
   always_comb begin
     free_mask = free6;
-    if ((walk6_valid && walk6_span && segment_bad) || span_repeated) begin
-      free_mask[walk6_entry] = 1'b1;
+    if ((walk6_valid && walk6.span && segment_bad) || span_repeated) begin
+      free_mask[walk6.entry] = 1'b1;
     end
-    if (walk6_valid && walk6_span && walk6_has_successor) begin
-      free_mask[walk6_successor] = 1'b1;
+    if (walk6_valid && walk6.span && walk6.has_successor) begin
+      free_mask[walk6.successor] = 1'b1;
     end
   end
 
+  // The flag of a beat and that of a bad segment pointer name the same command.
   always_comb begin
-    walk_flag = flag6;
-    if (walk6_valid && walk6_span && segment_bad) begin
-      walk_flag.valid      = 1'b1;
-      walk_flag.reason     = REASON_BAD_DESCRIPTOR;
-      walk_flag.queue      = walk6_queue;
-      walk_flag.command_id = walk6_command_id;
+    walk_flag.valid      = flag6_valid;
+    walk_flag.reason     = walk6.reason;
+    walk_flag.queue      = walk6.queue;
+    walk_flag.command_id = walk6.command_id;
+    if (walk6_valid && walk6.span && segment_bad) begin
+      walk_flag.valid  = 1'b1;
+      walk_flag.reason = REASON_BAD_DESCRIPTOR;
     end
   end
 
@@ -683,8 +811,8 @@ module chain_walker
   logic [9:0]  chain_end;
   logic [31:0] chain_offset;
 
-  assign chain_end    = {1'b0, walk6_pointer[11:3]} + walk6_next_pages - 10'd1;
-  assign chain_offset = walk6_offset + {11'd0, ~walk6_pointer[11:3], 12'd0};
+  assign chain_end    = {1'b0, walk6.pointer[11:3]} + walk6.next_pages - 10'd1;
+  assign chain_offset = walk6.offset + {11'd0, ~walk6.pointer[11:3], 12'd0};
 
   // Next page of a segment or of a PRP list
   // A chain pointer in a beat that found the queue full is dropped with it and
@@ -692,13 +820,13 @@ module chain_walker
   // as free, so a full array can still move the list on.
   always_comb begin
     segment            = '0;
-    segment.slot       = walk6_slot;
-    segment.command_id = walk6_command_id;
-    segment.queue      = walk6_queue;
-    segment.link_entry = walk6_entry;
-    segment.frame      = walk6_pointer[63:12];
+    segment.slot       = walk6.slot;
+    segment.command_id = walk6.command_id;
+    segment.queue      = walk6.queue;
+    segment.link_entry = walk6.entry;
+    segment.frame      = walk6.pointer[63:12];
     if (walk6_chain) begin
-      segment.start_qword = walk6_pointer[11:3];
+      segment.start_qword = walk6.pointer[11:3];
       segment.end_qword   = chain_end[9] ? 9'd511 : chain_end[8:0];
       segment.offset      = chain_offset;
     end else begin
@@ -714,18 +842,23 @@ module chain_walker
 
   // NEXT ADDRESS TAKEN
   assign next_taken         = ~repeated & (retarget | (walk6_chain & ~push_dropped));
-  assign next_own_entry     = walk6_span;
-  assign next_taken_slot    = walk6_slot;
-  assign next_taken_address = {walk6_pointer[63:3], 3'b000};
+  assign next_own_entry     = walk6.span;
+  assign next_taken_slot    = walk6.slot;
+  assign next_taken_address = {walk6.pointer[63:3], 3'b000};
 
   // UPDATE BUS
-  assign update_write       = walk6_valid & (~walk6_span | ~segment_bad) & ~span_repeated;
-  assign update_entry       = walk6_entry;
-  assign update_span        = walk6_span;
-  assign update_frame       = walk6_pointer[63:12];
-  assign update_start_qword = walk6_pointer[11:3];
+  assign update_write       = walk6_valid & (~walk6.span | ~segment_bad) & ~span_repeated;
+  assign update_entry       = walk6.entry;
+  assign update_span        = walk6.span;
+  assign update_frame       = walk6.pointer[63:12];
+  assign update_start_qword = walk6.pointer[11:3];
   assign update_end_qword   = segment_cross ? 9'd511 : segment_last[11:3];
-  assign update_offset      = walk6_offset;
-  assign update_walked      = walk6_walked;
+  assign update_offset      = walk6.offset;
+  assign update_walked      = walk6.walked;
+
+  // STAGE VALIDS
+  assign stage3_valid = beat3_valid;
+  assign stage5_valid = beat5_valid;
+  assign walk_valid   = walk6_valid;
 
 endmodule

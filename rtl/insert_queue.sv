@@ -123,6 +123,9 @@ module insert_queue
   logic [9:0]         lane_start;
   logic [9:0]         lane_end;
 
+  logic               expanding;        // a beat or block in expansion, or a head beat
+  logic               window_busy;
+
   logic               block_valid;
   logic               block_beat_last;  // last block of its beat
   logic [15:0]        block_command_id;
@@ -162,6 +165,9 @@ module insert_queue
   logic                      lanes_done;
   logic                      block_done;
   logic                      block_free;
+
+  assign expanding   = active | block_valid | head_present;
+  assign window_busy = expanding | (window_count != '0);
 
   assign room       = window_count < 4'(WINDOW);
   assign from_lanes = ~block_valid & active & ~beat_sgl;
@@ -277,17 +283,30 @@ module insert_queue
     end
   end
 
-  always_ff @(posedge clock) begin
+  window_slot_t [WINDOW-1:0] window_next;
+
+  always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
       case (insert_accept)
-        3'd0:    window[j] <= shifted[0][j];
-        3'd1:    window[j] <= shifted[1][j];
-        3'd2:    window[j] <= shifted[2][j];
-        3'd3:    window[j] <= shifted[3][j];
-        default: window[j] <= shifted[4][j];
+        3'd0:    window_next[j] = shifted[0][j];
+        3'd1:    window_next[j] = shifted[1][j];
+        3'd2:    window_next[j] = shifted[2][j];
+        3'd3:    window_next[j] = shifted[3][j];
+        default: window_next[j] = shifted[4][j];
       endcase
     end
   end
+
+  // An empty window with no beat or block in expansion stays empty, and then
+  // holds its old places instead of loading unused pages. Every reader of a
+  // place qualifies it with its valid bit.
+  gated_bank #(.WIDTH($bits(window)), .SLICE(16)) u_window (
+    .clock       (clock),
+    .enable      (window_busy),
+    .test_enable (scan_enable),
+    .data_in     (window_next),
+    .data_out    (window)
+  );
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -456,52 +475,119 @@ module insert_queue
     lane_last       <= head_last;
   end
 
-  always_ff @(posedge clock) begin
+  // Lane registers
+  // They change only at a load, which needs a head beat, or while a beat is
+  // in expansion, so they are clocked on expanding.
+  typedef struct packed {
+    logic [3:0]  cursor;
+    logic [7:0]  valid;
+    logic [31:0] offset;
+    logic [31:0] first_offset;
+    logic [9:0]  start;
+  } lane_state_t;
+
+  lane_state_t lane_state;
+  lane_state_t lane_next;
+
+  assign lane_cursor       = lane_state.cursor;
+  assign beat_valid        = lane_state.valid;
+  assign lane_offset       = lane_state.offset;
+  assign lane_first_offset = lane_state.first_offset;
+  assign lane_start        = lane_state.start;
+
+  always_comb begin
+    lane_next = lane_state;
     if (load) begin
-      lane_cursor     <= {1'b0, head_first};
+      lane_next.cursor = {1'b0, head_first};
       if (step_head) begin
-        beat_valid  <= head_step.valid_after;
-        lane_offset <= head_step.running_after;
+        lane_next.valid  = head_step.valid_after;
+        lane_next.offset = head_step.running_after;
       end else if (head.sgl) begin
-        beat_valid  <= head.lane_valid;
-        lane_offset <= head.base_offset;
+        lane_next.valid  = head.lane_valid;
+        lane_next.offset = head.base_offset;
       end else begin
-        beat_valid        <= head.lane_valid;
-        lane_offset       <= head_offset;
-        lane_first_offset <= head_offset + {20'd0, head_start, 2'b00};
-        lane_start        <= head_start;
+        lane_next.valid        = head.lane_valid;
+        lane_next.offset       = head_offset;
+        lane_next.first_offset = head_offset + {20'd0, head_start, 2'b00};
+        lane_next.start        = head_start;
       end
     end else if (give_lanes) begin
-      lane_cursor       <= lane_cursor + 4'(page_count);
-      lane_offset       <= lane_offset + {17'd0, page_count, 12'd0};
-      lane_first_offset <= lane_offset + {17'd0, page_count, 12'd0};
-      lane_start        <= '0;
+      lane_next.cursor       = lane_cursor + 4'(page_count);
+      lane_next.offset       = lane_offset + {17'd0, page_count, 12'd0};
+      lane_next.first_offset = lane_offset + {17'd0, page_count, 12'd0};
+      lane_next.start        = '0;
     end else if (step_beat) begin
-      beat_valid  <= beat_step.valid_after;
-      lane_offset <= beat_step.running_after;
+      lane_next.valid  = beat_step.valid_after;
+      lane_next.offset = beat_step.running_after;
     end
   end
 
+  gated_bank #(.WIDTH($bits(lane_state_t)), .SLICE(16)) u_lane (
+    .clock       (clock),
+    .enable      (expanding),
+    .test_enable (scan_enable),
+    .data_in     (lane_next),
+    .data_out    (lane_state)
+  );
+
   // Block registers
-  always_ff @(posedge clock) begin
+  typedef struct packed {
+    logic        beat_last;
+    logic [15:0] command_id;
+    logic [3:0]  queue;
+    logic [7:0]  slot;
+    logic [51:0] frame;
+    logic [20:0] pages;
+    logic [9:0]  start;
+    logic [9:0]  last;
+    logic [31:0] offset;
+    logic [31:0] first_offset;
+  } block_state_t;
+
+  block_state_t block_state;
+  block_state_t block_next;
+
+  assign block_beat_last    = block_state.beat_last;
+  assign block_command_id   = block_state.command_id;
+  assign block_queue        = block_state.queue;
+  assign block_slot         = block_state.slot;
+  assign block_frame        = block_state.frame;
+  assign block_pages        = block_state.pages;
+  assign block_start        = block_state.start;
+  assign block_end          = block_state.last;
+  assign block_offset       = block_state.offset;
+  assign block_first_offset = block_state.first_offset;
+
+  always_comb begin
+    block_next = block_state;
     if (step_beat || step_head) begin
-      block_beat_last    <= step_head ? ~head_step.more : ~beat_step.more;
-      block_command_id   <= step_head ? head.command_id : beat_command_id;
-      block_queue        <= step_head ? head.queue      : beat_queue;
-      block_slot         <= step_head ? head.slot       : beat_slot;
-      block_frame        <= step_head ? head_step.frame        : beat_step.frame;
-      block_pages        <= step_head ? head_step.pages        : beat_step.pages;
-      block_start        <= step_head ? head_step.start_dword  : beat_step.start_dword;
-      block_end          <= step_head ? head_step.end_dword    : beat_step.end_dword;
-      block_offset       <= step_head ? head_step.page_offset  : beat_step.page_offset;
-      block_first_offset <= step_head ? head_step.first_offset : beat_step.first_offset;
+      block_next.beat_last    = step_head ? ~head_step.more : ~beat_step.more;
+      block_next.command_id   = step_head ? head.command_id : beat_command_id;
+      block_next.queue        = step_head ? head.queue      : beat_queue;
+      block_next.slot         = step_head ? head.slot       : beat_slot;
+      block_next.frame        = step_head ? head_step.frame        : beat_step.frame;
+      block_next.pages        = step_head ? head_step.pages        : beat_step.pages;
+      block_next.start        = step_head ? head_step.start_dword  : beat_step.start_dword;
+      block_next.last         = step_head ? head_step.end_dword    : beat_step.end_dword;
+      block_next.offset       = step_head ? head_step.page_offset  : beat_step.page_offset;
+      block_next.first_offset = step_head ? head_step.first_offset : beat_step.first_offset;
     end else if (give_block) begin
-      block_frame        <= block_frame + 52'(page_count);
-      block_pages        <= block_pages - 21'(page_count);
-      block_offset       <= block_offset + {17'd0, page_count, 12'd0};
-      block_first_offset <= block_offset + {17'd0, page_count, 12'd0};
-      block_start        <= '0;
+      block_next.frame        = block_frame + 52'(page_count);
+      block_next.pages        = block_pages - 21'(page_count);
+      block_next.offset       = block_offset + {17'd0, page_count, 12'd0};
+      block_next.first_offset = block_offset + {17'd0, page_count, 12'd0};
+      block_next.start        = '0;
     end
   end
+
+  // A step needs a beat in expansion or a head beat, and pages go only from a
+  // valid block.
+  gated_bank #(.WIDTH($bits(block_state_t)), .SLICE(16)) u_block (
+    .clock       (clock),
+    .enable      (expanding),
+    .test_enable (scan_enable),
+    .data_in     (block_next),
+    .data_out    (block_state)
+  );
 
 endmodule

@@ -4,6 +4,7 @@ module interval_table
 (
   input  logic                    clock,
   input  logic                    reset,             // synchronous, active high
+  input  logic                    scan_enable,
 
   // LOOKUP FROM THE PORT REGISTER
   input  logic                    lookup_valid,
@@ -149,17 +150,28 @@ module interval_table
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      for (int s = 0; s < SETS; s++) begin
-        next_way[s] <= 2'(s);
-      end
-    end else begin
-      for (int s = 0; s < SETS; s++) begin
-        next_way[s] <= next_way[s] + 2'(set_accepted[s]);
-      end
+  // The table state is clocked only when a candidate may be taken. Every
+  // candidate's valid bit opens the gates, since the acceptance itself comes
+  // too late for a gate.
+  logic                   insert_offered;
+  logic [SETS-1:0][1:0]   next_way_next;
+
+  assign insert_offered = insert_enable && (insert_candidate[0].valid || insert_candidate[1].valid
+                                          || insert_candidate[2].valid || insert_candidate[3].valid);
+
+  always_comb begin
+    for (int s = 0; s < SETS; s++) begin
+      next_way_next[s] = reset ? 2'(s) : next_way[s] + 2'(set_accepted[s]);
     end
   end
+
+  gated_bank #(.WIDTH(2 * SETS)) u_next_way_bank (
+    .clock       (clock),
+    .enable      (reset || insert_offered),
+    .test_enable (scan_enable),
+    .data_in     (next_way_next),
+    .data_out    (next_way)
+  );
 
   // WRITE REGISTERS
   always_ff @(posedge clock) begin
@@ -168,8 +180,16 @@ module interval_table
     end else begin
       write_valid <= way_claimed;
     end
-    write_set  <= way_claim_set;
-    write_data <= way_claim_data;
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : gen_write_bank
+    gated_bank #(.WIDTH(8 + 128)) u_bank (
+      .clock       (clock),
+      .enable      (insert_offered),
+      .test_enable (scan_enable),
+      .data_in     ({way_claim_set[w], way_claim_data[w]}),
+      .data_out    ({write_set[w], write_data[w]})
+    );
   end
 
   // WAY PORTS
@@ -226,15 +246,21 @@ module interval_table
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      entry_valid <= '0;
-    end else begin
-      for (int w = 0; w < 4; w++) begin
-        entry_valid[w] <= entry_valid[w] | write_set_decoded[w];
-      end
+  logic [3:0][SETS-1:0] entry_valid_next;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      entry_valid_next[w] = reset ? '0 : entry_valid[w] | write_set_decoded[w];
     end
   end
+
+  gated_bank #(.WIDTH(4 * SETS)) u_entry_valid_bank (
+    .clock       (clock),
+    .enable      (reset || write_valid != '0),
+    .test_enable (scan_enable),
+    .data_in     (entry_valid_next),
+    .data_out    (entry_valid)
+  );
 
   // STAGE 1
   always_ff @(posedge clock) begin
@@ -243,10 +269,15 @@ module interval_table
     end else begin
       stage1_valid <= lookup_valid;
     end
-    stage1_set_index <= lookup_set_index;
-    stage1_page_tag  <= lookup_page_tag;
-    stage1_dword     <= lookup_dword;
   end
+
+  gated_bank #(.WIDTH(8 + 44 + 10)) u_stage1_bank (
+    .clock       (clock),
+    .enable      (lookup_valid),
+    .test_enable (scan_enable),
+    .data_in     ({lookup_set_index, lookup_page_tag, lookup_dword}),
+    .data_out    ({stage1_set_index, stage1_page_tag, stage1_dword})
+  );
 
   // STAGE 2
   always_ff @(posedge clock) begin
@@ -255,13 +286,23 @@ module interval_table
     end else begin
       stage2_valid <= stage1_valid;
     end
-    stage2_page_tag   <= stage1_page_tag;
-    stage2_dword      <= stage1_dword;
-    stage2_newest_way <= next_way[stage1_set_index] - 2'd1;
+  end
+
+  logic [3:0] stage1_entry_valid;
+
+  always_comb begin
     for (int w = 0; w < 4; w++) begin
-      stage2_entry_valid[w] <= entry_valid[w][stage1_set_index];
+      stage1_entry_valid[w] = entry_valid[w][stage1_set_index];
     end
   end
+
+  gated_bank #(.WIDTH(44 + 10 + 2 + 4)) u_stage2_bank (
+    .clock       (clock),
+    .enable      (stage1_valid),
+    .test_enable (scan_enable),
+    .data_in     ({stage1_page_tag, stage1_dword, 2'(next_way[stage1_set_index] - 2'd1), stage1_entry_valid}),
+    .data_out    ({stage2_page_tag, stage2_dword, stage2_newest_way, stage2_entry_valid})
+  );
 
   // STAGE 3
   // The macro output holds only in the cycle after the read. It is captured
@@ -272,14 +313,15 @@ module interval_table
     end else begin
       stage3_valid <= stage2_valid;
     end
-    stage3_page_tag    <= stage2_page_tag;
-    stage3_dword       <= stage2_dword;
-    stage3_entry_valid <= stage2_entry_valid;
-    stage3_newest_way  <= stage2_newest_way;
-    for (int w = 0; w < 4; w++) begin
-      stage3_entry[w] <= way_read_data[w];
-    end
   end
+
+  gated_bank #(.WIDTH(44 + 10 + 4 + 2 + 4 * $bits(interval_entry_t))) u_stage3_bank (
+    .clock       (clock),
+    .enable      (stage2_valid),
+    .test_enable (scan_enable),
+    .data_in     ({stage2_page_tag, stage2_dword, stage2_entry_valid, stage2_newest_way, way_read_data}),
+    .data_out    ({stage3_page_tag, stage3_dword, stage3_entry_valid, stage3_newest_way, stage3_entry})
+  );
 
   // STAGE 4: TAG COMPARES, BOUNDS CHECKS, NEWEST HIT
   // The DW distance from the entry's start is taken for every way alongside
@@ -326,11 +368,14 @@ module interval_table
     end else begin
       result_valid <= stage3_valid;
     end
-    result_hit         <= any_hit;
-    result_command_id  <= selected_command_id;
-    result_queue       <= selected_queue;
-    result_base_offset <= selected_offset;
-    result_dword_delta <= selected_dword_delta;
   end
+
+  gated_bank #(.WIDTH(1 + 16 + 4 + 32 + 10)) u_result_bank (
+    .clock       (clock),
+    .enable      (stage3_valid),
+    .test_enable (scan_enable),
+    .data_in     ({any_hit, selected_command_id, selected_queue, selected_offset, selected_dword_delta}),
+    .data_out    ({result_hit, result_command_id, result_queue, result_base_offset, result_dword_delta})
+  );
 
 endmodule

@@ -195,12 +195,16 @@ module list_tracker
   logic         next_own_entry;
   logic [7:0]   next_taken_slot;
   logic [63:0]  next_taken_address;
+  logic         stage3_valid;
+  logic         stage5_valid;
+  logic         walk_valid;
 
   chain_walker #(
     .ENTRIES (ENTRIES)
   ) u_chain_walker (
     .clock           (clock),
     .reset           (reset),
+    .scan_enable     (scan_enable),
     .cpl_valid       (cpl_valid),
     .cpl_start       (cpl_start),
     .cpl_header      (cpl_header),
@@ -244,7 +248,10 @@ module list_tracker
     .update_start_qword  (update_start_qword),
     .update_end_qword    (update_end_qword),
     .update_offset       (update_offset),
-    .update_walked       (update_walked)
+    .update_walked       (update_walked),
+    .stage3_valid        (stage3_valid),
+    .stage5_valid        (stage5_valid),
+    .walk_valid          (walk_valid)
   );
 
   logic         extract_push_valid;
@@ -301,7 +308,9 @@ module list_tracker
   // The walker and the extractor push from the same beat stage, and allocate
   // from the same stage one later, so at most one of them does so in a cycle.
   // The beat and the pointer are chosen by the extractor's early valids
-  // rather than the walk result, which settles late.
+  // rather than the walk result, which settles late. For the same reason they
+  // are clocked on any valid beat at stage 5, since every push and allocation
+  // comes from one.
   logic          push_valid;
   logic          push_from_walk;
   queue_beat_t   push_beat;
@@ -318,11 +327,25 @@ module list_tracker
       push_valid          <= walk_push_valid | extract_push_valid;
       extract_alloc_ready <= extract_alloc_valid;
     end
-    push_from_walk  <= walk_push_valid;
-    push_beat       <= extract_push_valid ? extract_push_beat : walk_push_beat;
-    push_entry      <= walk_push_entry;
-    extract_pointer <= extract_alloc;
+    push_from_walk <= walk_push_valid;
+    push_entry     <= walk_push_entry;
   end
+
+  gated_bank #(.WIDTH($bits(queue_beat_t)), .SLICE(16)) u_push_beat (
+    .clock       (clock),
+    .enable      (stage5_valid),
+    .test_enable (scan_enable),
+    .data_in     (extract_push_valid ? extract_push_beat : walk_push_beat),
+    .data_out    (push_beat)
+  );
+
+  gated_bank #(.WIDTH($bits(list_pointer_t)), .SLICE(16)) u_extract_pointer (
+    .clock       (clock),
+    .enable      (stage5_valid),
+    .test_enable (scan_enable),
+    .data_in     (extract_alloc),
+    .data_out    (extract_pointer)
+  );
 
   assign alloc_valid = segment_valid | extract_alloc_ready;
   assign alloc       = extract_alloc_ready ? extract_pointer : segment;
@@ -378,6 +401,13 @@ module list_tracker
   logic         table_read;
   logic         waiting_written;
   logic         waiting_lost;
+  logic         address_update;    // an address write may come
+  logic         valid_update;      // an address_valid bit may change
+
+  // Address writes follow an allocation of the extractor or a walk result,
+  // and a new command's slot comes with a beat at stage 3.
+  assign address_update = extract_alloc_ready | walk_valid;
+  assign valid_update   = reset | stage3_valid | address_update;
 
   assign waiting_hit     = waiting_valid & (waiting_slot == next_read_slot);
   assign table_read      = next_read & address_valid[next_read_slot] & ~waiting_hit;
@@ -393,25 +423,53 @@ module list_tracker
     end else if (waiting_written) begin
       waiting_valid <= 1'b0;
     end
-    if (address_write) begin
-      waiting_slot <= address_write_slot;
-      waiting_data <= address_write_data;
-    end
   end
+
+  // The write itself settles late, so the buffer holds its word by a select
+  // and is clocked on the earlier condition.
+  gated_bank #(.WIDTH(8), .SLICE(16)) u_waiting_slot (
+    .clock       (clock),
+    .enable      (address_update),
+    .test_enable (scan_enable),
+    .data_in     (address_write ? address_write_slot : waiting_slot),
+    .data_out    (waiting_slot)
+  );
+
+  gated_bank #(.WIDTH(64), .SLICE(16)) u_waiting_data (
+    .clock       (clock),
+    .enable      (address_update),
+    .test_enable (scan_enable),
+    .data_in     (address_write ? address_write_data : waiting_data),
+    .data_out    (waiting_data)
+  );
 
   // A word is valid from its write until a new command takes the slot. A word
   // that lost its place in the buffer is dropped, so the slot takes its next
   // chain element as new.
-  always_ff @(posedge clock) begin
-    for (int i = 0; i < 256; i++) begin
-      if (reset || (context_write && context_write_slot == 8'(i))) begin
-        address_valid[i] <= 1'b0;
-      end else if (address_write && address_write_slot == 8'(i)) begin
-        address_valid[i] <= 1'b1;
-      end else if (waiting_lost && waiting_slot == 8'(i)) begin
-        address_valid[i] <= 1'b0;
+  for (genvar g = 0; g < 16; g++) begin : gen_address_valid
+    logic        group_clock;
+    logic [15:0] group_valid;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (valid_update),
+      .test_enable (scan_enable),
+      .gated_clock (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      for (int r = 0; r < 16; r++) begin
+        if (reset || (context_write && context_write_slot == 8'(16 * g + r))) begin
+          group_valid[r] <= 1'b0;
+        end else if (address_write && address_write_slot == 8'(16 * g + r)) begin
+          group_valid[r] <= 1'b1;
+        end else if (waiting_lost && waiting_slot == 8'(16 * g + r)) begin
+          group_valid[r] <= 1'b0;
+        end
       end
     end
+
+    assign address_valid[16*g +: 16] = group_valid;
   end
 
   logic [63:0] table_data;
@@ -449,9 +507,24 @@ module list_tracker
     end
     stored_read <= table_read & ~write_here;
     stored_slot <= next_read_slot;
-    stored_data <= write_here ? address_write_data : waiting_data;
-    next_stored <= write_late ? address_write_data : stored_read ? table_data : stored_data;
   end
+
+  // The words are used only after a table read, so they are clocked with it.
+  gated_bank #(.WIDTH(64), .SLICE(16)) u_stored_data (
+    .clock       (clock),
+    .enable      (next_read),
+    .test_enable (scan_enable),
+    .data_in     (write_here ? address_write_data : waiting_data),
+    .data_out    (stored_data)
+  );
+
+  gated_bank #(.WIDTH(64), .SLICE(16)) u_next_stored (
+    .clock       (clock),
+    .enable      (stored_pending),
+    .test_enable (scan_enable),
+    .data_in     (write_late ? address_write_data : stored_read ? table_data : stored_data),
+    .data_out    (next_stored)
+  );
 
   // LATE FREES
   // Entries taken, or given a new span, at the last edge are freed at this

@@ -4,6 +4,7 @@ module record_egress
 (
   input  logic         clock,
   input  logic         reset,                 // synchronous, active high
+  input  logic         scan_enable,
 
   // HEADER FIELDS FROM THE PORT REGISTER
   input  logic         lookup_write,
@@ -31,7 +32,10 @@ module record_egress
     logic [63:0] timestamp;
   } side_fields_t;
 
+  side_fields_t                   side_in;
+  side_fields_t                   side_first;
   side_fields_t [SIDE_STAGES-1:0] side_pipe;  // edges 1 to 4
+  logic [SIDE_STAGES-2:0]         side_moved; // stage may have changed at the last edge
   logic [12:0]                    offset_low;
   record_t                        record;
   logic                           assembled_valid;
@@ -39,13 +43,29 @@ module record_egress
   logic                           assembled_carry;    // into offset bit 12
 
   // HEADER FIELDS ALONGSIDE THE LOOKUP
+  // No lookup valid reaches this unit, so a stage is clocked only after the
+  // stage before it took a new value. The first stage is loaded every cycle
+  // and compared with its input; the compare stays off the gate enables. A
+  // reset marks every stage as moved, which flushes the pipe behind it.
+  assign side_in.write         = lookup_write;
+  assign side_in.length_dwords = lookup_length_dwords;
+  assign side_in.timestamp     = lookup_timestamp;
+
   always_ff @(posedge clock) begin
-    side_pipe[0].write         <= lookup_write;
-    side_pipe[0].length_dwords <= lookup_length_dwords;
-    side_pipe[0].timestamp     <= lookup_timestamp;
-    for (int i = 1; i < SIDE_STAGES; i++) begin
-      side_pipe[i] <= side_pipe[i-1];
-    end
+    side_first <= side_in;
+    side_moved <= {side_moved[SIDE_STAGES-3:0], side_in != side_first} | {(SIDE_STAGES-1){reset}};
+  end
+
+  assign side_pipe[0] = side_first;
+
+  for (genvar i = 1; i < SIDE_STAGES; i++) begin : gen_side
+    gated_bank #(.WIDTH($bits(side_fields_t)), .SLICE(16)) u_stage (
+      .clock       (clock),
+      .enable      (side_moved[i-1]),
+      .test_enable (scan_enable),
+      .data_in     (side_pipe[i-1]),
+      .data_out    (side_pipe[i])
+    );
   end
 
   // OFFSET
@@ -64,25 +84,40 @@ module record_egress
   assign record.timestamp     = side_pipe[SIDE_STAGES-1].timestamp;
 
   // The data is held at zero between records to keep stale fields off the port.
+  // It is clocked only to load a record or to clear the last one, and already
+  // holds zero otherwise.
   always_ff @(posedge clock) begin
     if (reset) begin
       assembled_valid <= 1'b0;
     end else begin
       assembled_valid <= result_valid;
     end
-    assembled_data  <= result_valid ? record : '0;
     assembled_carry <= result_valid && offset_low[12];
   end
+
+  gated_bank #(.WIDTH(128), .SLICE(16)) u_assembled_data (
+    .clock       (clock),
+    .enable      (reset | result_valid | assembled_valid),
+    .test_enable (scan_enable),
+    .data_in     (result_valid ? record : '0),
+    .data_out    (assembled_data)
+  );
 
   // EAST PORT REGISTER
   always_ff @(posedge clock) begin
     if (reset) begin
       rec_valid <= 1'b0;
-      rec_data  <= '0;
     end else begin
       rec_valid <= assembled_valid;
-      rec_data  <= {assembled_data[127:108] + 20'(assembled_carry), assembled_data[107:0]};
     end
   end
+
+  gated_bank #(.WIDTH(128), .SLICE(16)) u_rec_data (
+    .clock       (clock),
+    .enable      (reset | assembled_valid | rec_valid),
+    .test_enable (scan_enable),
+    .data_in     (reset ? '0 : {assembled_data[127:108] + 20'(assembled_carry), assembled_data[107:0]}),
+    .data_out    (rec_data)
+  );
 
 endmodule

@@ -4,6 +4,7 @@ module register_bank
 (
   input  logic              clock,
   input  logic              reset,               // synchronous, active high
+  input  logic              scan_enable,
 
   // MAILBOX, HELD BY THE RING NODE
   input  logic              mailbox_request,     // ring_clk domain
@@ -118,46 +119,77 @@ module register_bank
   end
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clock) begin
+  // The ring writes them seldom, so they are clocked only at reset and at a
+  // mailbox write.
+  typedef struct packed {
+    logic                        control_enable;
+    logic [3:0]                  default_shift;
+    logic [SQ_RANGES-1:0][63:6]  sq_base;
+    logic [SQ_RANGES-1:0][15:0]  sq_entries;
+    logic [SQ_RANGES-1:0]        sq_valid;
+    logic [NAMESPACES-1:0][31:0] namespace_id;
+    logic [NAMESPACES-1:0][3:0]  namespace_shift;
+    logic [NAMESPACES-1:0]       namespace_valid;
+  } settings_t;
+
+  settings_t settings;
+  settings_t settings_next;
+  logic      settings_write;
+
+  assign settings_write = access_active && access_write;
+
+  always_comb begin
+    settings_next = settings;
     if (reset) begin
-      control_enable  <= 1'b0;
-      default_shift   <= 4'd9;
-      sq_base         <= '0;
-      sq_entries      <= '0;
-      sq_valid        <= '0;
-      namespace_id    <= '0;
-      namespace_shift <= '0;
-      namespace_valid <= '0;
+      settings_next               = '0;
+      settings_next.default_shift = 4'd9;
     end else begin
       if (write_select[8'h00]) begin
-        control_enable <= access_data[0];
+        settings_next.control_enable = access_data[0];
       end
       if (write_select[8'h02]) begin
-        default_shift <= access_data[3:0];
+        settings_next.default_shift = access_data[3:0];
       end
       for (int q = 0; q < SQ_RANGES; q++) begin
         if (write_select['h10 + 4*q]) begin
-          sq_base[q][31:6] <= access_data[31:6];
+          settings_next.sq_base[q][31:6] = access_data[31:6];
         end
         if (write_select['h11 + 4*q]) begin
-          sq_base[q][63:32] <= access_data;
+          settings_next.sq_base[q][63:32] = access_data;
         end
         if (write_select['h12 + 4*q]) begin
-          sq_entries[q] <= access_data[15:0];
-          sq_valid[q]   <= access_data[31];
+          settings_next.sq_entries[q] = access_data[15:0];
+          settings_next.sq_valid[q]   = access_data[31];
         end
       end
       for (int n = 0; n < NAMESPACES; n++) begin
         if (write_select['h50 + 2*n]) begin
-          namespace_id[n] <= access_data;
+          settings_next.namespace_id[n] = access_data;
         end
         if (write_select['h51 + 2*n]) begin
-          namespace_shift[n] <= access_data[3:0];
-          namespace_valid[n] <= access_data[31];
+          settings_next.namespace_shift[n] = access_data[3:0];
+          settings_next.namespace_valid[n] = access_data[31];
         end
       end
     end
   end
+
+  gated_bank #(.WIDTH($bits(settings_t))) u_settings_bank (
+    .clock       (clock),
+    .enable      (reset || settings_write),
+    .test_enable (scan_enable),
+    .data_in     (settings_next),
+    .data_out    (settings)
+  );
+
+  assign control_enable  = settings.control_enable;
+  assign default_shift   = settings.default_shift;
+  assign sq_base         = settings.sq_base;
+  assign sq_entries      = settings.sq_entries;
+  assign sq_valid        = settings.sq_valid;
+  assign namespace_id    = settings.namespace_id;
+  assign namespace_shift = settings.namespace_shift;
+  assign namespace_valid = settings.namespace_valid;
 
   assign configuration.enable          = control_enable;
   assign configuration.sq_valid        = sq_valid;
@@ -186,32 +218,47 @@ module register_bank
   // a 32-bit carry chain and the sum read back is the same.
   assign count_pulse = {command_pulse, hit_pulse, record_pulse};
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      wide_count    <= '0;
-      low_half_full <= '0;
-    end else begin
-      for (int c = 0; c < 3; c++) begin
-        wide_count[c][15:0]  <= wide_count[c][15:0] + 16'(count_pulse[c]);
-        wide_count[c][31:16] <= wide_count[c][31:16] + 16'(count_pulse[c] && low_half_full[c]);
-        low_half_full[c]     <= count_pulse[c] ? wide_count[c][15:0] == 16'hFFFE
-                                               : wide_count[c][15:0] == 16'hFFFF;
+  // A count and its carry flag are clocked only at reset and on a pulse. The
+  // flag always equals a low half of all ones, so holding both is exact.
+  for (genvar c = 0; c < 3; c++) begin : gen_wide_count
+    logic [31:0] count_next;
+    logic        full_next;
+
+    always_comb begin
+      count_next = wide_count[c];
+      full_next  = low_half_full[c];
+      if (reset) begin
+        count_next = '0;
+        full_next  = 1'b0;
+      end else begin
+        count_next[15:0]  = wide_count[c][15:0] + 16'(count_pulse[c]);
+        count_next[31:16] = wide_count[c][31:16] + 16'(count_pulse[c] && low_half_full[c]);
+        full_next         = count_pulse[c] ? wide_count[c][15:0] == 16'hFFFE
+                                           : wide_count[c][15:0] == 16'hFFFF;
       end
     end
+
+    gated_bank #(.WIDTH(33), .SLICE(33)) u_bank (
+      .clock       (clock),
+      .enable      (reset || count_pulse[c]),
+      .test_enable (scan_enable),
+      .data_in     ({count_next, full_next}),
+      .data_out    ({wide_count[c], low_half_full[c]})
+    );
   end
 
   assign record_count  = wide_count[0];
   assign hit_count     = wide_count[1];
   assign command_count = wide_count[2];
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      event_count <= '0;
-    end else begin
-      for (int r = 1; r <= EVENTS; r++) begin
-        event_count[r] <= event_count[r] + 16'(event_pulse[r] && event_count[r] != 16'hFFFF);
-      end
-    end
+  for (genvar r = 1; r <= EVENTS; r++) begin : gen_event_count
+    gated_bank #(.WIDTH(16)) u_bank (
+      .clock       (clock),
+      .enable      (reset || event_pulse[r]),
+      .test_enable (scan_enable),
+      .data_in     (reset ? 16'd0 : event_count[r] + 16'(event_count[r] != 16'hFFFF)),
+      .data_out    (event_count[r])
+    );
   end
 
   // FLAG LOG
@@ -233,14 +280,25 @@ module register_bank
     end
   end
 
-  always_ff @(posedge clock) begin
+  logged_flag_t [FLAG_LOG_DEPTH-1:0] log_next;
+
+  always_comb begin
+    log_next = log_entry;
     if (log_push_first) begin
-      log_entry[log_write_pointer] <= {flag[0].reason, flag[0].queue, flag[0].command_id};
+      log_next[log_write_pointer] = {flag[0].reason, flag[0].queue, flag[0].command_id};
     end
     if (log_push_second) begin
-      log_entry[log_write_pointer + 4'(log_push_first)] <= {flag[1].reason, flag[1].queue, flag[1].command_id};
+      log_next[log_write_pointer + 4'(log_push_first)] = {flag[1].reason, flag[1].queue, flag[1].command_id};
     end
   end
+
+  gated_bank #(.WIDTH($bits(log_entry))) u_log_bank (
+    .clock       (clock),
+    .enable      (log_push_first || log_push_second),
+    .test_enable (scan_enable),
+    .data_in     (log_next),
+    .data_out    (log_entry)
+  );
 
   assign log_head = (log_count != '0)
                   ? {1'b1, 3'd0, log_entry[log_read_pointer].reason, 4'd0,

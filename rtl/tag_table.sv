@@ -134,26 +134,9 @@ module tag_table
     .read_data    (port_read_data)
   );
 
-  // VALID FLOPS
   logic lookup_clear;
 
   assign lookup_clear = lookup_hit & lookup_last;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      tag_valid <= '0;
-    end else begin
-      if (lookup_clear) begin
-        tag_valid[lookup_index] <= 1'b0;
-      end
-      if (read_lost) begin
-        tag_valid[read_index] <= 1'b0;
-      end
-      if (read_store) begin
-        tag_valid[read_index] <= 1'b1;
-      end
-    end
-  end
 
   // ROW FLOPS
   // A tag's upper bits and its match entry change only when a record is
@@ -191,6 +174,7 @@ module tag_table
   // record of the old generation stored meanwhile is ended by the next change.
   logic [255:0]                  tag_live;
   logic [MATCH_ENTRIES-1:0]      advance_late;
+  logic                          advance_any;       // some bit of advance_late
   logic                          read_list;
 
   assign read_list = (read_record.kind == FETCH_PRP) | (read_record.kind == FETCH_SGL);
@@ -200,17 +184,58 @@ module tag_table
   always_ff @(posedge clock) begin
     if (reset) begin
       advance_late <= '0;
-      tag_live     <= '0;
+      advance_any  <= 1'b0;
     end else begin
       advance_late <= advance_mask;
-      for (int i = 0; i < 256; i++) begin
-        if (read_store && read_index == 8'(i)) begin
-          tag_live[i] <= read_list;
-        end else if (advance_late[tag_entry[i]]) begin
-          tag_live[i] <= 1'b0;
+      advance_any  <= |advance_mask;
+    end
+  end
+
+  // VALID AND LIVE FLOPS
+  // A row's valid and live bits change only at a read, a lookup, a change of
+  // generation or a reset, and each group of 16 rows has its own clock gate.
+  logic state_change;
+
+  assign state_change = reset | read_valid | lookup_valid | advance_any;
+
+  for (genvar g = 0; g < 16; g++) begin : gen_state
+    logic        state_clock;
+    logic [15:0] group_valid;
+    logic [15:0] group_live;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (state_change),
+      .test_enable (scan_enable),
+      .gated_clock (state_clock)
+    );
+
+    always_ff @(posedge state_clock) begin
+      for (int r = 0; r < 16; r++) begin
+        if (reset) begin
+          group_valid[r] <= 1'b0;
+          group_live[r]  <= 1'b0;
+        end else begin
+          if (lookup_clear && lookup_index == 8'(16 * g + r)) begin
+            group_valid[r] <= 1'b0;
+          end
+          if (read_lost && read_index == 8'(16 * g + r)) begin
+            group_valid[r] <= 1'b0;
+          end
+          if (read_store && read_index == 8'(16 * g + r)) begin
+            group_valid[r] <= 1'b1;
+          end
+          if (read_store && read_index == 8'(16 * g + r)) begin
+            group_live[r] <= read_list;
+          end else if (advance_late[tag_entry[16*g+r]]) begin
+            group_live[r] <= 1'b0;
+          end
         end
       end
     end
+
+    assign tag_valid[16*g +: 16] = group_valid;
+    assign tag_live[16*g +: 16]  = group_live;
   end
 
   // WRITE BUFFER
@@ -226,18 +251,46 @@ module tag_table
     end else begin
       buffer_count <= buffer_count_next;
     end
+  end
+
+  logic [BUFFER_DEPTH-1:0][7:0]   buffer_address_next;
+  tag_record_t [BUFFER_DEPTH-1:0] buffer_record_next;
+  logic                           buffer_change;
+
+  always_comb begin
+    buffer_address_next = buffer_address;
+    buffer_record_next  = buffer_record;
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       if (read_store && push_slot == 3'(i)) begin
-        buffer_address[i] <= read_index;
-        buffer_record[i]  <= read_record;
+        buffer_address_next[i] = read_index;
+        buffer_record_next[i]  = read_record;
       end else if (pop) begin
         if (i < BUFFER_DEPTH - 1) begin
-          buffer_address[i] <= buffer_address[i+1];
-          buffer_record[i]  <= buffer_record[i+1];
+          buffer_address_next[i] = buffer_address[i+1];
+          buffer_record_next[i]  = buffer_record[i+1];
         end
       end
     end
   end
+
+  // A store comes with a read, and a pop needs a word in the buffer.
+  assign buffer_change = read_valid | (buffer_count != '0);
+
+  gated_bank #(.WIDTH($bits(buffer_address)), .SLICE(16)) u_buffer_address (
+    .clock       (clock),
+    .enable      (buffer_change),
+    .test_enable (scan_enable),
+    .data_in     (buffer_address_next),
+    .data_out    (buffer_address)
+  );
+
+  gated_bank #(.WIDTH($bits(buffer_record)), .SLICE(16)) u_buffer_record (
+    .clock       (clock),
+    .enable      (buffer_change),
+    .test_enable (scan_enable),
+    .data_in     (buffer_record_next),
+    .data_out    (buffer_record)
+  );
 
   // LOST READ STATE
   always_ff @(posedge clock) begin
@@ -274,26 +327,64 @@ module tag_table
   end
 
   // COMPLETION RECORD
-  logic        lookup_hit_delayed;
-  logic        lookup_stale_delayed;
-  logic        lookup_forward_delayed;
-  tag_record_t lookup_forward_record_delayed;
+  // The walker reads the record and its stale bit only for the beat of a
+  // lookup, two edges later, so both stages are clocked on the lookup.
+  typedef struct packed {
+    logic        stale;
+    logic        forward;
+    tag_record_t forward_record;
+  } lookup_state_t;
+
+  typedef struct packed {
+    logic        stale;
+    tag_record_t record;
+  } record_state_t;
+
+  logic          lookup_hit_delayed;
+  logic          lookup_valid_delayed;
+  lookup_state_t lookup_state;
+  lookup_state_t lookup_delayed;
+  record_state_t record_next;
+  record_state_t record_state;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      lookup_hit_delayed <= 1'b0;
-      record_valid       <= 1'b0;
+      lookup_hit_delayed   <= 1'b0;
+      lookup_valid_delayed <= 1'b0;
+      record_valid         <= 1'b0;
     end else begin
-      lookup_hit_delayed <= lookup_hit;
-      record_valid       <= lookup_hit_delayed;
+      lookup_hit_delayed   <= lookup_hit;
+      lookup_valid_delayed <= lookup_valid;
+      record_valid         <= lookup_hit_delayed;
     end
-    lookup_stale_delayed          <= ~tag_live[lookup_index];
-    record_stale                  <= lookup_stale_delayed;
-    lookup_forward_delayed        <= lookup_forward;
-    lookup_forward_record_delayed <= lookup_forward_record;
-    record <= lookup_forward_delayed ? lookup_forward_record_delayed
-                                     : tag_record_t'(port_read_data[RECORD_BITS-1:0]);
   end
+
+  assign lookup_state.stale          = ~tag_live[lookup_index];
+  assign lookup_state.forward        = lookup_forward;
+  assign lookup_state.forward_record = lookup_forward_record;
+
+  gated_bank #(.WIDTH($bits(lookup_state_t)), .SLICE(16)) u_lookup_delayed (
+    .clock       (clock),
+    .enable      (lookup_valid),
+    .test_enable (scan_enable),
+    .data_in     (lookup_state),
+    .data_out    (lookup_delayed)
+  );
+
+  assign record_next.stale  = lookup_delayed.stale;
+  assign record_next.record = lookup_delayed.forward ? lookup_delayed.forward_record
+                                                     : tag_record_t'(port_read_data[RECORD_BITS-1:0]);
+
+  gated_bank #(.WIDTH($bits(record_state_t)), .SLICE(16)) u_record (
+    .clock       (clock),
+    .enable      (lookup_valid_delayed),
+    .test_enable (scan_enable),
+    .data_in     (record_next),
+    .data_out    (record_state)
+  );
+
+  assign record       = record_state.record;
+  assign record_stale = record_state.stale;
 
   // EVENTS
   always_ff @(posedge clock) begin

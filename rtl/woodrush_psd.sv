@@ -134,6 +134,7 @@ module woodrush_psd
   register_bank u_register_bank (
     .clock               (core_clk),
     .reset               (core_reset),
+    .scan_enable         (scan_enable),
     .mailbox_request     (mailbox_request),
     .mailbox_address     (mailbox_address),
     .mailbox_data        (mailbox_data),
@@ -192,6 +193,7 @@ module woodrush_psd
   interval_table u_interval_table (
     .clock              (core_clk),
     .reset              (core_reset),
+    .scan_enable        (scan_enable),
     .lookup_valid       (lookup_valid),
     .lookup_set_index   (lookup_set_index),
     .lookup_page_tag    (lookup_page_tag),
@@ -210,6 +212,7 @@ module woodrush_psd
   record_egress u_record_egress (
     .clock                (core_clk),
     .reset                (core_reset),
+    .scan_enable          (scan_enable),
     .lookup_write         (lookup_write),
     .lookup_length_dwords (lookup_length_dwords),
     .lookup_timestamp     (lookup_timestamp),
