@@ -40,8 +40,10 @@ FINAL_RESULTS = $(LAYOUT_RESULTS)
 # SIGNOFF_FLAGS goes to the sign-off run, such as --record, which renews its
 # rows of runs/signoff.csv, then committed.
 SIGNOFF_FLAGS ?=
-# How many checks a sign-off run makes side by side (its -j)
-SIGNOFF_JOBS ?= 9
+# How many checks a sign-off run makes side by side (its -j). At 9, release
+# 1.2's run left about 7 GiB of the machine's 47 free, under the 8 GiB that
+# a run must leave.
+SIGNOFF_JOBS ?= 7
 signoff: place
 	$(MAKE) layout-cts layout-route layout-final layout-gds layout-picture-final handoff
 	$(MAKE) signoff-run SIGNOFF_RUN_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RUN_NAME=woodrush_psd \

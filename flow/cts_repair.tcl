@@ -100,6 +100,8 @@ while {[llength $nets] > 0} {
   set nets $next
 }
 
+# A register behind a clock gate counts by the free-running leaf net that
+# clocks its gate, since the SRAM must not hang behind an enable.
 proc ungated_clock_net {inst ungated} {
   set clock_iterm [$inst findITerm CLK]
   if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
@@ -109,6 +111,14 @@ proc ungated_clock_net {inst ungated} {
   if {[dict exists $ungated [$net getName]]} {
     return $net
   }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+    set gate_net [[[$driver getInst] findITerm CLK] getNet]
+    if {$gate_net ne "NULL" && [dict exists $ungated [$gate_net getName]]} {
+      set ::gate_leaf([$gate_net getName]) 1
+      return $gate_net
+    }
+  }
   return ""
 }
 
@@ -117,7 +127,9 @@ proc ungated_clock_net {inst ungated} {
 # its outputs feed through buffers and inverters, through a copy of that leaf's
 # buffer beside its clock pin. A leaf buffer driving an SRAM pin of 25 fF as
 # well as its registers would clock both late. An SRAM whose outputs reach no
-# such register takes the leaf of the register nearest its clock pin.
+# such register takes the leaf of the register nearest its clock pin, a gated
+# one where there is any: the few free registers left sit on leaves of every
+# depth, and one of them clocked an SRAM 80 ps before the latest register.
 proc read_register_votes {macro ungated} {
   set votes [dict create]
   set nets {}
@@ -158,16 +170,19 @@ proc nearest_register_net {iterm ungated} {
   }
   set best ""
   set best_distance 1e30
+  set best_gated 0
   foreach inst [[ord::get_db_block] getInsts] {
     set leaf [ungated_clock_net $inst $ungated]
     if {$leaf eq ""} {
       continue
     }
+    set gated [info exists ::gate_leaf([$leaf getName])]
     lassign [$inst getLocation] register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
+    if {($gated && !$best_gated) || ($gated == $best_gated && $distance < $best_distance)} {
       set best_distance $distance
       set best $leaf
+      set best_gated $gated
     }
   }
   return $best
@@ -190,22 +205,29 @@ foreach iterm $::macro_clock_pins {
   if {$leaf eq ""} {
     utl::error FLW 944 "no ungated leaf net for [$macro getName]"
   }
+  # Behind a gate the registers come one gate delay after their leaf, so the
+  # SRAM's buffer goes on the leaf itself, not on the net above it.
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set upper_net [[$leaf_buffer findITerm A] getNet]
-  $iterm connect $upper_net
+  set behind_gate [info exists ::gate_leaf([$leaf getName])]
+  if {$behind_gate} {
+    $iterm connect $leaf
+  } else {
+    $iterm connect $upper_net
+  }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set dbu [$block getDbUnitsPerMicron]
   set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
   insert_buffer -buffer_cell $macro_clock_buffer \
     -load_pins [get_pins $pin_name] -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name macro_clock -net_name macro_clock
-  utl::info FLW 943 "$pin_name beside [$leaf getName], the leaf of $reason"
+  utl::info FLW 943 "$pin_name [expr {$behind_gate ? "on" : "beside"}] [$leaf getName], the leaf of $reason"
 
   # The SRAM's buffer and its wire load the net above the leaf. Its driver,
   # often a BUFx4 with a few leaves, then took 50 ps and clocked the SRAM and
   # its read registers last in the whole tree, so it is sized up.
   set upper_driver [[$upper_net getFirstOutput] getInst]
-  if {[regexp {^BUFx(4|8|12f)_ASAP7_75t_SL$} [[$upper_driver getMaster] getName]]} {
+  if {!$behind_gate && [regexp {^BUFx(4|8|12f)_ASAP7_75t_SL$} [[$upper_driver getMaster] getName]]} {
     replace_cell [get_cells [$upper_driver getName]] BUFx16f_ASAP7_75t_SL
   }
 }

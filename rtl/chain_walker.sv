@@ -131,7 +131,7 @@ module chain_walker
     end
   end
 
-  gated_bank #(.WIDTH($bits(port_header_t)), .SLICE(16)) u_port_header (
+  gated_bank #(.WIDTH($bits(port_header_t))) u_port_header (
     .clock       (clock),
     .enable      (cpl_valid),
     .test_enable (scan_enable),
@@ -139,7 +139,7 @@ module chain_walker
     .data_out    (port_header)
   );
 
-  gated_bank #(.WIDTH(512), .SLICE(16)) u_port_payload (
+  gated_bank #(.WIDTH(512)) u_port_payload (
     .clock       (clock),
     .enable      (cpl_valid),
     .test_enable (scan_enable),
@@ -179,7 +179,7 @@ module chain_walker
     end
   end
 
-  gated_bank #(.WIDTH($bits(header_info_t)), .SLICE(16)) u_info2 (
+  gated_bank #(.WIDTH($bits(header_info_t))) u_info2 (
     .clock       (clock),
     .enable      (port_first),
     .test_enable (scan_enable),
@@ -187,7 +187,7 @@ module chain_walker
     .data_out    (info2)
   );
 
-  gated_bank #(.WIDTH(512), .SLICE(16)) u_payload2 (
+  gated_bank #(.WIDTH(512)) u_payload2 (
     .clock       (clock),
     .enable      (port_valid),
     .test_enable (scan_enable),
@@ -212,7 +212,7 @@ module chain_walker
     beat3_index <= beat2_index;
   end
 
-  gated_bank #(.WIDTH($bits(header_info_t)), .SLICE(16)) u_info3 (
+  gated_bank #(.WIDTH($bits(header_info_t))) u_info3 (
     .clock       (clock),
     .enable      (beat2_valid & beat2_first),
     .test_enable (scan_enable),
@@ -220,7 +220,7 @@ module chain_walker
     .data_out    (info3)
   );
 
-  gated_bank #(.WIDTH(512), .SLICE(16)) u_payload3 (
+  gated_bank #(.WIDTH(512)) u_payload3 (
     .clock       (clock),
     .enable      (beat2_valid),
     .test_enable (scan_enable),
@@ -337,7 +337,7 @@ module chain_walker
     beat4_index <= beat3_index;
   end
 
-  gated_bank #(.WIDTH($bits(fetch_info_t)), .SLICE(16)) u_info4 (
+  gated_bank #(.WIDTH($bits(fetch_info_t))) u_info4 (
     .clock       (clock),
     .enable      (beat3_valid & beat3_first),
     .test_enable (scan_enable),
@@ -345,7 +345,7 @@ module chain_walker
     .data_out    (info4)
   );
 
-  gated_bank #(.WIDTH(512), .SLICE(16)) u_payload4 (
+  gated_bank #(.WIDTH(512)) u_payload4 (
     .clock       (clock),
     .enable      (beat3_valid),
     .test_enable (scan_enable),
@@ -401,7 +401,7 @@ module chain_walker
     index5      <= index4;
   end
 
-  gated_bank #(.WIDTH($bits(fetch_info_t)), .SLICE(16)) u_info5 (
+  gated_bank #(.WIDTH($bits(fetch_info_t))) u_info5 (
     .clock       (clock),
     .enable      (beat4_valid & beat4_first),
     .test_enable (scan_enable),
@@ -409,7 +409,7 @@ module chain_walker
     .data_out    (info5)
   );
 
-  gated_bank #(.WIDTH(32), .SLICE(16)) u_command_length (
+  gated_bank #(.WIDTH(32)) u_command_length (
     .clock       (clock),
     .enable      (beat4_valid & beat4_first),
     .test_enable (scan_enable),
@@ -418,7 +418,7 @@ module chain_walker
   );
 
   // The walk reads the payload and the entry only for a valid beat.
-  gated_bank #(.WIDTH(512), .SLICE(16)) u_extract_payload (
+  gated_bank #(.WIDTH(512)) u_extract_payload (
     .clock       (clock),
     .enable      (beat4_valid),
     .test_enable (scan_enable),
@@ -426,7 +426,7 @@ module chain_walker
     .data_out    (extract_payload)
   );
 
-  gated_bank #(.WIDTH($bits(match_entry_t)), .SLICE(16)) u_entry5 (
+  gated_bank #(.WIDTH($bits(match_entry_t))) u_entry5 (
     .clock       (clock),
     .enable      (beat4_valid),
     .test_enable (scan_enable),
@@ -481,7 +481,7 @@ module chain_walker
     end
   end
 
-  gated_bank #(.WIDTH($bits(written_state_t)), .SLICE(16)) u_written (
+  gated_bank #(.WIDTH($bits(written_state_t))) u_written (
     .clock       (clock),
     .enable      (walk6_valid),
     .test_enable (scan_enable),
@@ -755,7 +755,7 @@ module chain_walker
   // Every reader of the stage 6 state qualifies it with walk6_valid,
   // walk6_chain or the flag valid, and each of them follows a valid beat at
   // stage 5.
-  gated_bank #(.WIDTH($bits(walk_state_t)), .SLICE(16)) u_walk6 (
+  gated_bank #(.WIDTH($bits(walk_state_t))) u_walk6 (
     .clock       (clock),
     .enable      (beat5_valid),
     .test_enable (scan_enable),

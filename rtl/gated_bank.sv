@@ -1,7 +1,6 @@
-// Register bank clocked through one clock gate for each slice of its bits.
+// Register bank clocked through one integrated clock gate.
 module gated_bank #(
-  parameter int WIDTH = 16,
-  parameter int SLICE = 16      // flops behind one gate
+  parameter int WIDTH = 16
 ) (
   input  logic             clock,
   input  logic             enable,
@@ -10,27 +9,20 @@ module gated_bank #(
   output logic [WIDTH-1:0] data_out
 );
 
-  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
+  // The clock tree step copies a gate of more than 32 flops into gates of at
+  // most 16, each beside the flops that it clocks, so a wide bank still gets
+  // leaf-sized gates without slicing its bits here.
+  logic gated_clock;
 
-  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
-    localparam int LOW  = s * SLICE;
-    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+  clock_gate u_gate (
+    .clock       (clock),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clock (gated_clock)
+  );
 
-    logic            gated_clock;
-    logic [BITS-1:0] slice;
-
-    clock_gate u_gate (
-      .clock       (clock),
-      .enable      (enable),
-      .test_enable (test_enable),
-      .gated_clock (gated_clock)
-    );
-
-    always_ff @(posedge gated_clock) begin
-      slice <= data_in[LOW +: BITS];
-    end
-
-    assign data_out[LOW +: BITS] = slice;
+  always_ff @(posedge gated_clock) begin
+    data_out <= data_in;
   end
 
 endmodule

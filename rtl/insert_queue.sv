@@ -300,7 +300,7 @@ module insert_queue
   // An empty window with no beat or block in expansion stays empty, and then
   // holds its old places instead of loading unused pages. Every reader of a
   // place qualifies it with its valid bit.
-  gated_bank #(.WIDTH($bits(window)), .SLICE(16)) u_window (
+  gated_bank #(.WIDTH($bits(window))) u_window (
     .clock       (clock),
     .enable      (window_busy),
     .test_enable (scan_enable),
@@ -522,7 +522,7 @@ module insert_queue
     end
   end
 
-  gated_bank #(.WIDTH($bits(lane_state_t)), .SLICE(16)) u_lane (
+  gated_bank #(.WIDTH($bits(lane_state_t))) u_lane (
     .clock       (clock),
     .enable      (expanding),
     .test_enable (scan_enable),
@@ -582,7 +582,7 @@ module insert_queue
 
   // A step needs a beat in expansion or a head beat, and pages go only from a
   // valid block.
-  gated_bank #(.WIDTH($bits(block_state_t)), .SLICE(16)) u_block (
+  gated_bank #(.WIDTH($bits(block_state_t))) u_block (
     .clock       (clock),
     .enable      (expanding),
     .test_enable (scan_enable),

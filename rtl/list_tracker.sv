@@ -331,7 +331,7 @@ module list_tracker
     push_entry     <= walk_push_entry;
   end
 
-  gated_bank #(.WIDTH($bits(queue_beat_t)), .SLICE(16)) u_push_beat (
+  gated_bank #(.WIDTH($bits(queue_beat_t))) u_push_beat (
     .clock       (clock),
     .enable      (stage5_valid),
     .test_enable (scan_enable),
@@ -339,7 +339,7 @@ module list_tracker
     .data_out    (push_beat)
   );
 
-  gated_bank #(.WIDTH($bits(list_pointer_t)), .SLICE(16)) u_extract_pointer (
+  gated_bank #(.WIDTH($bits(list_pointer_t))) u_extract_pointer (
     .clock       (clock),
     .enable      (stage5_valid),
     .test_enable (scan_enable),
@@ -427,7 +427,7 @@ module list_tracker
 
   // The write itself settles late, so the buffer holds its word by a select
   // and is clocked on the earlier condition.
-  gated_bank #(.WIDTH(8), .SLICE(16)) u_waiting_slot (
+  gated_bank #(.WIDTH(8)) u_waiting_slot (
     .clock       (clock),
     .enable      (address_update),
     .test_enable (scan_enable),
@@ -435,7 +435,7 @@ module list_tracker
     .data_out    (waiting_slot)
   );
 
-  gated_bank #(.WIDTH(64), .SLICE(16)) u_waiting_data (
+  gated_bank #(.WIDTH(64)) u_waiting_data (
     .clock       (clock),
     .enable      (address_update),
     .test_enable (scan_enable),
@@ -510,7 +510,7 @@ module list_tracker
   end
 
   // The words are used only after a table read, so they are clocked with it.
-  gated_bank #(.WIDTH(64), .SLICE(16)) u_stored_data (
+  gated_bank #(.WIDTH(64)) u_stored_data (
     .clock       (clock),
     .enable      (next_read),
     .test_enable (scan_enable),
@@ -518,7 +518,7 @@ module list_tracker
     .data_out    (stored_data)
   );
 
-  gated_bank #(.WIDTH(64), .SLICE(16)) u_next_stored (
+  gated_bank #(.WIDTH(64)) u_next_stored (
     .clock       (clock),
     .enable      (stored_pending),
     .test_enable (scan_enable),

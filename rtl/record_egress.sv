@@ -59,7 +59,7 @@ module record_egress
   assign side_pipe[0] = side_first;
 
   for (genvar i = 1; i < SIDE_STAGES; i++) begin : gen_side
-    gated_bank #(.WIDTH($bits(side_fields_t)), .SLICE(16)) u_stage (
+    gated_bank #(.WIDTH($bits(side_fields_t))) u_stage (
       .clock       (clock),
       .enable      (side_moved[i-1]),
       .test_enable (scan_enable),
@@ -95,7 +95,7 @@ module record_egress
     assembled_carry <= result_valid && offset_low[12];
   end
 
-  gated_bank #(.WIDTH(128), .SLICE(16)) u_assembled_data (
+  gated_bank #(.WIDTH(128)) u_assembled_data (
     .clock       (clock),
     .enable      (reset | result_valid | assembled_valid),
     .test_enable (scan_enable),
@@ -112,7 +112,7 @@ module record_egress
     end
   end
 
-  gated_bank #(.WIDTH(128), .SLICE(16)) u_rec_data (
+  gated_bank #(.WIDTH(128)) u_rec_data (
     .clock       (clock),
     .enable      (reset | assembled_valid | rec_valid),
     .test_enable (scan_enable),

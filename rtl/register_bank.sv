@@ -238,7 +238,7 @@ module register_bank
       end
     end
 
-    gated_bank #(.WIDTH(33), .SLICE(33)) u_bank (
+    gated_bank #(.WIDTH(33)) u_bank (
       .clock       (clock),
       .enable      (reset || count_pulse[c]),
       .test_enable (scan_enable),

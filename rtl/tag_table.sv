@@ -276,7 +276,7 @@ module tag_table
   // A store comes with a read, and a pop needs a word in the buffer.
   assign buffer_change = read_valid | (buffer_count != '0);
 
-  gated_bank #(.WIDTH($bits(buffer_address)), .SLICE(16)) u_buffer_address (
+  gated_bank #(.WIDTH($bits(buffer_address))) u_buffer_address (
     .clock       (clock),
     .enable      (buffer_change),
     .test_enable (scan_enable),
@@ -284,7 +284,7 @@ module tag_table
     .data_out    (buffer_address)
   );
 
-  gated_bank #(.WIDTH($bits(buffer_record)), .SLICE(16)) u_buffer_record (
+  gated_bank #(.WIDTH($bits(buffer_record))) u_buffer_record (
     .clock       (clock),
     .enable      (buffer_change),
     .test_enable (scan_enable),
@@ -363,7 +363,7 @@ module tag_table
   assign lookup_state.forward        = lookup_forward;
   assign lookup_state.forward_record = lookup_forward_record;
 
-  gated_bank #(.WIDTH($bits(lookup_state_t)), .SLICE(16)) u_lookup_delayed (
+  gated_bank #(.WIDTH($bits(lookup_state_t))) u_lookup_delayed (
     .clock       (clock),
     .enable      (lookup_valid),
     .test_enable (scan_enable),
@@ -375,7 +375,7 @@ module tag_table
   assign record_next.record = lookup_delayed.forward ? lookup_delayed.forward_record
                                                      : tag_record_t'(port_read_data[RECORD_BITS-1:0]);
 
-  gated_bank #(.WIDTH($bits(record_state_t)), .SLICE(16)) u_record (
+  gated_bank #(.WIDTH($bits(record_state_t))) u_record (
     .clock       (clock),
     .enable      (lookup_valid_delayed),
     .test_enable (scan_enable),
