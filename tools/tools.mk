@@ -38,12 +38,13 @@ LAYOUT_THREADS := 8
 
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it,
 # and 50 ps leaves room under the 80 ps limit for routing and the other modes.
-# Its leaves aim at the libraries' 32.6 ps of register clock slew wherever the
-# rows have room. With the tag table's live flags the utilization rose by two
-# points, the leaves then drove 14 registers where they had driven about 30,
-# and a fifth level of the tree put the west port registers at 331 ps. An aim
-# of 40 ps (-max_slew) gives leaves of about 30 registers again: 311 ps.
-CTS_TOOL_ARGS := -max_skew 50 -max_slew 40
+# Its leaves aim at a register clock slew of -max_slew wherever the rows have
+# room. With the tag table's live flags an aim of 40 ps gave leaves of about
+# 30 registers and 311 ps of insertion, against 331 ps at the libraries' 32.6
+# ps. Release 2.0 puts most registers behind clock gates, whose copies act as
+# leaves of 16 flops, and the tree grew a level: 333 ps at an aim of 40 ps and
+# 322 ps at 45 ps.
+CTS_TOOL_ARGS := -max_skew 50 -max_slew 45
 FLOW_SDC := $(PROJECT_ROOT)/constraints/flow.sdc
 
 .PHONY: layout-handoff
