@@ -1395,11 +1395,12 @@ by the crossing checks, and the clock mux has its own gates.
 Spare cells
 -----------
 
-Metal-only ECOs draw on 45 spare groups of 24 cells, 1,080 cells or 1% of the
-netlist, placed after the first global placement (``flow/spare_cells.tcl``).
-The groups stand at the points of a 7 x 9 grid over the core, 28 um apart
-across and 28 um up, less the points that fall on a macro or within 4 um of
-one. Each group holds what ECO 1 and ECO 2 were built from, in LVT:
+Metal-only ECOs draw on 58 spare groups of 24 cells, 1,392 cells or 1.05% of
+the routed netlist's cells, placed after the first global placement
+(``flow/spare_cells.tcl``). The groups stand at the points of an 8 x 10 grid
+over the core, 24.6 um apart across and 25.5 um up, less the points that fall
+on a macro or within 4 um of one. A 7 x 9 grid gave 45 groups, 0.81% once
+repair had added its buffers. Each group holds what ECO 1 and ECO 2 were built from, in LVT:
 
 .. list-table::
    :header-rows: 1

@@ -46,9 +46,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/global_place_done.tcl
 export FLOW_DIR_HOOKS = $(FLOW_ROOT)
 
 # SPARE CELLS
-# Groups on a 7 x 9 grid over the core, less the points on macros
-export SPARE_COLUMNS = 7
-export SPARE_ROWS = 9
+# Groups on an 8 x 10 grid over the core, less the points on macros
+export SPARE_COLUMNS = 8
+export SPARE_ROWS = 10
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/layer_rc.tcl
