@@ -143,8 +143,13 @@ place_in_order $record_pins M4 east $gap_bottom $gap_top
 set ring_middle [expr {$core_left + $core_width / 8.0}]
 place_in_order $ring_pins M5 north [expr {$ring_middle - 6.0}] [expr {$ring_middle + 6.0}]
 
-set_io_pin_constraint -pin_names [get_ports {scan_clk scan_enable test_mode *_rst_n}] -region "bottom:*"
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# TEST AND RESET PINS
+# The pin placer put these on the south edge for release 1.0, where its
+# choice followed the netlist. They stay at those places, which the
+# neighbours' LEF holds.
+foreach {name x} {scan_clk 40.860 ring_rst_n 41.148 test_mode 45.948 core_rst_n 55.836 scan_enable 66.588} {
+  place_pin -pin_name $name -layer M5 -location [list $x $die_bottom] -force_to_die_boundary
+}
 
 # Pin order is part of the neighbours' hand-off, so every pin is fixed here.
 foreach bterm [$block getBTerms] {
