@@ -72,7 +72,7 @@ for {set row 0} {$row < $rows} {incr row} {
       set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_L] "${group}_${kind}_$index"]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           $iterm connect $low_net
         }
       }

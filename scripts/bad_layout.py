@@ -120,7 +120,8 @@ text = text.replace(f"- {sync} ", f"- {renamed} ").replace(f"( {sync} ", f"( {re
 # The first scan flop's enable moves onto its data net, and the second
 # flop's scan input is cut from its chain.
 nets = text.index("\nNETS ")
-scan_flops = re.finditer(r"^    - (\S+) SDF[HL]x\S* ", text, re.M)
+# Spare flops are on no chain, so they are passed over.
+scan_flops = re.finditer(r"^    - ((?!spare_)\S+) SDF[HL]x\S* ", text, re.M)
 enable_flop, cut_flop = next(scan_flops)[1], next(scan_flops)[1]
 enable_pin = f" ( {enable_flop} SE )"
 data_pin = f" ( {enable_flop} D )"

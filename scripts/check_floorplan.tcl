@@ -715,7 +715,7 @@ if {$stage eq "floorplan"} {
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set net [$iterm getNet]
