@@ -271,6 +271,31 @@ and one input capacitance falls by 0.45 fF (``req_header[86]``), by the
 nets around the new cells. These figures come from a comparison of the
 tables of ``eco/eco2/views`` with ``eco/eco1/views``, model by model.
 
+Release 2.0 is a new layout of the same block: both ECOs in the RTL, clock
+gates on most register banks and 58 groups of spare cells. The outline, the
+1,065 pins of the LEF and the pin order file are those of release 1.2, and
+the sign-off frozen check holds them to an excerpt of 1.2's routed DEF; the
+seven macros keep their places. The LEF differs from 1.2's only in its
+obstruction shapes, which follow the new routing. The records are those of
+release 1.2, since the bench of 1.2 passes unchanged.
+
+The Liberty models are new, because every register that meets a port now
+sits in a new placement and most of them behind a clock gate. Compared table
+by table with release 1.2's models (first entry of each table, gen5 SS):
+
+* cell area 30,304.9 to 30,851.5 um2, with the spare cells;
+* setup and hold constraints of ``req_header``, ``req_timestamp`` and
+  ``cpl_header`` move by up to 166 ps either way, within the port budgets
+  of Port budgets, which the sign-off slack check holds;
+* the ring pins, timed at 10 ns, move most: ``ring_in_data`` setup grows by
+  up to 627 ps and ``ring_out_data`` clock to output by up to 207 ps, against
+  the 5 ns that each side has;
+* the scan inputs' constraints move by up to 194 ps, in shift at 10 ns.
+
+The block's power for the chip's budget is that of the sign-off power check
+on the workload (gen5, TT), given in the README for each release. Release 2.0
+aims at 64 mW or less, of which 42.75 mW is the macros' share.
+
 ``make handoff`` builds these views from the routed layout into
 ``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
 LEF, the nine Liberty models and the pin order file are committed under

@@ -9,6 +9,11 @@ north edge reaches its registers. This note gives what is seen at the ports and
 in the registers, exactly enough to build a testbench and a reference model
 from it.
 
+The note describes the RTL in ``rtl/``, which is release 2.0's. It behaves as
+release 1.2 does at every port, since ECO 1 and ECO 2 are part of it, so the
+outcomes given for release 1.2 hold for release 2.0 as well. The errata of
+the earlier releases stay for their users.
+
 Clocks, resets and modes
 ------------------------
 

@@ -10,11 +10,16 @@ command ID, the queue and the byte offset of the transfer, a fixed six core
 cycles after the header came in.
 
 The block is one flat hard block in ASAP7 with seven fakeram macros and about
-102,000 standard cells. It runs at 1.0 GHz in Gen5 captures and at 500 MHz in
+105,000 standard cells. It runs at 1.0 GHz in Gen5 captures and at 500 MHz in
 Gen4 captures. We keep it flat because no path gets easier across a partition,
 while a partition would add abstract views, a split IR budget and flat timing
 scripts. The level, the top module and the sign-off configuration are all named
 ``woodrush_psd``.
+
+Release 2.0 is the mainline. Its RTL holds ECO 1 and ECO 2, which releases
+1.1 and 1.2 made as changes of the routed layout (sections ECO 1 and ECO 2
+keep their history), and adds clock gating and spare cells in a new layout
+inside release 1.2's outline and pins (Power and clock gating, Spare cells).
 
 Ports, registers and every outcome that a testbench checks are given in
 *Woodrush-PSD interface* and are not repeated here. Each measured figure names

@@ -110,6 +110,8 @@ layout-picture:
 layout-picture-final:
 	python3 $(PROJECT_DIR)/scripts/layout_picture.py $(LAYOUT_RESULTS)/6_final.def \
 	  $(LAYOUT_WORK)/woodrush_psd_routed.png 400
+	python3 $(PROJECT_DIR)/scripts/gating_picture.py $(LAYOUT_RESULTS)/6_final.def \
+	  $(LAYOUT_WORK)/woodrush_psd_gates_spares.png 400
 
 LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_5_place_dp.def
 LAYOUT_CHECK_STAGE ?= placed
