@@ -1893,57 +1893,55 @@ plan's 38), none moved, removed or resized, and at most 120 nets rerouted
 Status
 ------
 
-Release 1.2 is commit 8aae26c: release 1.1 with ECO 2. R17 ran ``make
-signoff`` with ``--record`` in a clean checkout of d76d421. It rebuilt the
-three layouts byte for byte, passed every own check on release 1.2's
-layout and ended in SIGNOFF PASS (30 passed), with make's exit 0 after
-70 minutes at a peak of 36.8 GiB. R18 ran the ECO 2 configuration with
-``--release`` on that build, brought to 8aae26c, and ended in SIGNOFF PASS
-(31 passed, the record check 20 of 20 against R17) (*Runs*, record of ECO 2
-and release 1.2). Release 1.1 (8215a27; R12, R15) and release 1.0
-(89f39cc; R10, R11) stay as they were signed off, and R16 ran release
-1.0's configuration in full again with the bench of e7d9617 (SIGNOFF PASS,
-30 passed).
+Release 2.0 is the mainline of ``rtl/`` with clock gating and spare cells,
+laid out anew inside release 1.2's outline, pins and macro places. R19 ran
+its sign-off configuration on the working build of 0865a71. Every check
+that had ended by the time of writing had passed (25 checks), and the timing
+audits were still running (*Runs*, record of release 2.0). Releases 1.0
+(89f39cc), 1.1 (8215a27) and 1.2 (8aae26c) stay as they were signed off and
+rebuild from their commits (``make release-build``).
 
-On the release 1.2 layout (R17):
+On the release 2.0 layout (R19):
 
-* setup +61.2 ps (gen5 SS), hold +9.0 ps (FF), reset paths in shift +123.4
-  ps at SS; the late free kept 47.5 ps at global route;
-* core_clk insertion 311.3 ps (gen5) and 310.7 ps (gen4) from the capture
-  pin at SS against 350 ps and our 330 ps, skew 50.3, 50.6 and 48.5 ps
-  (gen5, gen4, shift) against our 60 ps, 333.2 ps from ``scan_clk``;
-* SRAM input hold at least +23.3 ps at FF and +111.4 ps at SS in every mode;
-* the mode switch with the SS and FF delays of the sign-off parasitics makes
-  no pulse shorter than the steady Gen5 pulse, which is 503.009 ps high and
-  496.991 ps low at SS (3.0 ps under 500 ps, as in release 1.0);
-* utilization 61.2% after routing, SLVT 6.19%, IR drop 1.42% at worst,
-  power 72.3 mW, mutants 28 of 30 and 20 of 20;
-* 38 cells added, none moved, removed or resized, 100 nets rerouted.
+* setup +32.8 ps (gen5 SS), +81.6 ps in shift at SS, hold +7.6 ps (FF);
+* power 57.0 mW on the workload, of which cells and clock take 14.26 mW
+  against 29.54 mW in release 1.2 (Power and clock gating);
+* core_clk insertion 336.5 ps (gen5) and 336.3 ps (gen4) at SS against 350
+  ps, skew 65.1, 65.5 and 63.4 ps (gen5, gen4, shift) against 80 ps, both
+  over our own 330 and 60 ps;
+* utilization 57.7% after placement against the planned 54%, 61.8% after
+  routing; SLVT 9.49%; 58 spare groups, 1.05% of the cells;
+* static drop 1.46% (VSS) and 0.94% (VDD), no DRC marker on the deck's 110
+  windows, mutants 26 of 30 (all draw) and 18 caught, 1 hung and 1 survived
+  of the control draw.
 
 Open:
 
-* The bench after release 1.2, with the generation-compare case, has run
-  only the design and bench checks (ECO 2, The bench of release 1.2).
-* Four model-against-RTL differences that no case exercises (ECO 2).
-* ``make signoff-1.0`` and ``make signoff-1.1`` have not run in that form.
+* R19's verdict, SRAM input hold and the mode switch with the 2.0 netlist's
+  delays, which follow the run.
+* Our own insertion and skew targets (above). Three layouts with the final
+  settings missed them; the gated banks add a tree level, and gate copies
+  without a leaf buffer set the early end (*Runs*, record of release 2.0).
+* ``make signoff`` from a clean checkout and the ``--record`` and
+  ``--release`` runs of release 2.0.
+* Four model-against-RTL differences that no case exercises (ECO 2); the
+  bench is locked for release 2.0.
 
 Known weaknesses:
 
 * With a gap of two or three edges the old command's next-page entry
   stands for one edge before the late free, and with two the old kept
   address is written after the take (ECO 2). No output shows either.
-* The steady Gen5 low phase at the mux output is 3.0 ps under 500 ps at SS
-  (Clocks and modes, Mode switch); no switch makes a shorter pulse.
-* One mutant is unobservable, write data bit 62 of interval way 1, which no
-  output reads. One of each draw in the kept-address logic, a slot's kept
-  address held through a new command, cannot be seen by a passing test
-  (ECO 2, Slot 156's kept address).
-* The all-rows case catches a stuck-at-0 of a tag row's entry bit only
-  where that bit is 1; its entry is 0.
-* The live-record change raised the utilization by two points inside the
-  outline fixed at the freeze. The tree builder's leaves then shrank and the
-  insertion rose to 331.4 ps until the leaf slew aim was set to 40 ps; the
-  insertion moves with the placement density.
+* The steady Gen5 low phase at the mux output is about 3 ps under 500 ps at
+  SS (Clocks and modes, Mode switch); no switch makes a shorter pulse.
+* Mutants that no passing test sees: write data bit 62 of interval way 1
+  (no output reads it), the kept address of a slot held through a new
+  command (ECO 2), and in R19's draw the address-valid gate enable of the
+  list tracker held open or with its context-write term taken out, a tag
+  table read index bit in a row's live group, one bit of an SQ entries
+  write, and bit 14 of the ring's drop counter.
+* The record egress's first side stage loads every cycle, since no lookup
+  valid reaches it.
 * The protocol model reaches the generation wrap only at a depth bound of
   16 (``make -C model deep``, about 1,000 s), which is not part of CI.
 

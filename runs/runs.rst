@@ -361,3 +361,30 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 38 cells added, 61.2%
      - R16_eco2.rst
+   * - B12
+     - make release-build RELEASE=1.2: release 1.2 rebuilt from 8aae26c in a clone, MD5 sums of DEF, netlist and SPEF equal to runs/releases.md5
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 1.2's layout
+     - R19_release_2.0.rst
+   * - T1-T9
+     - release 2.0 layout trials to GDS, judged by the own clock tree check (insertion 320.4 to 343.6 ps, skew 56.1 to 82.1 ps)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 104,815 cells synthesized, 61.5 to 61.8% routed
+     - R19_release_2.0.rst
+   * - R19
+     - signoff-run of release 2.0's configuration at -j 7 on the working build of 0865a71, beside the own checks; 25 checks passed, verdict not read when recorded
+     - +32.8 (sign-off, gen5 SS)
+     - 0
+     - +7.6 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 61.8% routed, power 57.0 mW
+     - R19_release_2.0.rst

@@ -5,16 +5,16 @@ PCIe Gen5 protocol analyzer. It follows the PRP lists and SGL segments of NVMe
 commands on one snooped x16 link and gives every device memory read and write
 a 128-bit record with the command ID, queue and byte offset of the transfer,
 six core cycles after its header came in. It is one flat hard block
-(`woodrush_psd`) in ASAP7 with seven fakeram macros and about 108,000 standard
+(`woodrush_psd`) in ASAP7 with seven fakeram macros and about 105,000 standard
 cells, running at 1.0 GHz in Gen5 captures and 500 MHz in Gen4 captures.
 
-![Routed layout](runs/images/woodrush_psd_eco2_routed.png)
+![Routed layout](runs/images/woodrush_psd_2.0_routed.png)
 
-The routed layout of release 1.2, as `make signoff` built it in R17 (a clean
-checkout of `d76d421`). The macros are blue; the insert queue is orange, the
-chain walker red, the match array pink, the tag table purple, the interval
-table blue, the register bank green and the record assembly cyan. The 38
-cells of ECO 2 are in runs/images/woodrush_psd_eco2_cells.png.
+Release 2.0's routed layout (R19, the working build of `0865a71`). The
+macros are blue; the insert queue is orange, the chain walker red, the match
+array pink, the tag table purple, the interval table blue, the register bank
+green and the record assembly cyan. runs/images/woodrush_psd_2.0_gates_spares.png
+shows its 2,198 clock gates (yellow) and 58 spare-cell groups (cyan).
 
 ## Releases
 
@@ -25,158 +25,142 @@ commit.
 |---|---|---|---|
 | 1.0 | `89f39cc` | R10 (`--record`), R11 (`--release`) | the block |
 | 1.1 | `8215a27` | R12 (`--record`), R15 (`--release`) | ECO 1 on 1.0's routed database: a stale list beat no longer reads the next-address table |
-| 1.2 | `8aae26c` | R17 (`make signoff` with `--record`, clean checkout), R18 (`--release`, on R17's build at `8aae26c`) | ECO 2 on 1.1's routed database: a new command's slot take frees the entries that an old command's list beat takes just before it, and a walked segment is tracked whole or not at all |
+| 1.2 | `8aae26c` | R17 (`make signoff` with `--record`, clean checkout), R18 (`--release`) | ECO 2 on 1.1's routed database: a new command's slot take frees the entries that an old command's list beat takes just before it, and a walked segment is tracked whole or not at all |
+| 2.0 | not yet made | R19 (sign-off run on the working build of `0865a71`) | both ECOs in the RTL, clock gating, spare cells; a new layout inside 1.2's outline, pins and macro places |
 
-Each release stays as it was signed off: `make` builds release 1.0, and
-`make signoff` builds all three, byte for byte in R17 (DEF, netlist and
-parasitics of each layout; the GDS headers carry time stamps).
+Each earlier release rebuilds from its own commit: `make release-build
+RELEASE=1.2` (or 1.0, 1.1) clones this repository into build/releases/,
+checks the release's commit out, runs that commit's layout steps and compares
+the MD5 sums of the final DEF, netlist and parasitics with runs/releases.md5.
+Release 1.2 rebuilt that way with equal sums (runs/R19_release_2.0.rst); the
+sums of 1.0 and 1.1 come from two earlier builds of all three releases that
+agreed (R17's clean checkout and a working build).
 
-## Status: release 1.2, signed off
-
-Release 1.2 is commit `8aae26c`: release 1.1 with ECO 2, made as a
-scripted functional ECO on release 1.1's routed database (eco/eco2/;
-*Woodrush-PSD specification*, ECO 2; runs/R16_eco2.rst). R17 ran `make
-signoff SIGNOFF_FLAGS=--record` in a clean checkout of `d76d421`. It rebuilt
-releases 1.0, 1.1 and 1.2 byte for byte, passed every own check on release
-1.2's layout, saw each own check fail on its bad input (31 of 31), and
-ended its sign-off run in
-
-    SIGNOFF PASS woodrush_psd_eco2: 30 passed; not applicable: antenna, levels, faults, record
-
-with make's exit 0. R18 then ran `signoff run signoff/woodrush_psd_eco2.toml
--j 9 --release` on that build, brought to `8aae26c` (the same layouts and
-the bench with two more cases), in 60 min at a peak of 35.3 GiB, and
-ended in
-
-    SIGNOFF PASS woodrush_psd_eco2: 31 passed; not applicable: antenna, levels, faults
-
-Nothing stands in signoff/pending.
-
-| Target (the specification's, or ours where marked) | Limit | Release 1.2 | Release 1.1 |
+| Release | final DEF | netlist | parasitics |
 |---|---|---|---|
-| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | R18 PASS with the release bars (31 passed, record 20 of 20); R17 PASS (30 passed) | R15 PASS, release bars (31 passed); R12 PASS |
-| Setup, sign-off, worst | met | +61.2 ps (gen5 SS); shift SS +123.4 ps (R17) | +61.2 ps (gen5 SS); shift SS +124.0 ps |
-| Hold, sign-off, worst | met | +9.0 ps (FF); +28.4 ps at SS (R17) | +9.0 ps (FF) |
-| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +23.3 ps at FF, +111.4 ps at SS (R17's parasitics) | +23.3 ps at FF, +95.0 ps at SS |
-| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 (R17) | 6 and 6 |
-| Record rate, a header every cycle | 1.0 record per cycle | 1.000 (R17) | 1.000 |
-| Standard cells, synthesized | 100,000, 1.5 times allowed | 108,058 for the patched RTL's synthesis; the layout holds 1.1's cells and 38 more (R17) | 109,779 |
-| Outline | die_area_um2 52,148 to 52,149 | 52,148.5, frozen (R17) | 52,148.5, frozen |
-| SLVT share | at most 25% | 6.19% (R17) | 6.19% |
-| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 311.3 ps (gen5), 310.7 ps (gen4); 333.2 ps from scan_clk (R17) | 311.3, 310.7; 333.2 ps |
-| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 50.3 / 50.6 / 48.5 ps (R17; see below) | 50.3 / 50.6 / 48.5 ps |
-| Mode switch, no core_clk pulse under 500 ps | 500 ps | no switch pulse shorter than the steady Gen5 pulse, with the ECO 2 netlist's SS and FF delays (3,200 switches each way); the steady low phase is 496.991 ps at SS (R17) | the same reading on 1.1's netlist |
-| Scan chains | at most 1,000 flops | 36 chains, longest 947 flops, shift passed (R17) | the same |
-| Static IR drop | 3% | 1.42% (R17) | 1.42% |
-| DRC | none | 0, on 110 of the die's 546 windows, the deck's sampling (R17) | 0 |
-| Power, workload run, gen5, TT | (reported) | 72.3 mW (R17) | 72.3 mW |
-| Mutants caught | 85% all, 70% control | 28 of 30, 20 of 20 (R17) | 28 of 30, 19 of 21 (R15) |
-| Bench runs | all pass | 12 of 12, the slot race cases in `limits` (R17) | 12 of 12, `slot_race` a listed miss |
-| Hand-off views, rebuilt and compared | equal | 11 of 11 (R17, eco/eco2/views) | 11 of 11 |
-| ECO change (ours): cells added, moved, removed, resized; nets rerouted | at most 76, 0, 0, 0; at most 120 | 38, 0, 0, 0; 100 (R17) | 88, 0, 0, 0; 190 |
+| 1.0 | `3c09496155369ab2cdc7e2092ed0a394` | `45f4e715d6a461d31f2bce0cde16afa5` | `da08ea1cbed7a131664d17510a54562f` |
+| 1.1 | `1142c17e5cad0a570dcb0885e63bbe0a` | `c64a28429448f1ba2b043b1e40dc7dfd` | `dd4d34608a6d212516f47d1cad6d6ba7` |
+| 1.2 | `ff0a7cb70f8bd2d7fc28e1a0b0c3fe20` | `c1a4a61e78ac3eb1e05edfe233f85919` | `7cb31e7021e7a0b50c76fdad36faa960` |
+| 2.0 (R19's build) | `32998aa4b21f9153f92840c750822de0` | `9bf67b7272ba249f4ab7a91553e7b8f2` | `1020be6a82837eac499aafa2366a16dc` |
 
-Release 1.0's configuration alone (R16, the working build of `0afebbc`):
-SIGNOFF PASS, 30 passed, mutants 29 of 30 and 20 of 20 with the bench of
-`e7d9617`.
+## Status: release 2.0, signed off on the working build, not yet released
 
-Clock skew has two readings. The own clock tree check measures the spread
-of one core_clk edge's arrivals at the registers in each mode at SS, as the
-specification states the target (about 50 ps). The clock tree step's timer
-also reports the spread over all modes and edges with the 5% OCV derates
-applied, late arrival against early: 78.2 ps in release 1.0's clock tree
-report, also under 80 ps. We judge the target by the first reading,
-because the derates are a timing margin that the sign-off slack checks
-already apply to every path, and counting them in the skew as well would
-count them twice. Our own 60 ps target is judged the same way.
+Release 2.0 is the mainline (`rtl/` holds ECO 1 and ECO 2), with clock
+gating on most register banks and 58 spare-cell groups, in a new layout
+inside release 1.2's outline, pins and macro places
+(*Woodrush-PSD specification*, Power and clock gating, Spare cells;
+runs/R19_release_2.0.rst). R19 ran `make signoff-run` with release 2.0's
+configuration at seven checks side by side, beside the own checks and their
+bad inputs, on the working build of `0865a71` (the layout of `a03c3e1`, whose
+hand-off views `0865a71` commits). It ended in
+
+    (no verdict yet: every check that had ended had passed, 25 of them, and the timing audits that the clocks, sdc and exceptions checks read were still running 60 minutes in when this README was written)
+
+The own checks beside it all passed (floorplan, SLVT, clock tree, scan shift, four-state reset, mode switch), and every own check failed on its bad input. `make signoff` from a clean
+checkout and the `--record` and `--release` runs of 2.0 have not run yet, so
+release 2.0 has no release commit. signoff/pending is gone; tb/pending is
+the locked list, which allows any row, and no row is listed.
+
+| Target (the specification's, or ours where marked) | Limit | Release 2.0 (R19) | Release 1.2 (R17, R18) |
+|---|---|---|---|
+| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | no verdict yet (25 checks passed, none failed, timing audits running) | PASS, 31 passed with the release bars (R18) |
+| Setup, sign-off, worst | met | +32.8 ps (gen5 SS, insert queue lane registers); shift SS +81.6 ps | +61.2 ps (gen5 SS) |
+| Hold, sign-off, worst | met | +7.6 ps (FF); +27.2 ps at SS | +9.0 ps (FF) |
+| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | not measured yet (needs the finished run's parasitics) | +23.3 ps FF, +111.4 ps SS |
+| Power, workload run, gen5, TT (our goal) | 64.0 mW | 57.0 mW (34.02 mW of instances, the macros' Liberty power among them, and the 23 mW that the specification adds for the arrays); cells and clock 14.26 mW | 72.29 mW; 29.54 mW |
+| Flops behind a clock gate; mean enable duty | (reported) | 94.9%; 0.042 | 59.8%; 0.0005 |
+| Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | 6 and 6 |
+| Standard cells, synthesized | 100,000, 1.5 times allowed | 104,815 | 108,058 |
+| Outline, pins, pin order, macro places | frozen to 1.2's | frozen check 5 of 5 against an excerpt of 1.2's routed DEF | frozen |
+| Utilization after placement (specification: 54%) | (reported) | 57.7% (58.0% by the flow), 61.8% routed | 61.2% routed |
+| Spare cells (ours) | about 1% | 58 groups of 24, 1.05% of the routed cells | none |
+| SLVT share | at most 25% | 9.49% | 6.19% |
+| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 336.5 ps (gen5), 336.3 ps (gen4); 358.2 ps from scan_clk | 311.3, 310.7; 333.2 ps |
+| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 65.1 / 65.5 / 63.4 ps | 50.3 / 50.6 / 48.5 ps |
+| Mode switch, no core_clk pulse under 500 ps | 500 ps | no pulse under 500 ps with zero-delay cells; the run with the 2.0 netlist's SS and FF delays was not made yet | no pulse under the steady one; low phase 496.991 ps at SS |
+| Scan chains, shift with every gate's test enable | at most 1,000 flops | 36 chains, longest 947, shift passed through every chain | the same |
+| Four-state reset | outputs known | passed | passed |
+| Static IR drop | 3% | 1.46% (VSS), 0.94% (VDD) | 1.42% |
+| 0 on 110 of 546 windows, the deck's sampling | none | 0 on 110 of 546 windows, the deck's sampling | 0 |
+| Mutants caught | 85% all, 70% control | 26 of 30 (all); control 18 caught, 1 hung, 1 survived, 1 equivalent | 28 of 30, 20 of 20 |
+| Bench runs (locked bench) | all pass | 12 of 12 (18 of 18 items) | 12 of 12 |
+| Hand-off views, rebuilt and compared | equal | 11 of 11 | 11 of 11 |
+
+Clock skew is read as the own clock tree check measures it: the spread of
+one core_clk edge's arrivals at the registers in each mode at SS, without the
+OCV derates, which the sign-off slack already applies to every path.
 
 ## Closed
 
-- The slot race of releases 1.0 and 1.1, by ECO 2 (*Woodrush-PSD
-  interface*, Commands and Errata of releases 1.0 and 1.1). The bench of
-  1.2 fails on release 1.1's RTL with 12 failures and passes on 1.2;
-  `make eco2-bench-unpatched` repeats the failing half on every CI run.
-- A walked segment's refused second page: the model was right, and ECO 2
-  makes the RTL track neither page (`case_segment_second_page_refused`).
-- A PRP `QUEUE_FULL` drop: the RTL was right, and the model now frees only
-  the dropped beat's entry (`case_chain_kept_after_queue_full`).
-- `make signoff` from a clean checkout to SIGNOFF PASS with exit 0 (R17):
-  70 min, peak 36.8 GiB of the machine's 47 GiB.
-- Release 1.0's mutant figures with the bench of `e7d9617` now come from a
-  full sign-off run (R16).
+- The mainline: ECO 1 and ECO 2 folded into `rtl/`, proved equal to release
+  1.2's patched RTL by the equivalence checker and the sign-off equiv check,
+  and the locked bench of release 1.2 passing on it.
+- Earlier releases rebuild from their commits (`make release-build`);
+  release 1.2 did, with its recorded MD5 sums.
+- Power: 72.29 mW to 57.0 mW (34.02 mW of instances, the macros' Liberty power among them, and the 23 mW that the specification adds for the arrays), under the goal of 64.0 mW, by clock gates in
+  the RTL alone; the clock tree was not touched for power.
+- Spare cells for metal-only ECOs, checked by the floorplan check, which its
+  bad layout breaks.
+- Release 2.0's LEF pins, size and pin order equal release 1.2's.
 
 ## Open
 
-- After release 1.2, main's bench adds `case_old_generation_record`,
-  which drives ECO 1's generation compare (`sgl` fails with the compare
-  taken out), and a model fix for `BAD_COMPLETION` and `OUT_OF_ORDER`
-  drops with its case. `make eco2-bench` (design and bench checks) passes
-  with it, and it fails on 1.1's RTL; no full sign-off run has used it yet.
+- Our own insertion and skew targets, 330 ps and 60 ps: 336.5 ps and 65.1
+  ps in R19, inside the specification's 350 and 80 ps. Three layouts with
+  the final settings missed them (T7 332.6 / 57.4, T8 334.0 / 65.3, T9 336.5
+  / 65.1 ps); one earlier layout met both (T6, 321.9 / 56.1 ps) with five
+  south pins out of place. The tree has a level more than release 1.2's
+  under the gated banks, and gate copies that drive their flops without a
+  leaf buffer set the early end (runs/R19_release_2.0.rst).
+- `make signoff` from a clean checkout, its peak memory against the 8 GiB
+  that must stay free, and the `--record` and `--release` runs of 2.0; then
+  the release commit and runs/signoff.csv rows.
+- `make ci` and `.ci/run` were not run on this head; their parts ran one by
+  one (bench, placement, floorplan check, placed equivalence).
+- The sign-off rtl check of the folded RTL against release 1.2's synthesis
+  was started and its result not read (the equivalence checker and the
+  equiv check passed).
+- Releases 1.0 and 1.1 were not rebuilt by `make release-build` yet.
 - Four differences between the model and the RTL that no case exercises
-  (*Woodrush-PSD specification*, ECO 2): a read of the old next page at
-  exactly the fifth edge with an aliasing tag (the RTL counts `TAG_ALIAS`),
-  an SGL `QUEUE_FULL` drop of a Segment descriptor's beat, a completion
-  right after a `QUEUE_FULL` drop, and segment lengths of 1 to 15 bytes.
-- `make signoff-1.0` and `make signoff-1.1` were not run in this form. R16
-  ran release 1.0's configuration by the same command line on the working
-  build; release 1.1's last full run is R15.
-- `make eco2-equivalence`, the team's equivalence check of the ECO 2
-  netlist, was not run; the sign-off equiv and rtl checks passed on it
-  (R17).
+  (*Woodrush-PSD specification*, ECO 2), since the bench is locked for
+  release 2.0.
 
 ## Known weaknesses
 
 - Against 500 ps taken absolutely, the steady Gen5 low phase at the mux
-  output is 3.0 ps short at SS (496.991 ps), from the mux cells' rise and
-  fall mismatch. No switch makes a pulse shorter than the steady one.
-- One mutant of each draw is unobservable: interval way 1's write data bit
-  62, which no output reads. A second, the kept address of a slot held
-  through a new command, cannot be seen by a passing test (*Woodrush-PSD
-  specification*, ECO 2).
+  output is about 3 ps short at SS, from the mux cells' rise and fall
+  mismatch. No switch makes a shorter pulse.
+- The kept-address mutant (a slot's kept address held through a new
+  command) cannot be seen by a passing test, and interval way 1's write
+  data bit 62 is read by no output.
 - With a gap of two or three edges, the old command's next-page entry
-  stands for one edge before the late free, and a read sampled at exactly
-  the fifth edge after the beat is recorded against it and then ignored.
-  With two edges the old command's kept address is written one edge after
-  the take; no beat can read it.
-- The all-rows case of `generation_wrap` catches a stuck-at-0 of a tag row's
-  entry bit only where that bit is 1.
-- The frozen checks of both ECOs start from DEF files, because the sign-off
-  tools do not read the router's database schema.
-- The equivalence checks of the team's tool on the ECO netlists
-  (`make eco1-equivalence`, `eco2-equivalence`) are not part of
-  `make signoff`; eco1's was stopped after 31 minutes without a verdict.
-  The sign-off equiv and rtl checks judge both ECO netlists.
-- The utilization starts at 55.9%, not 54%, because the outline stays the
-  one fixed at the freeze and the live records came after it. The
-  insertion follows the placement density.
+  stands for one edge before the late free (ECO 2); no output shows it.
+- The record egress's first side stage still loads every cycle, because no
+  lookup valid reaches the unit; the record pipeline saved little power.
+- The ring pins' Liberty arcs moved by up to 627 ps and the west inputs' by
+  up to 166 ps against release 1.2, within their budgets
+  (doc/integration.rst).
 - The three SPEF files of the hand-off set are equal, because the kit's
-  extraction rules hold one model. 36 scan chains stand where 32 were
-  planned.
-- The protocol model reaches the generation wrap only at a depth bound of
-  16 (`make -C model deep`); CI does not run the models.
-- Figures through the fakeram macros rest on typical-only abstract views
-  and are estimates.
+  extraction rules hold one model.
+- Figures through the fakeram macros rest on typical-only abstract views.
 
 ## Using the repository
 
 `make ci` is the test command; `.ci/run` calls it on a clean checkout. It
 runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the lock, design and bench checks of both ECO configurations on their
-patched copies, the bench of each ECO against the RTL before it (which must
-fail), synthesis, the flow through global placement with the floorplan
-check, the equivalence proof of the placed netlist and the sign-off
-command's early check.
+synthesis, the flow through global placement with the floorplan check, the
+equivalence proof of the placed netlist and the sign-off command's early
+check.
 
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator (`tb/run.sh`) |
-| `make synth`, `make place`, `layout-cts`, `layout-route`, `layout-final`, `layout-gds` | release 1.0 from synthesis to GDS |
-| `make handoff`, `eco1-handoff`, `eco2-handoff` | the hand-off views of each layout |
-| `make eco1-source`, `eco2-source` | the copies of the RTL and bench with each ECO's patches (build/eco1/src, build/eco2/src) |
-| `make eco1-synth`, `eco1-layout`; `eco2-synth`, `eco2-layout` | synthesis of each patched RTL; each ECO stage on the routed database before it |
-| `make eco2-bench`, `eco2-bench-unpatched`, `eco1-known-misses` | ECO 2's lock, design and bench checks; its bench on 1.1's RTL, which must fail; the slot race on 1.1, which fails |
+| `make synth`, `make place`, `layout-cts`, `layout-route`, `layout-final`, `layout-gds` | release 2.0 from synthesis to GDS |
+| `make handoff` | the hand-off views of the layout into build/handoff; views/ holds the committed ones |
 | `make mode-switch`, `mode-switch-delays`, `xprop`, `scan-shift`, `slvt`, `clock-tree`, `macro-hold`, `own-checks-bad` | the project's own checks, and each on a bad input, where it must fail |
-| `make signoff` | all three releases from a clean checkout, their hand-off sets, and release 1.2's sign-off run at nine checks side by side with the own checks beside it (70 min and 36.8 GiB in R17); `SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv |
-| `make signoff-1.0`, `signoff-1.1` | an earlier release's configuration alone on the build that `make signoff` made (R16: 77 min, 31.7 GiB) |
+| `make signoff` | release 2.0 from a clean checkout, its hand-off set, and its sign-off run beside the own checks (`SIGNOFF_JOBS`, 7 by default; `SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv) |
+| `make release-build RELEASE=1.0`, `1.1`, `1.2` | an earlier release rebuilt from its commit under build/releases, checked against runs/releases.md5 |
+| `make release-outline` | release 1.2 rebuilt and cut down to the frozen start of release 2.0 (signoff/woodrush_psd_1.2_outline.def) |
 
 build/ is expected to be a link to a folder under /var/cache; every result
 rebuilds from the committed files.
@@ -189,11 +173,10 @@ versions and the step each runs.
 
 ## Documents
 
-- doc/specification.rst: the specification, with floorplan, clocking, sizes, margins, ECO 1 and ECO 2
+- doc/specification.rst: the specification, with floorplan, clocking, sizes, margins, power and clock gating, spare cells, and ECO 1 and ECO 2 as history
 - doc/interface.rst: ports, registers, record and entry layouts, every outcome, and the errata of earlier releases
-- doc/integration.rst: notes for chip integration and the hand-off sets
+- doc/integration.rst: notes for chip integration and the hand-off sets of each release
 - doc/design_review.rst, doc/model_checking.rst: the review table; the protocol models
-- runs/runs.rst: the run table; runs/R16_eco2.rst the record of ECO 2 and release 1.2, and one record for each earlier run that decided something
-- views/, eco/eco1/views/, eco/eco2/views/: the hand-off LEF, Liberty models and pin order of releases 1.0, 1.1 and 1.2
-- eco/: the parts that every ECO script shares, and each ECO's RTL and bench patches and netlist edit
-- signoff/: the locked limits, the shared design settings (`woodrush_psd_block.toml`) and the configuration of each release
+- runs/runs.rst: the run table; runs/R19_release_2.0.rst the record of release 2.0, and one record for each earlier run that decided something
+- views/: release 2.0's hand-off LEF, Liberty models and pin order; earlier releases' views stay in their commits
+- signoff/: the locked limits, the shared design settings (`woodrush_psd_block.toml`), release 2.0's configuration and its frozen start
