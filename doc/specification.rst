@@ -1895,9 +1895,9 @@ Status
 
 Release 2.0 is the mainline of ``rtl/`` with clock gating and spare cells,
 laid out anew inside release 1.2's outline, pins and macro places. R19 ran
-its sign-off configuration on the working build of 0865a71. Every check
-that had ended by the time of writing had passed (25 checks), and the timing
-audits were still running (*Runs*, record of release 2.0). Releases 1.0
+its sign-off configuration on the working build of 0865a71 and ended in
+SIGNOFF FAIL with 30 checks passed and the record check failed, because the
+recorded figures are still release 1.2's (*Runs*, record of release 2.0). Releases 1.0
 (89f39cc), 1.1 (8215a27) and 1.2 (8aae26c) stay as they were signed off and
 rebuild from their commits (``make release-build``).
 
@@ -1917,8 +1917,7 @@ On the release 2.0 layout (R19):
 
 Open:
 
-* R19's verdict, SRAM input hold and the mode switch with the 2.0 netlist's
-  delays, which follow the run.
+* SIGNOFF PASS, after a ``--record`` run renews the recorded figures.
 * Our own insertion and skew targets (above). Three layouts with the final
   settings missed them; the gated banks add a tree level, and gate copies
   without a leaf buffer set the early end (*Runs*, record of release 2.0).

@@ -210,14 +210,28 @@ the own checks passed: floorplan (58 spare groups, 1.05% of the cells), SLVT
 gate's test enable, the four-state reset and the mode switch. Every own
 check failed on its bad input, the new spare-output rule among them.
 
-By the time of writing these sign-off checks had passed: lock, rebuilt (11
-of 11), size, placement, structure, grid, design, bench (18 of 18), equiv,
-frozen (5 of 5 against release 1.2's outline excerpt), coverage, crossings,
-lvs, rtl, macros, parasitics, electrical, slack (63 of 63), corners, power,
-ir, routing, gatesim, drc and mutants. The timing audits that the clocks,
-sdc and exceptions checks read were still running after an hour, and the
-verdict, the SRAM hold check and the mode switch with delays, which follow
-the run, were not read.
+The sign-off run ended in
+
+.. code-block:: text
+
+   SIGNOFF FAIL woodrush_psd (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+after 85 minutes; the clock audits took most of it. Every check passed but
+record, frozen 5 of 5 against release 1.2's outline excerpt, rebuilt 11 of
+11, bench 18 of 18, slack 63 of 63, goals 8 of 8 (power_mw 57.015 against
+64.0). The record check holds five figures to the rows of
+runs/signoff.csv, which are still release 1.2's:
+
+.. code-block:: text
+
+   fail cell_area_um2: 22921, recorded as 22378 (within 448)
+   fail excepted_endpoints: 12634, recorded as 11908 (within 0.02)
+   fail power_mw: 57.015, recorded as 72.29 (within 1.45)
+   fail setup_slack_ns: 0.032825, recorded as 0.061215 (within 0.02)
+   fail wire_length_um: 1.4688e+06, recorded as 1.382e+06 (within 2.76e+04)
+
+All five moved with the new layout on purpose. A ``--record`` run renews the
+rows and has not run yet, so release 2.0 is not signed off.
 
 .. code-block:: text
 
@@ -231,13 +245,11 @@ insert queue's lane registers, now behind a gate, where release 1.2's +61.2
 ps path was. Survivors of the draw, listed with their reason because the
 bench is locked for this release:
 
-* 26 and 27, the list tracker's address-valid gate enable held open, or
-  with its ``reset | stage3_valid`` term taken out. Held open, the gate only
-  costs power. Without the term, a context write one edge after the last
-  other enable leaves a slot's address valid; no case writes a slot's context
-  while its next address is valid and then reads it.
+* 26, the list tracker's address-valid gate enable held open: the gate then
+  clocks its flops more often and only costs power, so no output can show it.
+* 27, the same enable with its ``reset | stage3_valid`` term taken out.
 * 5, a tag table read index bit stuck in a row's live group compare.
-* 9, bit 13 of an SQ entries write held at 0; no case writes an SQ range
-  with more than 8,192 entries.
-* 108 (control), bit 14 of the ring's drop counter stuck at 1; the
-  workload never drops 16,384 ring bytes.
+* 9, bit 13 of an SQ entries write held at 0.
+* 108 (control), bit 14 of the ring's drop counter stuck at 1.
+
+Why no case sees 27, 5, 9 and 108 was not worked out in this run.

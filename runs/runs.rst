@@ -380,7 +380,7 @@ worst slack over its modes, with its own parasitics.
      - 104,815 cells synthesized, 61.5 to 61.8% routed
      - R19_release_2.0.rst
    * - R19
-     - signoff-run of release 2.0's configuration at -j 7 on the working build of 0865a71, beside the own checks; 25 checks passed, verdict not read when recorded
+     - signoff-run of release 2.0's configuration at -j 7 on the working build of 0865a71, beside the own checks: SIGNOFF FAIL, 30 passed, failed record (release 1.2's recorded figures), 85 min
      - +32.8 (sign-off, gen5 SS)
      - 0
      - +7.6 ps (sign-off, FF)

@@ -43,7 +43,7 @@ agreed (R17's clean checkout and a working build).
 | 1.2 | `ff0a7cb70f8bd2d7fc28e1a0b0c3fe20` | `c1a4a61e78ac3eb1e05edfe233f85919` | `7cb31e7021e7a0b50c76fdad36faa960` |
 | 2.0 (R19's build) | `32998aa4b21f9153f92840c750822de0` | `9bf67b7272ba249f4ab7a91553e7b8f2` | `1020be6a82837eac499aafa2366a16dc` |
 
-## Status: release 2.0, signed off on the working build, not yet released
+## Status: release 2.0, not yet signed off
 
 Release 2.0 is the mainline (`rtl/` holds ECO 1 and ECO 2), with clock
 gating on most register banks and 58 spare-cell groups, in a new layout
@@ -54,7 +54,9 @@ configuration at seven checks side by side, beside the own checks and their
 bad inputs, on the working build of `0865a71` (the layout of `a03c3e1`, whose
 hand-off views `0865a71` commits). It ended in
 
-    (no verdict yet: every check that had ended had passed, 25 of them, and the timing audits that the clocks, sdc and exceptions checks read were still running 60 minutes in when this README was written)
+    SIGNOFF FAIL woodrush_psd (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+The one failure is the record check, which holds five figures to the rows of runs/signoff.csv, still release 1.2's: power_mw 57.015 against 72.29, setup slack 32.8 ps against 61.2 ps, cell area 22,921 against 22,378 um2, wire length 1.469 against 1.382 m and excepted endpoints 12,634 against 11,908. All five moved by the new layout on purpose; a `--record` run renews the rows, and has not run yet.
 
 The own checks beside it all passed (floorplan, SLVT, clock tree, scan shift, four-state reset, mode switch), and every own check failed on its bad input. `make signoff` from a clean
 checkout and the `--record` and `--release` runs of 2.0 have not run yet, so
@@ -63,7 +65,7 @@ the locked list, which allows any row, and no row is listed.
 
 | Target (the specification's, or ours where marked) | Limit | Release 2.0 (R19) | Release 1.2 (R17, R18) |
 |---|---|---|---|
-| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | no verdict yet (25 checks passed, none failed, timing audits running) | PASS, 31 passed with the release bars (R18) |
+| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, failed: record (release 1.2's recorded figures) | PASS, 31 passed with the release bars (R18) |
 | Setup, sign-off, worst | met | +32.8 ps (gen5 SS, insert queue lane registers); shift SS +81.6 ps | +61.2 ps (gen5 SS) |
 | Hold, sign-off, worst | met | +7.6 ps (FF); +27.2 ps at SS | +9.0 ps (FF) |
 | Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | not measured yet (needs the finished run's parasitics) | +23.3 ps FF, +111.4 ps SS |
@@ -112,9 +114,10 @@ OCV derates, which the sign-off slack already applies to every path.
   south pins out of place. The tree has a level more than release 1.2's
   under the gated banks, and gate copies that drive their flops without a
   leaf buffer set the early end (runs/R19_release_2.0.rst).
-- `make signoff` from a clean checkout, its peak memory against the 8 GiB
-  that must stay free, and the `--record` and `--release` runs of 2.0; then
-  the release commit and runs/signoff.csv rows.
+- SIGNOFF PASS: R19 fails only the record check, whose rows are release
+  1.2's. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (which
+  also measures peak memory against the 8 GiB that must stay free) and then
+  a `--release` run are next; then the release commit.
 - `make ci` and `.ci/run` were not run on this head; their parts ran one by
   one (bench, placement, floorplan check, placed equivalence).
 - The sign-off rtl check of the folded RTL against release 1.2's synthesis
