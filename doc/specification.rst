@@ -1904,6 +1904,10 @@ rebuild from their commits (``make release-build``).
 On the release 2.0 layout (R19):
 
 * setup +32.8 ps (gen5 SS), +81.6 ps in shift at SS, hold +7.6 ps (FF);
+  SRAM input hold +14.6 ps at FF and +105.5 ps at SS in every mode;
+* the mode switch with the SS and FF delays of the 2.0 netlist makes no
+  pulse shorter than the steady Gen5 pulse (503.003 ps high, 496.997 ps low
+  at SS);
 * power 57.0 mW on the workload, of which cells and clock take 14.26 mW
   against 29.54 mW in release 1.2 (Power and clock gating);
 * core_clk insertion 336.5 ps (gen5) and 336.3 ps (gen4) at SS against 350

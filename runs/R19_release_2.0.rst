@@ -233,6 +233,14 @@ runs/signoff.csv, which are still release 1.2's:
 All five moved with the new layout on purpose. A ``--record`` run renews the
 rows and has not run yet, so release 2.0 is not signed off.
 
+After the run the own checks with the sign-off parasitics passed: SRAM input
+hold +14.6 ps at FF and +105.5 ps at SS in every mode (``we_in`` of interval
+way 2), and the mode switch with the 2.0 netlist's SS and FF delays (steady
+Gen5 pulse 503.003 ps high and 496.997 ps low at SS, no switch shorter in
+3,200 each way). make's exit was 2, from the record check. The whole target
+took 89 minutes, with a peak of 34.9 GiB for its process tree and 35.7 GiB
+used on the machine, 11.3 GiB of 47 left free.
+
 .. code-block:: text
 
    gen5 SS worst setup  +32.8 ps  u_insert_queue.u_lane.data_out[42] -> u_lane.data_out[64]

@@ -58,7 +58,7 @@ hand-off views `0865a71` commits). It ended in
 
 The one failure is the record check, which holds five figures to the rows of runs/signoff.csv, still release 1.2's: power_mw 57.015 against 72.29, setup slack 32.8 ps against 61.2 ps, cell area 22,921 against 22,378 um2, wire length 1.469 against 1.382 m and excepted endpoints 12,634 against 11,908. All five moved by the new layout on purpose; a `--record` run renews the rows, and has not run yet.
 
-The own checks beside it all passed (floorplan, SLVT, clock tree, scan shift, four-state reset, mode switch), and every own check failed on its bad input. `make signoff` from a clean
+The own checks beside it all passed (floorplan, SLVT, clock tree, scan shift, four-state reset, mode switch, and after the run the mode switch with delays and the SRAM input hold), and every own check failed on its bad input. make's exit was 2, from the record check alone, after 89 min at a peak of 34.9 GiB for the process tree and 35.7 GiB used on the machine, which left 11.3 GiB of its 47 free. `make signoff` from a clean
 checkout and the `--record` and `--release` runs of 2.0 have not run yet, so
 release 2.0 has no release commit. signoff/pending is gone; tb/pending is
 the locked list, which allows any row, and no row is listed.
@@ -68,7 +68,7 @@ the locked list, which allows any row, and no row is listed.
 | Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, failed: record (release 1.2's recorded figures) | PASS, 31 passed with the release bars (R18) |
 | Setup, sign-off, worst | met | +32.8 ps (gen5 SS, insert queue lane registers); shift SS +81.6 ps | +61.2 ps (gen5 SS) |
 | Hold, sign-off, worst | met | +7.6 ps (FF); +27.2 ps at SS | +9.0 ps (FF) |
-| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | not measured yet (needs the finished run's parasitics) | +23.3 ps FF, +111.4 ps SS |
+| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +14.6 ps at FF, +105.5 ps at SS (we_in of interval way 2) | +23.3 ps FF, +111.4 ps SS |
 | Power, workload run, gen5, TT (our goal) | 64.0 mW | 57.0 mW (34.02 mW of instances, the macros' Liberty power among them, and the 23 mW that the specification adds for the arrays); cells and clock 14.26 mW | 72.29 mW; 29.54 mW |
 | Flops behind a clock gate; mean enable duty | (reported) | 94.9%; 0.042 | 59.8%; 0.0005 |
 | Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | 6 and 6 |
@@ -79,7 +79,7 @@ the locked list, which allows any row, and no row is listed.
 | SLVT share | at most 25% | 9.49% | 6.19% |
 | core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 336.5 ps (gen5), 336.3 ps (gen4); 358.2 ps from scan_clk | 311.3, 310.7; 333.2 ps |
 | core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 65.1 / 65.5 / 63.4 ps | 50.3 / 50.6 / 48.5 ps |
-| Mode switch, no core_clk pulse under 500 ps | 500 ps | no pulse under 500 ps with zero-delay cells; the run with the 2.0 netlist's SS and FF delays was not made yet | no pulse under the steady one; low phase 496.991 ps at SS |
+| Mode switch, no core_clk pulse under 500 ps | 500 ps | no switch pulse shorter than the steady Gen5 pulse with the 2.0 netlist's SS and FF delays (3,200 switches each way); steady low phase 496.997 ps at SS | no pulse under the steady one; low phase 496.991 ps at SS |
 | Scan chains, shift with every gate's test enable | at most 1,000 flops | 36 chains, longest 947, shift passed through every chain | the same |
 | Four-state reset | outputs known | passed | passed |
 | Static IR drop | 3% | 1.46% (VSS), 0.94% (VDD) | 1.42% |
