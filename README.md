@@ -83,7 +83,7 @@ the locked list, which allows any row, and no row is listed.
 | Scan chains, shift with every gate's test enable | at most 1,000 flops | 36 chains, longest 947, shift passed through every chain | the same |
 | Four-state reset | outputs known | passed | passed |
 | Static IR drop | 3% | 1.46% (VSS), 0.94% (VDD) | 1.42% |
-| 0 on 110 of 546 windows, the deck's sampling | none | 0 on 110 of 546 windows, the deck's sampling | 0 |
+| DRC violations, the kit's deck | none | 0 (the deck checks 110 of 546 windows, its sampling) | 0 |
 | Mutants caught | 85% all, 70% control | 26 of 30 (all); control 18 caught, 1 hung, 1 survived, 1 equivalent | 28 of 30, 20 of 20 |
 | Bench runs (locked bench) | all pass | 12 of 12 (18 of 18 items) | 12 of 12 |
 | Hand-off views, rebuilt and compared | equal | 11 of 11 | 11 of 11 |
