@@ -388,3 +388,12 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 61.8% routed, power 57.0 mW
      - R19_release_2.0.rst
+   * - R20
+     - make signoff SIGNOFF_FLAGS=--record in a clean checkout of c636db1 with an empty HOME: layout byte for byte R19's, SIGNOFF PASS, 29 passed (lock not applicable in the clone), own checks pass, 32 bad inputs fail, make's exit 0 in 108 min, peak 33.2 GiB used on the machine (14.0 GiB free)
+     - +32.8 (sign-off, gen5 SS)
+     - 0
+     - +7.6 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 61.8% routed, power 57.0 mW
+     - R20_release_2.0_signoff.rst
