@@ -70,6 +70,27 @@ The own checks passed, and every one of the 32 bad inputs failed its check:
                       503.003 / 496.997 ps at SS, 499.727 / 500.273 ps at FF, PASS
    SRAM input hold    +14.56 ps at FF, +105.46 ps at SS (we_in of interval way 2), every mode
 
+Releases 1.0 and 1.1 rebuilt from their commits
+------------------------------------------------
+
+While R21 ran (below), ``make release-build RELEASE=1.0`` and then
+``RELEASE=1.1`` cloned the repository at 407dd83 into build/releases/,
+checked out 89f39cc and 8215a27 and ran each commit's layout steps, in 4.5
+and 6 minutes. Both ended in ``release-build: release 1.0 rebuilt with the
+recorded MD5 sums`` and the same for 1.1:
+
+.. code-block:: text
+
+   3c09496155369ab2cdc7e2092ed0a394  1.0/6_final.def
+   45f4e715d6a461d31f2bce0cde16afa5  1.0/6_final.v
+   da08ea1cbed7a131664d17510a54562f  1.0/6_final.spef
+   1142c17e5cad0a570dcb0885e63bbe0a  1.1/6_final.def
+   c64a28429448f1ba2b043b1e40dc7dfd  1.1/6_final.v
+   dd4d34608a6d212516f47d1cad6d6ba7  1.1/6_final.spef
+
+With release 1.2's rebuild in R19, every earlier release has now rebuilt
+from its commit with the sums of runs/releases.md5.
+
 Mutant survivors
 ----------------
 

@@ -397,3 +397,12 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 61.8% routed, power 57.0 mW
      - R20_release_2.0_signoff.rst
+   * - B13, B14
+     - make release-build RELEASE=1.0, then RELEASE=1.1, at 407dd83: releases 1.0 and 1.1 rebuilt from 89f39cc and 8215a27 in clones, MD5 sums of DEF, netlist and SPEF equal to runs/releases.md5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.0's and 1.1's layouts
+     - R20_release_2.0_signoff.rst
