@@ -70,6 +70,31 @@ The own checks passed, and every one of the 32 bad inputs failed its check:
                       503.003 / 496.997 ps at SS, 499.727 / 500.273 ps at FF, PASS
    SRAM input hold    +14.56 ps at FF, +105.46 ps at SS (we_in of interval way 2), every mode
 
+R21: the release run
+--------------------
+
+With the rows committed (3aa2d4f) and the repository at 407dd83, which
+changes nothing that the layout or the hand-off set is built from, R21 ran
+
+.. code-block:: text
+
+   signoff run signoff/woodrush_psd.toml -j 7 --release --out build/signoff/R21_release
+
+in the working folder, with ``build`` linked to R20's build. It ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS woodrush_psd: 31 passed; not applicable: antenna, levels, faults
+
+with lock 3 of 3 (the tb and limits files equal the specification's lock)
+and record 20 of 20 against R20's rows, and every other figure equal to
+R20's (mutants 26 of 30 and 19 of 20, the same five survivors). It took
+5,716 s (95 min) at a peak of 30.7 GiB for its process tree and 31.7 GiB
+used on the machine, with the two release rebuilds below running beside it
+for eleven minutes. The report excerpt is runs/excerpts/R21_release.txt.
+Release 2.0's release commit is 407dd83; a clone holds no tags, so the
+README names it.
+
 Releases 1.0 and 1.1 rebuilt from their commits
 ------------------------------------------------
 

@@ -406,3 +406,12 @@ worst slack over its modes, with its own parasitics.
      - 
      - 1.0's and 1.1's layouts
      - R20_release_2.0_signoff.rst
+   * - R21
+     - signoff run of release 2.0's configuration with --release at -j 7 on R20's build at 407dd83: SIGNOFF PASS, 31 passed, lock 3 of 3, record 20 of 20, 95 min, peak 31.7 GiB used on the machine
+     - +32.8 (sign-off, gen5 SS)
+     - 0
+     - +7.6 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 61.8% routed, power 57.0 mW
+     - R20_release_2.0_signoff.rst
