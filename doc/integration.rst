@@ -294,7 +294,10 @@ by table with release 1.2's models (first entry of each table, gen5 SS):
 
 The block's power for the chip's budget is that of the sign-off power check
 on the workload (gen5, TT), given in the README for each release. Release 2.0
-aims at 64 mW or less, of which 42.75 mW is the macros' share.
+draws 57.0 mW in R20 (goal 64 mW or less): 42.75 mW is the macros' share
+(their Liberty power and the 23 mW that the specification adds for the
+arrays), and cells and clock take the remaining 14.26 mW, against 72.29 mW
+and 29.54 mW in release 1.2. The static drop is 1.46% of the supply.
 
 ``make handoff`` builds these views from the routed layout into
 ``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
@@ -302,7 +305,9 @@ LEF, the nine Liberty models and the pin order file are committed under
 ``views/``, each with a first line that names the target that made it, and
 the sign-off run compares them with the ones it has just built; in R10 all
 eleven were equal, again in R11, the release run, and in R14, a clean
-checkout of release 1.1's commit. The GDS, the
+checkout of release 1.1's commit. Release 2.0's views in ``views/`` were
+equal to the rebuilt ones in R19, in R20 (a clean checkout) and in R21, its
+release run. The GDS, the
 netlist, the SDC files and the SPEF stay in the build folder.
 
 .. list-table::

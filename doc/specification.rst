@@ -1894,14 +1894,16 @@ Status
 ------
 
 Release 2.0 is the mainline of ``rtl/`` with clock gating and spare cells,
-laid out anew inside release 1.2's outline, pins and macro places. R19 ran
-its sign-off configuration on the working build of 0865a71 and ended in
-SIGNOFF FAIL with 30 checks passed and the record check failed, because the
-recorded figures are still release 1.2's (*Runs*, record of release 2.0). Releases 1.0
-(89f39cc), 1.1 (8215a27) and 1.2 (8aae26c) stay as they were signed off and
-rebuild from their commits (``make release-build``).
+laid out anew inside release 1.2's outline, pins and macro places. Its
+release commit is 407dd83. R20 ran ``make signoff`` with ``--record`` from a
+clean checkout of c636db1 and ended in SIGNOFF PASS with 29 checks passed,
+make's exit 0 after 108 minutes with 14.0 GiB of the machine free at the
+peak; R21 ran the release bars on that build at 407dd83 and ended in
+SIGNOFF PASS with 31 checks passed, record 20 of 20 and lock 3 of 3 (*Runs*, sign-off of release 2.0). Releases 1.0 (89f39cc), 1.1
+(8215a27) and 1.2 (8aae26c) stay as they were signed off and rebuild from
+their commits (``make release-build``).
 
-On the release 2.0 layout (R19):
+On the release 2.0 layout (R19, and R20 byte for byte the same):
 
 * setup +32.8 ps (gen5 SS), +81.6 ps in shift at SS, hold +7.6 ps (FF);
   SRAM input hold +14.6 ps at FF and +105.5 ps at SS in every mode;
@@ -1916,17 +1918,15 @@ On the release 2.0 layout (R19):
 * utilization 57.7% after placement against the planned 54%, 61.8% after
   routing; SLVT 9.49%; 58 spare groups, 1.05% of the cells;
 * static drop 1.46% (VSS) and 0.94% (VDD), no DRC marker on the deck's 110
-  windows, mutants 26 of 30 (all draw) and 18 caught, 1 hung and 1 survived
-  of the control draw.
+  windows, mutants 26 of 30 (all draw) and 19 of 20 (control draw, one more
+  proved equivalent) in R20.
 
 Open:
 
-* SIGNOFF PASS, after a ``--record`` run renews the recorded figures.
-* Our own insertion and skew targets (above). Three layouts with the final
-  settings missed them; the gated banks add a tree level, and gate copies
-  without a leaf buffer set the early end (*Runs*, record of release 2.0).
-* ``make signoff`` from a clean checkout and the ``--record`` and
-  ``--release`` runs of release 2.0.
+* Our own insertion and skew targets (above), pending after three layouts
+  with the final settings missed them; the gated banks add a tree level,
+  and gate copies without a leaf buffer set the early end (*Runs*, record
+  of release 2.0).
 * Four model-against-RTL differences that no case exercises (ECO 2); the
   bench is locked for release 2.0.
 
@@ -1939,10 +1939,13 @@ Known weaknesses:
   SS (Clocks and modes, Mode switch); no switch makes a shorter pulse.
 * Mutants that no passing test sees: write data bit 62 of interval way 1
   (no output reads it), the kept address of a slot held through a new
-  command (ECO 2), and in R19's draw the address-valid gate enable of the
-  list tracker held open or with its context-write term taken out, a tag
-  table read index bit in a row's live group, one bit of an SQ entries
-  write, and bit 14 of the ring's drop counter.
+  command (ECO 2), and in the draw of R19 and R20 the address-valid gate
+  enable of the list tracker held open (power only) or without its reset
+  and context-write term (the kept-address fault in every slot), tag row
+  209's live flag also loaded by a store in row 208 (the bench takes tags in
+  rising order), bit 13 of an SQ size (every size written is under 2^13),
+  and bit 14 of the ring's drop counter stuck at 1 (read only as a
+  difference). *Runs*, sign-off of release 2.0, gives each reason.
 * The record egress's first side stage loads every cycle, since no lookup
   valid reaches it.
 * The protocol model reaches the generation wrap only at a depth bound of
