@@ -127,6 +127,10 @@ OCV derates, which the sign-off slack already applies to every path.
 - Spare cells for metal-only ECOs, checked by the floorplan check, which its
   bad layout breaks.
 - Release 2.0's LEF pins, size and pin order equal release 1.2's.
+- `.ci/run` in a clean clone of `f03c6b0` with an empty HOME: `5 passed,
+  0 failed`, exit 0 in 18.5 min (bench and mutants by the sign-off
+  command, synthesis, placement with the floorplan check, the placed
+  netlist's equivalence proof, the early sign-off check).
 
 ## Open
 
@@ -139,8 +143,6 @@ OCV derates, which the sign-off slack already applies to every path.
   banks, and gate copies that drive their flops without a leaf buffer set
   the early end (runs/R19_release_2.0.rst). In shift the insertion from
   scan_clk is 358.2 ps; the specification sets it no limit.
-- `make ci` and `.ci/run` were not run here on this head; the CI service
-  ran `.ci/run` on `c636db1` and passed.
 - The sign-off rtl check of the folded RTL against release 1.2's synthesis
   was started and its result not read (the equivalence checker and the
   equiv check passed); it was not run again.
