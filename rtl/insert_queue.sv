@@ -140,14 +140,14 @@ module insert_queue
 
   // PAGES OF THIS CYCLE
   // The expansion gives the window as many pages as fit before any accept, up
-  // to four, so its steps never wait for the accept. With six places the
-  // first candidate is never empty while pages are left.
+  // to four, so its steps never wait for the accept. With eight places the
+  // four pages accepted in a cycle are replaced in the next one.
   typedef struct packed {
     logic              beat_last;       // last page of its queue beat
     insert_candidate_t candidate;
   } window_slot_t;
 
-  localparam int WINDOW = 6;
+  localparam int WINDOW = 8;
 
   window_slot_t [WINDOW-1:0] window;
   logic [WINDOW-1:0]         window_valid;
