@@ -534,10 +534,19 @@ module chain_walker
                      & ~pending_end
                      & (entry.sgl == (info5.kind == FETCH_SGL));
 
-  // A beat behind one that found the queue full is dropped with it.
+  // A beat behind one that found the queue full is dropped with it. The drop
+  // frees its entries only at the next edge, so a first beat of either entry
+  // is held back here as well.
+  logic drop_behind;
+
+  assign drop_behind = push_dropped
+                     & (~beat5_first
+                        | (walk6.entry == index5)
+                        | (walk6.has_successor & (walk6.successor == index5)));
+
   assign list_beat  = beat5_list
                     & entry_live
-                    & ~(push_dropped & ~beat5_first);
+                    & ~drop_behind;
   assign drop_bad   = list_beat & beat5_first & info5.bad;
   assign drop_order = list_beat & beat5_first & ~info5.bad & entry.sgl
                     & (entry.waiting | ({1'b0, info5.first_qword} != next_qword));
