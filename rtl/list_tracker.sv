@@ -137,8 +137,10 @@ module list_tracker
   tag_record_t record;
   logic        record_stale;
   logic        lost_valid;
-  logic        lost_known;
-  tag_record_t lost_record;
+  logic        lost_sq;
+  logic [3:0]  lost_queue;
+  logic [3:0]  lost_entry;
+  logic [2:0]  lost_generation;
   logic        lost_stale;
   logic        alias_pulse;
   logic        buffer_full_pulse;
@@ -161,8 +163,10 @@ module list_tracker
     .record            (record),
     .record_stale      (record_stale),
     .lost_valid        (lost_valid),
-    .lost_known        (lost_known),
-    .lost_record       (lost_record),
+    .lost_sq           (lost_sq),
+    .lost_queue        (lost_queue),
+    .lost_entry        (lost_entry),
+    .lost_generation   (lost_generation),
     .lost_stale        (lost_stale),
     .alias_pulse       (alias_pulse),
     .buffer_full_pulse (buffer_full_pulse)
@@ -588,17 +592,15 @@ module list_tracker
     // A list record whose entry has a new generation, or that is stale, no
     // longer names its command and is ignored.
     flag_source[2].reason = REASON_LOST_FETCH;
-    if (lost_valid && !lost_known) begin
+    if (lost_valid && lost_sq) begin
       flag_source[2].valid = 1'b1;
-    end else if (lost_valid && lost_record.kind == FETCH_SQ) begin
-      flag_source[2].valid = 1'b1;
-      flag_source[2].queue = lost_record.queue;
+      flag_source[2].queue = lost_queue;
     end else if (lost_valid) begin
-      flag_source[2].valid      = entries[lost_record.entry].valid
-                                & (entries[lost_record.entry].generation == lost_record.generation)
+      flag_source[2].valid      = entries[lost_entry].valid
+                                & (entries[lost_entry].generation == lost_generation)
                                 & ~lost_stale;
-      flag_source[2].queue      = entries[lost_record.entry].queue;
-      flag_source[2].command_id = entries[lost_record.entry].command_id;
+      flag_source[2].queue      = entries[lost_entry].queue;
+      flag_source[2].command_id = entries[lost_entry].command_id;
     end
 
     flag_source[3] = reuse_flag_late;

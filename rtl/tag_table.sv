@@ -26,10 +26,12 @@ module tag_table
   output tag_record_t record,
   output logic        record_stale,    // list record whose entry has changed since
 
-  // LOST FETCHES
+  // LOST FETCHES, AT THE EDGE AFTER THE LOSS
   output logic        lost_valid,
-  output logic        lost_known,      // lost_record holds the record
-  output tag_record_t lost_record,
+  output logic        lost_sq,         // SQ fetch, else list fetch
+  output logic [3:0]  lost_queue,      // SQ fetches
+  output logic [3:0]  lost_entry,      // list fetches
+  output logic [2:0]  lost_generation,
   output logic        lost_stale,      // list record whose entry has changed since
 
   // COUNTED EVENTS
@@ -76,40 +78,19 @@ module tag_table
   // BUFFER FORWARDING, YOUNGEST MATCH
   logic        lookup_forward;
   tag_record_t lookup_forward_record;
-  logic        lost_forward;
-  tag_record_t lost_forward_record;
 
   always_comb begin
     lookup_forward        = 1'b0;
     lookup_forward_record = buffer_record[0];
-    lost_forward          = 1'b0;
-    lost_forward_record   = buffer_record[0];
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       if (3'(i) < buffer_count && buffer_address[i] == lookup_index) begin
         lookup_forward        = 1'b1;
         lookup_forward_record = buffer_record[i];
       end
-      if (3'(i) < buffer_count && buffer_address[i] == read_index) begin
-        lost_forward        = 1'b1;
-        lost_forward_record = buffer_record[i];
-      end
     end
   end
 
-  // LOST RECORD READS
-  // A lost fetch whose record is only in the SRAM waits here for a free port
-  // cycle. A second one arriving meanwhile is flagged without its record.
-  logic       lost_pending;
-  logic [7:0] lost_address;
-  logic       lost_address_live;
-  logic       lost_reading;
-  logic       lost_wait;
-  logic       lost_issue;
-
-  assign lost_wait = read_lost & ~lost_forward;
-
-  // PORT ARBITRATION: COMPLETION READ, LOST READ, BUFFER DRAIN
-  logic        port_read;
+  // PORT ARBITRATION: COMPLETION READ, BUFFER DRAIN
   logic        lookup_read;
   logic        drain;
   logic        pop;
@@ -117,17 +98,13 @@ module tag_table
   logic [31:0] port_read_data;
 
   assign lookup_read  = lookup_hit & ~lookup_forward;
-  assign lost_issue   = lost_pending & ~lookup_read;
-  assign drain        = ~lookup_read & ~lost_issue & (buffer_count != '0);
+  assign drain        = ~lookup_read & (buffer_count != '0);
   assign pop          = drain;
-  assign port_read    = lookup_read | lost_issue;
-  assign port_address = lookup_read ? lookup_index
-                      : lost_issue  ? lost_address
-                      : buffer_address[0];
+  assign port_address = lookup_read ? lookup_index : buffer_address[0];
 
   sram_256x32 u_sram (
     .clock        (clock),
-    .enable       (port_read | drain),
+    .enable       (lookup_read | drain),
     .write_enable (drain),
     .address      (port_address),
     .write_data   ({{(32 - RECORD_BITS){1'b0}}, buffer_record[0]}),
@@ -139,10 +116,13 @@ module tag_table
   assign lookup_clear = lookup_hit & lookup_last;
 
   // ROW FLOPS
-  // A tag's upper bits and its match entry change only when a record is
-  // stored in its row. Each group of 16 rows has a clock gate, which layout
-  // copies like the other gates of many registers.
-  logic [255:0][3:0] tag_entry;
+  // A tag's upper bits change only when a record is stored in its row, and so
+  // do the fields that a lost fetch reports, which are kept here so that a
+  // loss never waits for the SRAM port. Each group of 16 rows has a clock
+  // gate, which layout copies like the other gates of many registers.
+  logic [255:0]      tag_sq;
+  logic [255:0][3:0] tag_entry;       // queue of an SQ record
+  logic [255:0][2:0] tag_generation;
 
   for (genvar g = 0; g < 16; g++) begin : gen_rows
     logic rows_clock;
@@ -157,8 +137,10 @@ module tag_table
     always_ff @(posedge rows_clock) begin
       for (int r = 0; r < 16; r++) begin
         if (read_index[3:0] == 4'(r)) begin
-          tag_high[16*g+r]  <= read_tag[9:8];
-          tag_entry[16*g+r] <= read_record.entry[3:0];
+          tag_high[16*g+r]       <= read_tag[9:8];
+          tag_sq[16*g+r]         <= read_record.kind == FETCH_SQ;
+          tag_entry[16*g+r]      <= (read_record.kind == FETCH_SQ) ? read_record.queue : read_record.entry[3:0];
+          tag_generation[16*g+r] <= read_record.generation;
         end
       end
     end
@@ -292,38 +274,18 @@ module tag_table
     .data_out    (buffer_record)
   );
 
-  // LOST READ STATE
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      lost_pending <= 1'b0;
-      lost_reading <= 1'b0;
-    end else begin
-      lost_pending <= (lost_pending & ~lost_issue) | (lost_wait & (~lost_pending | lost_issue));
-      lost_reading <= lost_issue;
-    end
-    if (lost_wait && (!lost_pending || lost_issue)) begin
-      lost_address      <= read_index;
-      lost_address_live <= tag_live[read_index];
-    end
-  end
-
   // LOST OUTPUT
-  // The SRAM read returns after the edge that issued it and is registered at
-  // the next one; a forwarded or unknown lost fetch is reported at once.
-  logic lost_dropped;
-
-  assign lost_dropped = lost_wait & lost_pending & ~lost_issue;
-
   always_ff @(posedge clock) begin
     if (reset) begin
       lost_valid <= 1'b0;
-      lost_known <= 1'b0;
     end else begin
-      lost_valid <= lost_reading | (read_lost & lost_forward) | lost_dropped;
-      lost_known <= lost_reading | (read_lost & lost_forward);
+      lost_valid <= read_lost;
     end
-    lost_record <= lost_reading ? tag_record_t'(port_read_data[RECORD_BITS-1:0]) : lost_forward_record;
-    lost_stale  <= lost_reading ? ~lost_address_live : ~tag_live[read_index];
+    lost_sq         <= tag_sq[read_index];
+    lost_queue      <= tag_entry[read_index];
+    lost_entry      <= tag_entry[read_index];
+    lost_generation <= tag_generation[read_index];
+    lost_stale      <= ~tag_live[read_index];
   end
 
   // COMPLETION RECORD
