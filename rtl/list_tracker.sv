@@ -24,7 +24,7 @@ module list_tracker
   input  logic [2:0]                   insert_accept,  // leading candidates written at this edge
 
   // FLAGS, COUNTS AND STATUS
-  output flag_t [1:0]                  flag,
+  output flag_t [FLAG_SOURCES-1:0]     flag,
   output logic [15:1]                  event_pulse,
   output logic                         command_pulse,
   output logic [5:0]                   match_entries_used,
@@ -576,7 +576,7 @@ module list_tracker
   end
 
   // FLAGS
-  flag_t [8:0] flag_source;
+  flag_t [FLAG_SOURCES-1:0] flag_source;
 
   always_comb begin
     flag_source = '0;
@@ -623,25 +623,12 @@ module list_tracker
     flag_source[8].command_id = refused_command_id;
   end
 
-  // Two flags a cycle reach the log; a third in the same cycle is counted only.
-  flag_t [1:0] flag_next;
-
-  always_comb begin
-    flag_next = '0;
-    for (int i = 8; i >= 0; i--) begin
-      if (flag_source[i].valid) begin
-        flag_next[1] = flag_next[0];
-        flag_next[0] = flag_source[i];
-      end
-    end
-  end
-
   // EVENTS
   logic [15:1] event_next;
 
   always_comb begin
     event_next = '0;
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < FLAG_SOURCES; i++) begin
       if (flag_source[i].valid) begin
         event_next[flag_source[i].reason] = 1'b1;
       end
@@ -652,15 +639,43 @@ module list_tracker
     event_next[REASON_UNTRACKED_OPCODE] = untracked_pulse;
   end
 
+  // Every flag of a cycle goes to the log, which places them in source order.
+  // Only the valid bits are reset, and the rest loads with a flag.
+  logic [FLAG_SOURCES-1:0] flag_valid;
+  flag_t [FLAG_SOURCES-1:0] flag_held;
+
+  always_comb begin
+    for (int i = 0; i < FLAG_SOURCES; i++) begin
+      flag_valid[i] = flag_source[i].valid;
+    end
+  end
+
+  gated_bank #(.WIDTH($bits(flag_source))) u_flag (
+    .clock       (clock),
+    .enable      (|flag_valid),
+    .test_enable (scan_enable),
+    .data_in     (flag_source),
+    .data_out    (flag_held)
+  );
+
+  logic [FLAG_SOURCES-1:0] flag_held_valid;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      flag          <= '0;
-      event_pulse   <= '0;
-      command_pulse <= 1'b0;
+      flag_held_valid <= '0;
+      event_pulse     <= '0;
+      command_pulse   <= 1'b0;
     end else begin
-      flag          <= flag_next;
-      event_pulse   <= event_next;
-      command_pulse <= new_command;
+      flag_held_valid <= flag_valid;
+      event_pulse     <= event_next;
+      command_pulse   <= new_command;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < FLAG_SOURCES; i++) begin
+      flag[i]       = flag_held[i];
+      flag[i].valid = flag_held_valid[i];
     end
   end
 

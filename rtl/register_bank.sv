@@ -19,7 +19,7 @@ module register_bank
   input  logic              record_hit,
   input  logic              command_pulse,
   input  logic [15:1]       event_pulse,
-  input  flag_t [1:0]       flag,
+  input  flag_t [FLAG_SOURCES-1:0] flag,
   input  logic [5:0]        match_entries_used,
   input  logic [5:0]        queue_beats_used,
 
@@ -71,8 +71,9 @@ module register_bank
   logic [3:0]                          log_read_pointer;
   logic [3:0]                          log_write_pointer;
   logic [4:0]                          log_count;
-  logic                                log_push_first;
-  logic                                log_push_second;
+  logic [FLAG_SOURCES-1:0]             log_push;
+  logic [FLAG_SOURCES-1:0][3:0]        log_place;       // places after the write pointer
+  logic [3:0]                          log_pushes;
   logic                                log_pop;
   logic [31:0]                         log_head;
 
@@ -262,11 +263,21 @@ module register_bank
   end
 
   // FLAG LOG
-  // Two flags can arrive in one cycle. The first in port order is taken
-  // first, and a pop in the same cycle makes no room until the next one.
-  assign log_push_first  = flag[0].valid && log_count != 5'(FLAG_LOG_DEPTH);
-  assign log_push_second = flag[1].valid && (log_count + 5'(log_push_first)) != 5'(FLAG_LOG_DEPTH);
-  assign log_pop         = read_strobe && access_address == 8'h07 && log_count != '0;
+  // The flags of a cycle are taken in port order while there is room, and a
+  // pop in the same cycle makes no room until the next one.
+  always_comb begin
+    logic [4:0] ahead;
+    ahead      = '0;
+    log_pushes = '0;
+    for (int i = 0; i < FLAG_SOURCES; i++) begin
+      log_place[i] = ahead[3:0];
+      log_push[i]  = flag[i].valid && (log_count + ahead) < 5'(FLAG_LOG_DEPTH);
+      ahead        = ahead + 5'(flag[i].valid);
+      log_pushes   = log_pushes + 4'(log_push[i]);
+    end
+  end
+
+  assign log_pop = read_strobe && access_address == 8'h07 && log_count != '0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -275,26 +286,35 @@ module register_bank
       log_count         <= '0;
     end else begin
       log_read_pointer  <= log_read_pointer + 4'(log_pop);
-      log_write_pointer <= log_write_pointer + 4'(log_push_first) + 4'(log_push_second);
-      log_count         <= log_count + 5'(log_push_first) + 5'(log_push_second) - 5'(log_pop);
+      log_write_pointer <= log_write_pointer + log_pushes;
+      log_count         <= log_count + 5'(log_pushes) - 5'(log_pop);
     end
   end
 
   logged_flag_t [FLAG_LOG_DEPTH-1:0] log_next;
 
+  // At most one flag lands in each place, so the select is an AND-OR.
   always_comb begin
-    log_next = log_entry;
-    if (log_push_first) begin
-      log_next[log_write_pointer] = {flag[0].reason, flag[0].queue, flag[0].command_id};
-    end
-    if (log_push_second) begin
-      log_next[log_write_pointer + 4'(log_push_first)] = {flag[1].reason, flag[1].queue, flag[1].command_id};
+    for (int e = 0; e < FLAG_LOG_DEPTH; e++) begin
+      logic         taken;
+      logged_flag_t landing;
+      logic [3:0]   place;
+      taken   = 1'b0;
+      landing = '0;
+      place   = 4'(e) - log_write_pointer;
+      for (int i = 0; i < FLAG_SOURCES; i++) begin
+        if (log_push[i] && log_place[i] == place) begin
+          taken   = 1'b1;
+          landing = landing | {flag[i].reason, flag[i].queue, flag[i].command_id};
+        end
+      end
+      log_next[e] = taken ? landing : log_entry[e];
     end
   end
 
   gated_bank #(.WIDTH($bits(log_entry))) u_log_bank (
     .clock       (clock),
-    .enable      (log_push_first || log_push_second),
+    .enable      (|log_push),
     .test_enable (scan_enable),
     .data_in     (log_next),
     .data_out    (log_entry)

@@ -59,7 +59,7 @@ module woodrush_psd
 
   // CONFIGURATION AND EVENTS
   config_t                 configuration;
-  flag_t [1:0]             flag;
+  flag_t [FLAG_SOURCES-1:0] flag;
   logic [15:1]             event_pulse;
   logic                    command_pulse;
   logic [5:0]              match_entries_used;

@@ -7,6 +7,7 @@ package woodrush_psd_pkg;
   localparam int SQ_RANGES          = 16;
   localparam int NAMESPACES         = 16;
   localparam int FLAG_LOG_DEPTH     = 16;
+  localparam int FLAG_SOURCES       = 9;
   localparam int RECORD_LATENCY     = 6;
 
   // FLAG AND EVENT REASONS
