@@ -135,9 +135,11 @@ set_false_path -hold \
   -to [get_pins u_clock_mux.u_sync_g4.stage1*/D]
 
 # The mailbox address, data and direction are held from before the request
-# rises until after the acknowledge, and the read data from before the
-# acknowledge rises until the request falls. The same bound keeps their skew
-# against the synchronized handshake within one Gen5 period.
+# rises until after the acknowledge. The register bank loads the read data at
+# the edge that raises the acknowledge, and the ring node samples it one ring
+# cycle after the acknowledge leaves its synchronizer, so the data is settled
+# by then. The same bound keeps their skew against the synchronized handshake
+# within one Gen5 period.
 set mailbox_held [get_cells {u_ring_node.mailbox_address* u_ring_node.mailbox_data* u_ring_node.mailbox_write*}]
 set_max_delay 1000 -ignore_clock_latency -from $mailbox_held -to [get_clocks core_clk]
 # No hold check on the held request words

@@ -144,7 +144,7 @@ reason = "Completion DW2 bit 7: reserved"
 [[allow]]
 what = "unread_input"
 names = ["cpl_header[80]", "cpl_header[81]", "cpl_header[82]", "cpl_header[83]", "cpl_header[84]", "cpl_header[85]", "cpl_header[86]", "cpl_header[87]", "cpl_header[88]", "cpl_header[89]", "cpl_header[90]", "cpl_header[91]", "cpl_header[92]", "cpl_header[93]", "cpl_header[94]", "cpl_header[95]"]
-reason = "Requester ID of a completion: every tracked completion returns to the host, whose tags are matched"
+reason = "Requester ID of a completion: every tracked completion returns to the device, whose tags are matched"
 
 [[allow]]
 what = "unread_input"
