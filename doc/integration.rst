@@ -147,12 +147,12 @@ at our port registers is met inside the block.
      - 5 ns
      - 5 ns
      - 4.7 ns
-   * - ``core_rst_n``, ``scan_enable``, ``test_mode``, chains 0 to 34
+   * - ``scan_enable``, ``test_mode``, chains 0 to 34
      - 50% of the period
      - 500 ps
      - 1 ns
      - 470 ps
-   * - ``ring_rst_n``, chain 35
+   * - chain 35
      - 50% of the period
      - 5 ns
      - 5 ns
@@ -160,6 +160,10 @@ at our port registers is met inside the block.
 
 The first of these groups is timed against ``core_clk`` and the second against
 ``ring_clk``. In ``shift`` every port has 50% of the 10 ns period.
+``core_rst_n`` and ``ring_rst_n`` have no budget. Both are asserted
+asynchronously and released through the block's synchronizers, so the
+constraints give them an input delay of 0, one Gen5 period from the pin and
+no hold check.
 
 Mode switch
 -----------

@@ -88,8 +88,11 @@ The ring ports follow the same rule on ``ring_clk``.
        unchanged. A register access already handed to the core completes
        there; its response is not sent.
    * - both low together (power-on)
-     - as both of the above, and ``CLOCK_SELECT`` returns to 0 (Gen5). Both
-       must be low together for at least three ``ring_clk`` edges.
+     - as both of the above, and ``CLOCK_SELECT`` returns to 0 (Gen5). An
+       access waiting in the mailbox is dropped, not carried out. Both
+       happen whenever the ring node sees both resets low together, however
+       briefly, and both must be low together for at least three
+       ``ring_clk`` edges to make sure that it does.
    * - ``CLOCK_SELECT`` written
      - the core clock moves to the other capture clock within a few cycles of
        both clocks, with no ``core_clk`` pulse shorter than 500 ps. The
@@ -302,7 +305,7 @@ enable. Enable gates only the detection of SQ fetches.
 
 Submission-queue fetches. A device read (MRd) whose first byte lies in range
 *q* (base <= A < base + 64 x entries) is an SQ fetch of queue *q*, when enable
-is set. Where ranges overlap, the lowest *q* wins, and an SQ fetch is never
+is set. A range must end at or below 2^64. Where ranges overlap, the lowest *q* wins, and an SQ fetch is never
 also taken as a list fetch. A beat of its completions holds one command when
 the completion's Lower Address bits 5:0 are 0 and all 64 bytes of the beat lie
 within the completion's data. Any other beat is counted (``SQ_PARTIAL``) and
@@ -345,21 +348,25 @@ command's list beat, release 1.2 gives:
    * - 2
      - walked, its data elements are inserted for the old command
      - a next page's entry is taken at the sixth edge and freed at the
-       seventh; the kept address is written at the sixth edge
+       seventh; a Segment descriptor's new span is freed at the seventh
+       edge; the kept address is written at the sixth edge
    * - 3
      - walked, its data elements are inserted for the old command
      - a next page's entry is taken at the sixth edge and freed at the
-       seventh; the new command's take clears the kept address at that same
+       seventh; a Segment descriptor's new span is freed at the seventh
+       edge; the new command's take clears the kept address at that same
        edge
    * - 4 or more
      - walked, its data elements are inserted for the old command
      - freed with the old command's other entries
 
 The old command is flagged (``SLOT_REUSED``) once in each case where it
-still held an entry. An entry that stands for the one edge after the sixth
-can be met only by a read whose header is sampled exactly at the fifth edge
-after the beat. Such a read is a list fetch of that entry, and its
-completion is ignored because the entry has been freed. The kept address of
+still held an entry. A next page's entry that stands for the one edge after
+the sixth can be met only by a read whose header is sampled exactly at the
+fifth edge after the beat. Such a read is a list fetch of that entry, and
+its completion is ignored because the entry has been freed. No read meets a
+Segment descriptor's new span, because a read sampled at the fifth edge is
+not a list fetch of it. The kept address of
 *d* = 2 is never read: only a beat of a live entry reads the table, and the
 slot's live entries are then the new command's, whose own list pointer
 writes the slot's address three edges after the take, before any of its
@@ -399,7 +406,9 @@ descriptor: address bytes 0 to 7, length bytes 8 to 11, identifier byte 15
      - Data Block
      - its bytes are inserted page by page, each page with its DW bounds and
        the command offset of its first DW; the running offset grows by the
-       length. A block of length 0 inserts nothing.
+       length. For a block that starts inside a DW, the first page's offset
+       is that of the start DW's first byte, the running offset less address
+       bits 1:0. A block of length 0 inserts nothing.
    * - 1
      - Bit Bucket
      - nothing inserted; the running offset grows by the length
@@ -413,11 +422,18 @@ descriptor: address bytes 0 to 7, length bytes 8 to 11, identifier byte 15
 
 A Segment or Last Segment descriptor ends its segment and starts the next one.
 A segment address that is not 16-byte aligned, or a segment length of 0, is
-flagged (``BAD_DESCRIPTOR``) and frees the match entry.
+flagged (``BAD_DESCRIPTOR``) and frees the match entry. A length that is not
+a multiple of 16 is not flagged. Only whole descriptors are walked, so a
+segment that ends inside a descriptor keeps its entry until its slot is
+taken again.
 
 Lists and the match array. A PRP list or SGL segment pointer takes a free match
 entry (the lowest free one) covering the list's bytes within its page: from the
-pointer to the end of the list or of the page, whichever comes first. An SGL
+pointer to the end of the list or of the page, whichever comes first. An
+allocation takes only an entry freed at an earlier edge, except the entry
+that a chain pointer's own beat completes. A read of a command's list is a
+list fetch when its header is sampled at the fifth ``core_clk`` edge after
+the edge that sampled the SQ beat holding the command, or later. An SGL
 segment that runs past its page takes a second entry for the next page; its
 walk starts when the first entry's walk is done and continues its running
 offset. A segment that would need a third entry is tracked for two pages and
@@ -438,7 +454,7 @@ chain pointer's beat completes counts as free for the new one. With no free
 entry the next page is not tracked and the command is flagged (``ARRAY_FULL``).
 A read of the next page is a list fetch of the new entry when its header is
 sampled at the fifth ``core_clk`` edge after the edge that sampled the beat
-holding the chain pointer, or later.
+holding the chain pointer, or later. A read sampled earlier is not tracked.
 
 Repeated chain elements. Every command slot keeps the address of the list page
 or segment that its entries were given last. This is the PRP2 or SGL1 list
@@ -469,8 +485,8 @@ new in release 1.1; release 1.0 behaves differently (Errata of release 1.0,
 below).
 
 List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
-a list fetch of that entry. If it overlaps two or more entries, the lowest
-entry is taken and the commands of the lowest two entries are flagged
+a list fetch of that entry. If it overlaps two or more entries, the
+lowest-numbered entry is taken and the commands of the lowest two entries are flagged
 (``DOUBLE_HIT``). An SQ fetch never flags a double hit.
 
 Tags. A tracked fetch records its 10-bit tag. Every device read, tracked or
@@ -479,12 +495,21 @@ not, ends a recorded fetch with the same 10-bit tag, which is then flagged
 is flagged with its queue and CID 0. A tracked fetch whose tag bits 7:0 are
 recorded for a fetch with other tag bits 9:8 is not recorded (``TAG_ALIAS``).
 The tag record has a four-deep write buffer, and a tracked fetch that finds all
-four places in use in its cycle is not recorded either (``BUFFER_FULL``). Such
+four places in use in its cycle is not recorded either (``BUFFER_FULL``). The
+buffer drains one record a cycle into the tag SRAM, in each cycle in which
+the SRAM is not read for a completion's first beat. Such
 a list fetch loses its elements, so the command of the entry it takes is
 flagged, after the ``DOUBLE_HIT`` flags of the same read. Such an SQ fetch
-names no command and is counted only. When a request and a completion use the
-same tag in the same cycle, the request sees the records as they were before
-the cycle, and a new record wins over the completion clearing the old one.
+names no command and is counted only. The loss of a list fetch whose entry
+has been freed or given a new span since the fetch, at the loss's edge or
+before, is neither flagged nor counted. A read acts on the tag records at
+the fourth ``core_clk`` edge after its header is sampled, and a completion at
+the edge after its first beat is sampled. A read therefore sees the records
+as the completions sampled up to two edges after it leave them. A completion
+sampled three edges after the read is still matched to the old record, and
+the read then also ends that record (``LOST_FETCH``) or is refused against
+it (``TAG_ALIAS``). A new record wins over a completion clearing the old one
+at the same edge.
 Completions with an unrecorded tag are ignored. A completion is matched to
 the record of its read only when its first beat is sampled at the fourth
 ``core_clk`` edge after the edge that sampled the read's header, or later. An
@@ -500,7 +525,7 @@ byte, or its start or end falls inside a list element (8 bytes for PRP, 16 for
 SGL). Elements outside the entry's bytes are ignored.
 
 * PRP: each element's place in the list follows from its address, so split
-  completions of one or several reads may come in any order. The entry is done
+  completions of several reads may interleave in any order. The entry is done
   and freed when every element of its bytes, the chain pointer included, has
   been walked. An element read twice is counted twice, so such a page can be
   taken as done before all its elements have been walked.
@@ -510,7 +535,9 @@ SGL). Elements outside the entry's bytes are ignored.
   done.
 
 Insert queue. Walked elements enter a 32-beat insert queue in chain-fetch
-order, one queue beat for each completion beat or command. A walked beat that
+order, one queue beat for each completion beat or command. A beat with no
+page to insert (bit buckets only, or elements outside the entry) takes
+none. A walked beat that
 finds the queue full is dropped with the rest of its list fetch, and a chain
 pointer in it takes no entry. Its match entry, and the entry of a segment's
 second page, are freed and the command is flagged (``QUEUE_FULL``). A command's
@@ -525,7 +552,8 @@ and ``ring_out_data[7:0]`` driven, at ``ring_clk`` rising edges, one byte a
 cycle, with a budget of 5 ns each way. ``ring_out_data`` is 0 while
 ``ring_out_valid`` is low.
 
-Packets. The first byte is a header, {hop[7:4], opcode[3:0]}.
+Packets. The first byte is a header, {hop[7:4], opcode[3:0]}. The bytes of
+one packet may have idle cycles between them.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +587,10 @@ of hop 0. Status 00h is done, 01h refused, and a refused read returns data 0.
   sampled at edge *n*, the response's first byte leaves from the register
   loaded at edge *n* + 3.
 * For a core register the response is sent after the whole four-phase
-  handshake, when the acknowledge is back low.
+  handshake, when the acknowledge is back low. With the request's last byte
+  sampled at edge *n*, its first byte leaves from the register loaded at
+  edge *n* + 9 at the latest, in gen5 and in gen4. A write takes effect in
+  the core at one edge between the request's last byte and the response.
 * Once started, a response holds ``ring_out`` to its last byte. A byte sampled
   at edge *m* for forwarding is dropped and counted (``DROPPED_BYTES``) when the
   register loaded at edge *m* + 1 holds a response byte.
@@ -573,8 +604,11 @@ that holds the address and data and hands them over with a level request and
 acknowledge. The node refuses (status 01h, counted in ``REFUSED_COUNT``) an
 access to a core register while the core is in reset or a mailbox access is
 still pending. An access pending when the core is reset is carried out after
-the core reset ends. It runs a second time if the ring node had not yet seen
-the acknowledge.
+the core reset ends, unless the ring node sees both resets low together,
+which drops it. It runs a second time if the ring node had not yet seen the
+acknowledge. With a master that waits for each response, such a refusal and
+``RING_STATUS`` bit 1 are seen only after a ring reset that ends while an
+access handed to the core is still running.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -671,12 +705,20 @@ the acknowledge.
      - dropped ring bytes, 16 bits, saturating
 
 Writes to read-only or unmapped addresses are done and change nothing; reads of
-unmapped addresses return 0. ``RECORD_COUNT`` and ``HIT_COUNT`` count a record
+unmapped addresses return 0. Bits that the table does not name read 0 and
+ignore writes. A ring reset returns ``REFUSED_COUNT`` and ``DROPPED_BYTES``
+to 0. ``RECORD_COUNT`` and ``HIT_COUNT`` count a record
 one cycle after it leaves.
 
-The flag log holds 16 entries and drops new flags when full. The two flags of a
-double hit enter in one cycle, the command of the lower entry first. A read of
-an empty ``FLAG_LOG`` returns 0 and pops nothing. Every event is counted in its
+The flag log holds 16 entries and drops new flags when full. Every flag raised
+in a cycle enters the log while it has room, in this order: the two flags of
+a double hit (the command of the lower-numbered entry first), a lost fetch, a
+reused slot, a walked beat (``BAD_COMPLETION``, ``OUT_OF_ORDER`` or
+``BAD_DESCRIPTOR``), a bad SGL1 descriptor, ``QUEUE_FULL``, an allocation
+(``ARRAY_FULL`` or ``LONG_SEGMENT``), and a refused list fetch (``TAG_ALIAS``
+or ``BUFFER_FULL``). Flags of different events can enter the log out of the
+order of their events, so a ``LOST_FETCH`` can follow flags of later events.
+A read of an empty ``FLAG_LOG`` returns 0 and pops nothing. Every event is counted in its
 ``EVENT_COUNT``, whether or not its flag is logged. A counter adds at most one
 in a cycle, so a ``DOUBLE_HIT`` counts once although it logs two flags.
 

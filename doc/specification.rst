@@ -414,8 +414,8 @@ fields (kind, CID, queue, slot, lane valid bits, base offset, first and last
 DW). The 32 beats are 31 stored beats and the one being expanded, whose pages
 sit in the six-place candidate window. A queue beat is filled from one
 completion beat, or from one command's first inserts, and leaves when its last
-page has been accepted. The four candidates never span two beats or two SGL
-blocks. Its drain rate depends on the ways that its pages need. Consecutive
+page has been accepted. The four candidates can come from consecutive beats
+and SGL blocks. Its drain rate depends on the ways that its pages need. Consecutive
 pages usually differ in the low bits of their set index and drain at up to four
 a cycle. Pages that all need the same way (for example pages four frames
 apart in fresh sets) drain at one a cycle.
@@ -946,7 +946,8 @@ flops before it reaches the limit.
 
 The clock-mux and reset synchronizers (8 flops) are the only flops left out of
 the chains. The clock-mux synchronizers run on falling edges of the capture
-clocks, which the tester does not drive, and the reset synchronizers are
+clocks, which the tester drives at 100 MHz in shift like every other clock,
+and the test mux keeps them off ``core_clk``. The reset synchronizers are
 bypassed by ``test_mode``. Clock gates take ``scan_enable`` on their test
 enable.
 
