@@ -125,7 +125,11 @@ module tag_table
   logic [255:0][2:0] tag_generation;
 
   for (genvar g = 0; g < 16; g++) begin : gen_rows
-    logic rows_clock;
+    logic             rows_clock;
+    logic [15:0][1:0] group_high;
+    logic [15:0]      group_sq;
+    logic [15:0][3:0] group_entry;
+    logic [15:0][2:0] group_generation;
 
     clock_gate u_gate (
       .clock       (clock),
@@ -137,13 +141,18 @@ module tag_table
     always_ff @(posedge rows_clock) begin
       for (int r = 0; r < 16; r++) begin
         if (read_index[3:0] == 4'(r)) begin
-          tag_high[16*g+r]       <= read_tag[9:8];
-          tag_sq[16*g+r]         <= read_record.kind == FETCH_SQ;
-          tag_entry[16*g+r]      <= (read_record.kind == FETCH_SQ) ? read_record.queue : read_record.entry[3:0];
-          tag_generation[16*g+r] <= read_record.generation;
+          group_high[r]       <= read_tag[9:8];
+          group_sq[r]         <= read_record.kind == FETCH_SQ;
+          group_entry[r]      <= (read_record.kind == FETCH_SQ) ? read_record.queue : read_record.entry[3:0];
+          group_generation[r] <= read_record.generation;
         end
       end
     end
+
+    assign tag_high[16*g +: 16]       = group_high;
+    assign tag_sq[16*g +: 16]         = group_sq;
+    assign tag_entry[16*g +: 16]      = group_entry;
+    assign tag_generation[16*g +: 16] = group_generation;
   end
 
   // LIVE LIST RECORDS
