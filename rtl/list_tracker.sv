@@ -140,7 +140,6 @@ module list_tracker
   logic        lost_sq;
   logic [3:0]  lost_queue;
   logic [3:0]  lost_entry;
-  logic [2:0]  lost_generation;
   logic        lost_stale;
   logic        alias_pulse;
   logic        buffer_full_pulse;
@@ -166,7 +165,6 @@ module list_tracker
     .lost_sq           (lost_sq),
     .lost_queue        (lost_queue),
     .lost_entry        (lost_entry),
-    .lost_generation   (lost_generation),
     .lost_stale        (lost_stale),
     .alias_pulse       (alias_pulse),
     .buffer_full_pulse (buffer_full_pulse)
@@ -597,7 +595,7 @@ module list_tracker
       flag_source[2].queue = lost_queue;
     end else if (lost_valid) begin
       flag_source[2].valid      = entries[lost_entry].valid
-                                & (entries[lost_entry].generation == lost_generation)
+                                & ~advanced[lost_entry]
                                 & ~lost_stale;
       flag_source[2].queue      = entries[lost_entry].queue;
       flag_source[2].command_id = entries[lost_entry].command_id;

@@ -31,7 +31,6 @@ module tag_table
   output logic        lost_sq,         // SQ fetch, else list fetch
   output logic [3:0]  lost_queue,      // SQ fetches
   output logic [3:0]  lost_entry,      // list fetches
-  output logic [2:0]  lost_generation,
   output logic        lost_stale,      // list record whose entry has changed since
 
   // COUNTED EVENTS
@@ -117,19 +116,18 @@ module tag_table
 
   // ROW FLOPS
   // A tag's upper bits change only when a record is stored in its row, and so
-  // do the fields that a lost fetch reports, which are kept here so that a
-  // loss never waits for the SRAM port. Each group of 16 rows has a clock
-  // gate, which layout copies like the other gates of many registers.
+  // do the kind and entry or queue that a lost fetch reports, which are kept
+  // here so that a loss never waits for the SRAM port. Each group of 16 rows
+  // has a clock gate, which layout copies like the other gates of many
+  // registers.
   logic [255:0]      tag_sq;
   logic [255:0][3:0] tag_entry;       // queue of an SQ record
-  logic [255:0][2:0] tag_generation;
 
   for (genvar g = 0; g < 16; g++) begin : gen_rows
     logic             rows_clock;
     logic [15:0][1:0] group_high;
     logic [15:0]      group_sq;
     logic [15:0][3:0] group_entry;
-    logic [15:0][2:0] group_generation;
 
     clock_gate u_gate (
       .clock       (clock),
@@ -144,7 +142,6 @@ module tag_table
           group_high[r]       <= read_tag[9:8];
           group_sq[r]         <= read_record.kind == FETCH_SQ;
           group_entry[r]      <= (read_record.kind == FETCH_SQ) ? read_record.queue : read_record.entry[3:0];
-          group_generation[r] <= read_record.generation;
         end
       end
     end
@@ -152,7 +149,6 @@ module tag_table
     assign tag_high[16*g +: 16]       = group_high;
     assign tag_sq[16*g +: 16]         = group_sq;
     assign tag_entry[16*g +: 16]      = group_entry;
-    assign tag_generation[16*g +: 16] = group_generation;
   end
 
   // LIVE LIST RECORDS
@@ -160,9 +156,10 @@ module tag_table
   // again after eight new spans or owners. So a record stays live only until
   // its entry's generation first changes after the record is stored; the
   // completion or loss of a record that is no longer live is treated as one
-  // of an older generation. The change is applied one edge late: a record of
-  // the new generation is stored two edges after it at the earliest, and a
-  // record of the old generation stored meanwhile is ended by the next change.
+  // of an older generation. The change is applied one edge late. A record of
+  // the new generation is stored two edges after it at the earliest, so a
+  // record stored at the edge after the change holds the old generation and
+  // is stored as not live.
   logic [255:0]                  tag_live;
   logic [MATCH_ENTRIES-1:0]      advance_late;
   logic                          advance_any;       // some bit of advance_late
@@ -217,7 +214,7 @@ module tag_table
             group_valid[r] <= 1'b1;
           end
           if (read_store && read_index == 8'(16 * g + r)) begin
-            group_live[r] <= read_list;
+            group_live[r] <= read_list & ~advance_late[read_record.entry[3:0]];
           end else if (advance_late[tag_entry[16*g+r]]) begin
             group_live[r] <= 1'b0;
           end
@@ -284,17 +281,19 @@ module tag_table
   );
 
   // LOST OUTPUT
+  // A list record is stale once its entry changes, and a change at the edge
+  // before the loss has not yet reached the live flop. A change at the loss's
+  // own edge is for the reader of lost_entry to see in advanced.
   always_ff @(posedge clock) begin
     if (reset) begin
       lost_valid <= 1'b0;
     end else begin
       lost_valid <= read_lost;
     end
-    lost_sq         <= tag_sq[read_index];
-    lost_queue      <= tag_entry[read_index];
-    lost_entry      <= tag_entry[read_index];
-    lost_generation <= tag_generation[read_index];
-    lost_stale      <= ~tag_live[read_index];
+    lost_sq    <= tag_sq[read_index];
+    lost_queue <= tag_entry[read_index];
+    lost_entry <= tag_entry[read_index];
+    lost_stale <= ~tag_live[read_index] | advance_late[tag_entry[read_index]];
   end
 
   // COMPLETION RECORD
