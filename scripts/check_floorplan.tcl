@@ -658,10 +658,12 @@ if {!$stitched && $stage eq "floorplan"} {
     if {![is_scan_flop $inst]} {
       continue
     }
-    # Repair after the tree may add hold buffers and inverter pairs.
+    # Repair after the tree may add hold buffers and inverter pairs. The hold
+    # padding against the shift clock's insertion makes paths of about 40
+    # cells, so the walk stops only at 128, as a guard against a loop.
     set net [[$inst findITerm SE] getNet]
     set inversions 0
-    for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne $enable_net} {incr depth} {
+    for {set depth 0} {$depth < 128 && $net ne "NULL" && $net ne $enable_net} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
