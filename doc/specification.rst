@@ -138,7 +138,7 @@ candidates a cycle in queue order and is told how many were accepted.
    * - ``list_tracker``
      - ``core_clk``
      - the six tracking units below, the context and next-address tables,
-       the flag select and the refused-fetch flags
+       the flag registers and the refused-fetch flags
    * - ``queue_filter``
      - ``core_clk``
      - 16 range comparators
@@ -151,17 +151,17 @@ candidates a cycle in queue order and is told how many were accepted.
        kind, generation, walk state) and the span compare on every request
    * - ``tag_table``
      - ``core_clk``
-     - 256x32 SRAM, 256 valid flops with tag bits 9:8, the match entry and a
-       live flag of each tag beside them, 4-entry write buffer with
-       forwarding
+     - 256x32 SRAM, 256 valid flops with tag bits 9:8, the kind (SQ or
+       list), match entry or queue and live flag of each tag beside them,
+       4-entry write buffer with forwarding
    * - ``chain_walker``
      - ``core_clk``
      - completion port register and checks, 8 PRP lanes, 4 SGL lanes, next
        list page, repeated chain element compare
    * - ``insert_queue``
      - ``core_clk``
-     - 32 beats in flops, drop on full, page expansion, six-place candidate
-       window
+     - 32 beats in flops, drop on full, page expansion, eight-place
+       candidate window
    * - ``interval_table``
      - ``core_clk``
      - four 256x128 ways, 4x256 valid flops, 256x2 next-way flops, insert
@@ -216,7 +216,9 @@ The interval entry's bit layout is the one in *Woodrush-PSD interface* and in
 the RTL package. The other three words are internal and fit their macros with
 room to spare. Tag bits 9:8 are kept in flops beside the tag valid flops, so
 that a request can end a recorded fetch or refuse an alias in the cycle it is
-decoded, without an SRAM read.
+decoded, without an SRAM read. The kind (SQ or list) and the queue or match
+entry that a lost fetch reports are kept in flops beside them for the same
+reason, so every loss is reported at the next edge.
 
 The fakeram Liberty views are typical only (0.7 V, 25 C). We therefore derate
 every macro arc by 10% at every corner: read data arrives 240 ps after the
@@ -390,7 +392,7 @@ so a candidate's way is one flop read. The pointer moves at the edge that
 accepts the insert.
 
 Inserts and the ordering point. The list tracker drives four insert
-candidates straight from a six-place window register. The interval table
+candidates straight from an eight-place window register. The interval table
 accepts a leading run of them, in queue order while their ways differ, only in
 a cycle whose request port register holds no header, and writes them one edge
 later. A lookup sampled at edge *h* therefore sees every insert accepted at
@@ -412,7 +414,7 @@ The queue holds 32 beats in flops, each 505 bits in the RTL package: eight
 52-bit PRP frames or four SGL descriptors in 416 bits, with their common
 fields (kind, CID, queue, slot, lane valid bits, base offset, first and last
 DW). The 32 beats are 31 stored beats and the one being expanded, whose pages
-sit in the six-place candidate window. A queue beat is filled from one
+sit in the eight-place candidate window. A queue beat is filled from one
 completion beat, or from one command's first inserts, and leaves when its last
 page has been accepted. The four candidates can come from consecutive beats
 and SGL blocks. Its drain rate depends on the ways that its pages need. Consecutive
@@ -1870,8 +1872,7 @@ fifth edge after the beat (gaps 2 to 4) is a list fetch in the RTL, and
 with an aliasing tag the RTL counts ``TAG_ALIAS`` where the model, which
 frees the old entries three edges earlier, predicts nothing; a
 ``QUEUE_FULL`` drop of an SGL beat that holds a Segment descriptor (the RTL
-still moves the entry); a completion of the same entry right after a
-``QUEUE_FULL`` drop (the RTL walks it); and segment lengths of 1 to 15
+still moves the entry); and segment lengths of 1 to 15
 bytes (the model flags ``BAD_DESCRIPTOR``, the RTL only length 0).
 
 Slot 156's kept address. The mutant of R12's draw that held slot 156's
