@@ -461,11 +461,14 @@ pass.
   an idle stream. SGL descriptors of more than two pages hold the head longer,
   and only the full-load figure of 32 beats holds for them.
 
-The testbench's limits run checks two of these cases. A 255-entry list of
-pages four frames apart passes on an idle stream, and at full request load a
-255-entry list fills the queue with 32 beats and the next list's beat is
-dropped and flagged. The 511-entry list and the 35-beat idle figure are not
-run.
+The testbench's limits run checks four of these cases. On an idle stream a
+255-entry list of pages four frames apart passes, and so does a 456-entry
+list of pages on consecutive frames, whose last page a lookup sees at edge
+122. At full request load a 255-entry list fills the queue with 32 beats and
+the next list's beat is dropped and flagged. A 36-beat completion of pages
+four frames apart has its last beat dropped on an idle stream once headers
+hold its first page to edge 13. The 511-entry list and the 35-beat idle
+figure are not run.
 
 Match array
 -----------
@@ -1869,9 +1872,8 @@ fifth edge after the beat (gaps 2 to 4) is a list fetch in the RTL, and
 with an aliasing tag the RTL counts ``TAG_ALIAS`` where the model, which
 frees the old entries three edges earlier, predicts nothing; a
 ``QUEUE_FULL`` drop of an SGL beat that holds a Segment descriptor (the RTL
-still moves the entry); a completion of the same entry right after a
-``QUEUE_FULL`` drop (the RTL walks it); and segment lengths of 1 to 15
-bytes (the model flags ``BAD_DESCRIPTOR``, the RTL only length 0).
+still moves the entry); and segment lengths of 1 to 15 bytes (the model
+flags ``BAD_DESCRIPTOR``, the RTL only length 0).
 
 Slot 156's kept address. The mutant of R12's draw that held slot 156's
 kept address through a new command is still unobservable in release 1.2.
@@ -1927,7 +1929,7 @@ Open:
   with the final settings missed them; the gated banks add a tree level,
   and gate copies without a leaf buffer set the early end (*Runs*, record
   of release 2.0).
-* Four model-against-RTL differences that no case exercises (ECO 2); the
+* Three model-against-RTL differences that no case exercises (ECO 2); the
   bench is locked for release 2.0.
 
 Known weaknesses:

@@ -146,7 +146,7 @@ OCV derates, which the sign-off slack already applies to every path.
 - The sign-off rtl check of the folded RTL against release 1.2's synthesis
   was started and its result not read (the equivalence checker and the
   equiv check passed); it was not run again.
-- Four differences between the model and the RTL that no case exercises
+- Three differences between the model and the RTL that no case exercises
   (*Woodrush-PSD specification*, ECO 2), since the bench is locked for
   release 2.0.
 
