@@ -804,3 +804,32 @@ for the second page, kept its own entry on the next segment's first page.
 That page was tracked and the second was not, and the command was flagged
 (``ARRAY_FULL``). Release 1.2 tracks neither page, as for an SGL1 segment
 that finds one free entry of the two it needs.
+
+
+Errata of release 2.0
+---------------------
+
+Insert drain. In release 2.0 the insert engine's candidate window had six
+places, so a beat of eight pages on different ways left in three cycles (4,
+2 and 2 pages) instead of two. A PRP list of 456 entries read as one 57-beat
+completion on an idle request stream then filled the insert queue at beat
+45, which was dropped with the rest of its fetch (``QUEUE_FULL``). Release
+2.1 drains four pages a cycle.
+
+Completion behind a ``QUEUE_FULL`` drop. In release 2.0 the first beat of a
+completion sampled one edge after a beat that was dropped for
+``QUEUE_FULL``, and whose entry is that beat's entry or its segment's second
+page, was walked although the drop frees both. Under full request load it
+was dropped again and counted a second time. On an idle stream its pages
+were inserted for the command, or it was dropped as ``OUT_OF_ORDER`` when it
+was a segment's second page still waiting.
+
+Lost fetches. In release 2.0 a loss whose record was held only in the tag
+SRAM waited for a cycle without a completion's read. A second such loss in
+the meantime was flagged with queue 0 and CID 0, and a loss found in the
+write buffer in the cycle that a waiting loss was reported was neither
+flagged nor counted.
+
+Flags of one cycle. In release 2.0 the flag log took two flags a cycle. A
+third flag raised in the same cycle was counted in its ``EVENT_COUNT`` but
+not logged.
