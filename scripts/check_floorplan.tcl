@@ -98,7 +98,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 # 54% for the frozen RTL; the live list records added after the freeze start
 # the floorplan at 55.9%, so six points above that is 62%. This stays the
 # bound although the current RTL starts the floorplan at 57.3%, so a routed
-# layout of it fails here; signoff/pending lists that miss.
+# layout of it fails here, and the README lists that miss as open.
 set utilization_high [expr {$stage eq "floorplan" ? 56.0 : 62.0}]
 if {$utilization < 51.0 || $utilization > $utilization_high} {
   fail [format "utilization %.1f%% is outside 51 to %.0f%% (55.9%% at the floorplan)" $utilization $utilization_high]
