@@ -1500,7 +1500,9 @@ the testbench and in the sign-off command's bench check.
    * - errors
      - SQ fetches with error status or poisoned data, partial SQ entries, an
        untracked opcode, bad list completions, a misaligned segment, a stale
-       list fetch after its entry changed owner
+       list fetch after its entry changed owner, three flags in one cycle,
+       and after a core reset four flags in one cycle behind twelve unread
+       flag log entries, then a full flag log that drops a loss
    * - core_reset
      - core reset in Gen4 in mid-traffic, with an access in the first cycle
        after
