@@ -296,12 +296,36 @@ by table with release 1.2's models (first entry of each table, gen5 SS):
   the 5 ns that each side has;
 * the scan inputs' constraints move by up to 194 ps, in shift at 10 ns.
 
+Release 2.1 is a new layout of release 2.0's block with four mends in the
+RTL (*Woodrush-PSD interface*, Errata of release 2.0). The LEF and the pin
+order file are byte for byte those of release 2.0, so the outline, the pins
+and their order are unchanged for both neighbours, and the seven macros keep
+their places. The records differ from release 2.0's only in the four cases
+of those errata: a long list on an idle stream is no longer cut by a
+``QUEUE_FULL`` drop, a completion right after such a drop is no longer
+walked, and the flag log now names every lost fetch and holds every flag of
+a cycle while it has room.
+
+The Liberty models are new with the layout. They hold the same 3,137 pin
+and arc groups as release 2.0's, and the cell area grows from 30,832.7 to
+31,714.1 um2. Compared table by table with release 2.0's models (first entry
+of each table, gen5 SS):
+
+* setup and hold constraints of the west inputs move by up to 172 ps
+  (``req_timestamp``), 151 ps (``cpl_header``) and 137 ps (``req_header``),
+  and the east outputs' clock to output by up to 66 ps, within the port
+  budgets of Port budgets, which the sign-off slack check holds;
+* the ring pins, timed at 10 ns, move most: a ``ring_in_data`` setup
+  constraint by 645 ps (smaller) and ``ring_out_data`` clock to output by up
+  to 77 ps, against the 5 ns that each side has;
+* the scan inputs' constraints move by up to 333 ps, in shift at 10 ns.
+
 The block's power for the chip's budget is that of the sign-off power check
-on the workload (gen5, TT), given in the README for each release. Release 2.0
-draws 57.0 mW in R20 (goal 64 mW or less): 42.75 mW is the macros' share
-(their Liberty power and the 23 mW that the specification adds for the
-arrays), and cells and clock take the remaining 14.26 mW, against 72.29 mW
-and 29.54 mW in release 1.2. The static drop is 1.46% of the supply.
+on the workload (gen5, TT), given in the README for each release. Release 2.1
+draws 57.4 mW in R24 (goal 64 mW or less), against 57.0 mW for release
+2.0 in R20 (42.75 mW of it the macros' share, their Liberty power and the 23
+mW that the specification adds for the arrays) and 72.29 mW for release 1.2.
+The static drop is 1.15% of the supply.
 
 ``make handoff`` builds these views from the routed layout into
 ``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
@@ -309,9 +333,10 @@ LEF, the nine Liberty models and the pin order file are committed under
 ``views/``, each with a first line that names the target that made it, and
 the sign-off run compares them with the ones it has just built; in R10 all
 eleven were equal, again in R11, the release run, and in R14, a clean
-checkout of release 1.1's commit. Release 2.0's views in ``views/`` were
-equal to the rebuilt ones in R19, in R20 (a clean checkout) and in R21, its
-release run. The GDS, the
+checkout of release 1.1's commit. Release 2.0's views were equal to the
+rebuilt ones in R19, in R20 (a clean checkout) and in R21, its release run,
+and stay in its commit. Release 2.1's views in ``views/`` were equal to the
+rebuilt ones in R24, a clean checkout. The GDS, the
 netlist, the SDC files and the SPEF stay in the build folder.
 
 .. list-table::

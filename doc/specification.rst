@@ -257,6 +257,13 @@ current RTL has 108,441 cells, 33,329 of them registers, and 25,496.5 um2
 (``make synth``), 6,214 cells and 905 um2 (3.7%) more than the frozen RTL's.
 The outline stays the one fixed at the freeze.
 
+The mends of release 2.1 add 691 registers and 3,479 cells: the insert
+window's two further places, the nine registered flag sources and the log's
+write select, and each tag row's kind bit. Our synthesis gives 110,069
+cells, 34,005 of them registers, and 26,071 um2 for the current RTL, against
+106,590 cells, 33,314 registers and 25,460 um2 for release 2.0's RTL in the
+same build (U2 and S3, FLOW-040 of the synthesis log).
+
 Against the estimate, the excess lies in the list tracker. The insert queue
 alone took 38,344 cells in the frozen RTL's build by unit (37,038 now),
 because review case SR-5 (*Woodrush-PSD design review*) needs 32 beats of
@@ -944,10 +951,11 @@ Full scan with 36 chains of at most 1,000 flops. Chains 0 to 34 are on
 ``core_clk`` and are stitched after global placement, and chain 35 is on
 ``ring_clk``. After the clock tree each chain keeps its flops and is put in
 clock-leaf order, which cuts the hold buffers on shift paths.
-The synthesized netlist has 32,027 registers, of which 32,019 are scanned.
-The ring chain holds 186 flops, and the 31,833 core flops give 909 or 910 a
-core chain (floorplan check on P7). Each core chain can take about 90 more
-flops before it reaches the limit.
+At the freeze the synthesized netlist had 32,027 registers, of which 32,019
+were scanned: 186 on the ring chain and 909 or 910 on each core chain
+(floorplan check on P7). The release 2.1 netlist has 34,005 registers, of
+which 33,997 are scanned, and its core chains hold 966 or 967 flops (U2),
+33 under the limit.
 
 The clock-mux and reset synchronizers (8 flops) are the only flops left out of
 the chains. The clock-mux synchronizers run on falling edges of the capture
@@ -1175,7 +1183,8 @@ Summary.
      - 54%, 1.3
      - 54.0%, 1.30 at 196.452 x 255.42 um (``scripts/outline.py``), 55.3%
        after placement (P7); 55.9% at the floorplan with the live list
-       records (L4)
+       records (L4); release 2.1 57.3% at the floorplan, 59.1% placed and
+       63.5% routed (U2)
    * - setup, gen5, slow corner
      - met
      - WNS 0 ps, TNS 0 after placement (P7), +39.7 ps after routing with the
@@ -1900,42 +1909,45 @@ plan's 38), none moved, removed or resized, and at most 120 nets rerouted
 Status
 ------
 
-Release 2.0 is the mainline of ``rtl/`` with clock gating and spare cells,
-laid out anew inside release 1.2's outline, pins and macro places. Its
-release commit is 407dd83. R20 ran ``make signoff`` with ``--record`` from a
-clean checkout of c636db1 and ended in SIGNOFF PASS with 29 checks passed,
-make's exit 0 after 108 minutes with 14.0 GiB of the machine free at the
-peak; R21 ran the release bars on that build at 407dd83 and ended in
-SIGNOFF PASS with 31 checks passed, record 20 of 20 and lock 3 of 3 (*Runs*, sign-off of release 2.0). Releases 1.0 (89f39cc), 1.1
-(8215a27) and 1.2 (8aae26c) stay as they were signed off and rebuild from
-their commits (``make release-build``).
+Release 2.1 is the mainline of ``rtl/``: release 2.0's block with four mends
+(*Woodrush-PSD interface*, Errata of release 2.0), laid out anew inside
+release 1.2's outline, pins and macro places. Its
+release commit is 8b5f2e0. R24 ran ``make signoff`` with ``--record`` from a
+clean checkout of ec9f76b and ended in SIGNOFF PASS with 30 checks passed,
+lock 3 of 3; every own check passed except the floorplan check's
+utilization (Open below), so make's exit was 2 after 111 minutes, with 13.5
+GiB of the machine free at the peak (*Runs*, record of release 2.1). Releases 1.0
+(89f39cc), 1.1 (8215a27), 1.2 (8aae26c) and 2.0 (407dd83) stay as they were
+signed off and rebuild from their commits (``make release-build``).
 
-On the release 2.0 layout (R19, and R20 byte for byte the same):
+On the release 2.1 layout (U2, and R23 and R24 byte for byte the same):
 
-* setup +32.8 ps (gen5 SS), +81.6 ps in shift at SS, hold +7.6 ps (FF);
-  SRAM input hold +14.6 ps at FF and +105.5 ps at SS in every mode;
-* the mode switch with the SS and FF delays of the 2.0 netlist makes no
-  pulse shorter than the steady Gen5 pulse (503.003 ps high, 496.997 ps low
-  at SS);
-* power 57.0 mW on the workload, of which cells and clock take 14.26 mW
-  against 29.54 mW in release 1.2 (Power and clock gating);
-* core_clk insertion 336.5 ps (gen5) and 336.3 ps (gen4) at SS against 350
-  ps, skew 65.1, 65.5 and 63.4 ps (gen5, gen4, shift) against 80 ps, both
-  over our own 330 and 60 ps;
-* utilization 57.7% after placement against the planned 54%, 61.8% after
-  routing; SLVT 9.49%; 58 spare groups, 1.05% of the cells;
-* static drop 1.46% (VSS) and 0.94% (VDD), no DRC marker on the deck's 110
-  windows, mutants 26 of 30 (all draw) and 19 of 20 (control draw, one more
-  proved equivalent) in R20.
+* setup +26.8 ps (gen5 SS), +51.9 ps in shift at SS, hold +5.8 ps (FF);
+  SRAM input hold +15.5 ps at FF and +88.2 ps at SS in every mode;
+* the mode switch with the SS and FF delays of the 2.1 netlist makes no
+  pulse shorter than the steady Gen5 pulse (502.977 ps high, 497.023 ps
+  low at SS);
+* power 57.4 mW on the workload, of which cells and clock take 14.62 mW
+  (Power and clock gating);
+* core_clk insertion 343.7 ps (gen5) and 342.8 ps (gen4) at SS against 350
+  ps, skew 56.6, 56.9 and 54.5 ps (gen5, gen4, shift) against 80 ps;
+* utilization 57.3% at the floorplan, 59.1% after placement and 63.5%
+  after routing; SLVT 10.29%; 58 spare groups, 1.00% of the cells;
+* static drop 1.15% (VSS) and 0.84% (VDD), no DRC marker on the deck's 110
+  windows, mutants 27 of 30 (all draw) and 19 of 20 (control draw) in R24.
 
 Open:
 
-* Our own insertion and skew targets (above), pending after three layouts
-  with the final settings missed them; the gated banks add a tree level,
-  and gate copies without a leaf buffer set the early end (*Runs*, record
-  of release 2.0).
-* Three model-against-RTL differences that no case exercises (ECO 2); the
-  bench is locked for release 2.0.
+* Our floorplan check's bound of 62% utilization after routing, six points
+  over the 55.9% at which release 2.0's RTL starts the floorplan. The
+  release 2.1 RTL starts it at 57.3% and its routed layout is at 63.5%
+  (U2), with no route violation. The mends add about 1.7 points, which two
+  layouts did not recover (U1 64.3%, U2 63.5%).
+* Our own insertion target of 330 ps: 343.7 ps (gen5) and 342.8 ps (gen4)
+  at SS, inside the specification's 350 ps; it was missed by three layouts
+  of release 2.0 as well. Our skew target of 60 ps is met (56.6, 56.9 and
+  54.5 ps).
+* Three model-against-RTL differences that no case exercises (ECO 2).
 
 Known weaknesses:
 
@@ -1946,17 +1958,17 @@ Known weaknesses:
   SS (Clocks and modes, Mode switch); no switch makes a shorter pulse.
 * Mutants that no passing test sees: write data bit 62 of interval way 1
   (no output reads it), the kept address of a slot held through a new
-  command (ECO 2), and in the draw of R19 and R20 the address-valid gate
-  enable of the list tracker held open (power only) or without its reset
-  and context-write term (the kept-address fault in every slot), tag row
-  209's live flag also loaded by a store in row 208 (the bench takes tags in
-  rising order), bit 13 of an SQ size (every size written is under 2^13),
-  and bit 14 of the ring's drop counter stuck at 1 (read only as a
-  difference). *Runs*, sign-off of release 2.0, gives each reason.
+  command (ECO 2), and in the draw of R24 the address-valid gate enable of
+  the list tracker held open (power only) or without its reset and
+  context-write term (the kept-address fault in every slot). *Runs*,
+  sign-off of release 2.0, gives the reasons.
 * The record egress's first side stage loads every cycle, since no lookup
   valid reaches it.
 * The protocol model reaches the generation wrap only at a depth bound of
   16 (``make -C model deep``, about 1,000 s), which is not part of CI.
+* The reference model accepts either outcome for the loss of a list fetch
+  whose entry has been freed, renewed or made stale, so no case holds the
+  RTL to the rule that such a loss is neither flagged nor counted.
 
 Revision notes
 --------------

@@ -415,3 +415,75 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 61.8% routed, power 57.0 mW
      - R20_release_2.0_signoff.rst
+   * - S3
+     - synthesis of release 2.0's RTL (63f0e02) with the current script, for the size of release 2.1's mends
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 106,590 cells, 33,314 registers, 25,460 um2
+     - R22_release_2.1.rst
+   * - V1, V2
+     - the release 2.1 bench on release 2.0's RTL (V1: limits and errors fail, ten runs pass) and on release 2.1's RTL (V2: 12 of 12 in Verilator and in the simulator)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R22_release_2.1.rst
+   * - U1
+     - release 2.1's first RTL (lost-fetch rows with the generation) to GDS in the working folder, the flow's own timing
+     - +33.9
+     - 0
+     - +2.4 ps (FF)
+     - 0 after detailed routing
+     - 0
+     - 111,956 cells synthesized, 64.3% routed
+     - R22_release_2.1.rst
+   * - R22
+     - make signoff on U1's RTL in the working folder, stopped 30 min into the sign-off run once the own checks had failed (utilization 64.3%, the scan enable walk); 17 sign-off checks had passed by then
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 64.3% routed
+     - R22_release_2.1.rst
+   * - U2
+     - release 2.1's RTL to GDS and hand-off views in a second working folder, the flow's own timing
+     - +22.8
+     - 0
+     - +3.0 ps (FF)
+     - 30 tracks at global route, 0 after detailed routing
+     - 0
+     - 110,069 cells synthesized, 57.3% at the floorplan, 59.1% placed, 63.5% routed
+     - R22_release_2.1.rst
+   * - B15
+     - make release-build RELEASE=2.0 at e704573: release 2.0 rebuilt from 407dd83 in a clone in 4.9 min, MD5 sums of DEF, netlist and SPEF equal to runs/releases.md5 (R19's and R20's)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 2.0's layout
+     - R22_release_2.1.rst
+   * - R23
+     - make signoff SIGNOFF_FLAGS=--record in a clean checkout of 10f2d0a: layout and hand-off views byte for byte U2's, own checks pass but the floorplan check (utilization 63.5%); the sign-off run stopped before its first check (SIGNOFF ERROR, two lists of open items), and the run was stopped during the bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63.5% routed
+     - R22_release_2.1.rst
+   * - R24
+     - make signoff SIGNOFF_FLAGS=--record in a clean checkout of ec9f76b with an empty HOME: layout and views byte for byte U2's, SIGNOFF PASS, 30 passed with lock 3 of 3, own checks pass but the floorplan check's utilization (63.5% against our 62%), 32 bad inputs fail, make's exit 2 in 111 min, peak 33.7 GiB used on the machine (13.5 GiB free)
+     - +26.8 (sign-off, gen5 SS)
+     - 0
+     - +5.8 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 110,062 cells (size check), 63.5% routed, power 57.4 mW
+     - R22_release_2.1.rst

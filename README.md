@@ -5,17 +5,17 @@ PCIe Gen5 protocol analyzer. It follows the PRP lists and SGL segments of NVMe
 commands on one snooped x16 link and gives every device memory read and write
 a 128-bit record with the command ID, queue and byte offset of the transfer,
 six core cycles after its header came in. It is one flat hard block
-(`woodrush_psd`) in ASAP7 with seven fakeram macros and about 105,000 standard
+(`woodrush_psd`) in ASAP7 with seven fakeram macros and about 110,000 standard
 cells, running at 1.0 GHz in Gen5 captures and 500 MHz in Gen4 captures.
 
-![Routed layout](runs/images/woodrush_psd_2.0_routed.png)
+![Routed layout](runs/images/woodrush_psd_2.1_routed.png)
 
-Release 2.0's routed layout (R20, a clean checkout of `c636db1`, byte for
-byte the layout of R19). The
-macros are blue; the insert queue is orange, the chain walker red, the match
-array pink, the tag table purple, the interval table blue, the register bank
-green and the record assembly cyan. runs/images/woodrush_psd_2.0_gates_spares.png
-shows its 2,198 clock gates (yellow) and 58 spare-cell groups (cyan).
+Release 2.1's routed layout (R24, a clean checkout of `ec9f76b`, byte for
+byte the layout of U2 and R23). The macros are blue; the insert queue is
+orange, the chain walker red, the match array pink, the tag table purple,
+the interval table blue, the register bank green and the record assembly
+cyan. runs/images/woodrush_psd_2.1_gates_spares.png shows its 2,278 clock
+gates (yellow) and 58 spare-cell groups (cyan).
 
 ## Releases
 
@@ -28,83 +28,84 @@ commit.
 | 1.1 | `8215a27` | R12 (`--record`), R15 (`--release`) | ECO 1 on 1.0's routed database: a stale list beat no longer reads the next-address table |
 | 1.2 | `8aae26c` | R17 (`make signoff` with `--record`, clean checkout), R18 (`--release`) | ECO 2 on 1.1's routed database: a new command's slot take frees the entries that an old command's list beat takes just before it, and a walked segment is tracked whole or not at all |
 | 2.0 | `407dd83` | R20 (`make signoff` with `--record`, clean checkout), R21 (`--release`) | both ECOs in the RTL, clock gating, spare cells; a new layout inside 1.2's outline, pins and macro places |
+| 2.1 | `8b5f2e0` | R24 (`make signoff` with `--record`, clean checkout) | four RTL mends: inserts drain four pages a cycle, no walk right after a `QUEUE_FULL` drop, every lost fetch flagged with its command, every flag of a cycle logged; a new layout inside the same outline, pins and macro places |
 
 Each earlier release rebuilds from its own commit: `make release-build
-RELEASE=1.2` (or 1.0, 1.1) clones this repository into build/releases/,
+RELEASE=2.0` (or 1.0, 1.1, 1.2) clones this repository into build/releases/,
 checks the release's commit out, runs that commit's layout steps and compares
 the MD5 sums of the final DEF, netlist and parasitics with runs/releases.md5.
-All three rebuilt that way with equal sums: 1.2 in R19
-(runs/R19_release_2.0.rst), 1.0 and 1.1 beside R21
-(runs/R20_release_2.0_signoff.rst). The sums were first read from two
-earlier builds of all three releases that agreed (R17's clean checkout and a
-working build).
+All four rebuilt that way with equal sums: 1.2 in R19, 1.0 and 1.1 beside
+R21, and 2.0 in B15 (runs/R22_release_2.1.rst).
 
 | Release | final DEF | netlist | parasitics |
 |---|---|---|---|
 | 1.0 | `3c09496155369ab2cdc7e2092ed0a394` | `45f4e715d6a461d31f2bce0cde16afa5` | `da08ea1cbed7a131664d17510a54562f` |
 | 1.1 | `1142c17e5cad0a570dcb0885e63bbe0a` | `c64a28429448f1ba2b043b1e40dc7dfd` | `dd4d34608a6d212516f47d1cad6d6ba7` |
 | 1.2 | `ff0a7cb70f8bd2d7fc28e1a0b0c3fe20` | `c1a4a61e78ac3eb1e05edfe233f85919` | `7cb31e7021e7a0b50c76fdad36faa960` |
-| 2.0 (R19, R20) | `32998aa4b21f9153f92840c750822de0` | `9bf67b7272ba249f4ab7a91553e7b8f2` | `1020be6a82837eac499aafa2366a16dc` |
+| 2.0 (R19, R20, B15) | `32998aa4b21f9153f92840c750822de0` | `9bf67b7272ba249f4ab7a91553e7b8f2` | `1020be6a82837eac499aafa2366a16dc` |
+| 2.1 (U2, R23, R24) | `13024f8bea95af01358afca54c76d963` | `4c0e5e93ea7b5ae7d6e11b1edf45ccfc` | `8fa0658ea75f5b618e0ae739673565d2` |
 
-## Status: release 2.0, signed off (R20, R21)
+eco/ keeps the scripts and patches of ECO 1 and ECO 2 as they ran. They run
+at the release commits `8215a27` (ECO 1) and `8aae26c` (ECO 2), whose
+Makefiles apply them (`make release-build RELEASE=1.1` or `1.2`); the head's
+build and CI do not use them.
 
-Release 2.0 is the mainline (`rtl/` holds ECO 1 and ECO 2), with clock
-gating on most register banks and 58 spare-cell groups, in a new layout
-inside release 1.2's outline, pins and macro places
-(*Woodrush-PSD specification*, Power and clock gating, Spare cells;
-runs/R19_release_2.0.rst, runs/R20_release_2.0_signoff.rst). Its release
-commit is `407dd83`; the figures below come from R20 and R21 unless a row
-names another run.
+## Status: release 2.1, SIGNOFF PASS; one own check open
 
-R20 ran `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
-`c636db1`, with `build` linked to a new folder under /var/cache and an empty
-HOME. It rebuilt the layout byte for byte as R19's (the MD5 sums above),
-wrote the hand-off set, ran the sign-off configuration at seven checks side
-by side beside the own checks and their bad inputs, and ended in
+Release 2.1 is the mainline: release 2.0's block with four mends in
+`rtl/` (*Woodrush-PSD interface*, Errata of release 2.0), each with a
+testbench case that fails on release 2.0's RTL and passes on 2.1's, laid
+out anew inside the outline, pins and macro places that 2.0 kept from 1.2
+(runs/R22_release_2.1.rst). Its release commit is `8b5f2e0`; the figures
+below come from R24 unless a row names another run.
 
-    SIGNOFF PASS woodrush_psd: 29 passed; not applicable: lock, antenna, levels, faults, record
+R24 ran `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+`ec9f76b`, with `build` linked to a new folder under /var/cache and an empty
+HOME. It rebuilt the layout byte for byte as U2's (the MD5 sums above) and
+the hand-off views equal to the committed ones, and ran the sign-off
+configuration at seven checks side by side beside the own checks and their
+bad inputs. The sign-off run ended in
 
-with make's exit 0 after 108 min, at a peak of 33.2 GiB used on the machine
-(32.6 GiB for the process tree), which left 14.0 GiB of 47.2 GiB free. In
-the clone lock had no specification lock to compare, and record wrote the
-18 figures into runs/signoff.csv (`3aa2d4f`) rather than comparing them.
-R21 then ran the release bars on R20's build with the repository at
-`407dd83`:
+    SIGNOFF PASS woodrush_psd: 30 passed; not applicable: antenna, levels, faults, record
 
-    SIGNOFF PASS woodrush_psd: 31 passed; not applicable: antenna, levels, faults
+with lock 3 of 3, after 98 min. Every own check passed and all 32 bad inputs
+failed their checks, except the floorplan check, which reports the routed
+utilization of 63.5% against our bound of 62% (Open). make's exit was
+therefore 2, after 111 min, at a peak of 33.7 GiB used on the machine (13.5
+GiB of 47.2 GiB free; sampled every 20 s). Record wrote the 18 figures into
+runs/signoff.csv (`8b5f2e0`). The verdicts and check lines are in
+runs/excerpts/R24_signoff.txt, the own checks' result lines in
+R24_own_checks.txt. The sign-off command keeps one list of open items, and
+that list is tb/pending, the specification's locked file, which allows any
+row and lists none; the floorplan check's miss therefore stands under Open
+below and in the specification's Status.
 
-with lock 3 of 3 and record 20 of 20 against R20's rows, after 95 min at
-seven checks side by side (peak 31.7 GiB used on the machine; releases 1.0
-and 1.1 were rebuilt beside it). The reports' verdicts and check lines are
-in runs/excerpts/R20_signoff.txt and R21_release.txt, the own checks' result
-lines in R20_own_checks.txt. tb/pending is the locked list, which allows
-any row; no row is listed, and signoff/pending is gone.
-
-| Target (the specification's, or ours where marked) | Limit | Release 2.0 (R20, R21) | Release 1.2 (R17, R18) |
+| Target (the specification's, or ours where marked) | Limit | Release 2.1 (R24) | Release 2.0 (R20, R21) |
 |---|---|---|---|
-| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 31 passed with the release bars (R21); 29 passed in R20, where lock and record had nothing to compare | PASS, 31 passed with the release bars (R18) |
-| Setup, sign-off, worst | met | +32.8 ps (gen5 SS, insert queue lane registers); shift SS +81.6 ps | +61.2 ps (gen5 SS) |
-| Hold, sign-off, worst | met | +7.6 ps (FF); +27.2 ps at SS | +9.0 ps (FF) |
-| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +14.6 ps at FF, +105.5 ps at SS (we_in of interval way 2) | +23.3 ps FF, +111.4 ps SS |
-| Power, workload run, gen5, TT (our goal) | 64.0 mW | 57.0 mW (34.02 mW of instances, the macros' Liberty power among them, and the 23 mW that the specification adds for the arrays); cells and clock 14.26 mW (R19's breakdown) | 72.29 mW; 29.54 mW |
-| Flops behind a clock gate; mean enable duty | (reported) | 94.9%; 0.042 (R19) | 59.8%; 0.0005 |
+| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 passed with lock 3 of 3 (R24) | SIGNOFF PASS, 31 passed with the release bars (R21) |
+| Setup, sign-off, worst | met | +26.8 ps (gen5 SS, insert queue head to block registers); shift SS +51.9 ps | +32.8 ps (gen5 SS); shift SS +81.6 ps |
+| Hold, sign-off, worst | met | +5.8 ps (FF, a scan shift path); +28.3 ps at SS | +7.6 ps (FF); +27.2 ps at SS |
+| Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +15.5 ps at FF, +88.2 ps at SS (addr_in of interval way 0) | +14.6 ps at FF, +105.5 ps at SS |
+| Power, workload run, gen5, TT (our goal) | 64.0 mW | 57.4 mW (34.37 mW of instances, the macros' Liberty power among them, and the 23 mW that the specification adds for the arrays); cells and clock 14.62 mW | 57.0 mW; 14.26 mW |
+| Flops behind a clock gate; mean enable duty | (reported) | not measured for 2.1 | 94.9%; 0.042 (R19) |
 | Record latency, Gen5 and Gen4 | at most 9 cycles, equal | 6 and 6 | 6 and 6 |
-| Standard cells, synthesized | 100,000, 1.5 times allowed | 104,815 by our synthesis; 106,583 as the sign-off size check counts them | 108,058 |
-| Outline, pins, pin order, macro places | frozen to 1.2's | frozen check 5 of 5 against an excerpt of 1.2's routed DEF | frozen |
-| Utilization after placement (specification: 54%) | (reported) | 57.7% (58.0% by the flow), 61.8% routed (R19) | 61.2% routed |
-| Spare cells (ours) | about 1% | 58 groups of 24, 1.05% of the routed cells | none |
-| SLVT share | at most 25% | 9.49% (R19; R20's check passed on the same layout) | 6.19% |
-| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 336.5 ps (gen5), 336.3 ps (gen4); 358.2 ps from scan_clk, which has no limit | 311.3, 310.7; 333.2 ps |
-| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 65.1 / 65.5 / 63.4 ps | 50.3 / 50.6 / 48.5 ps |
-| Mode switch, no core_clk pulse under 500 ps | 500 ps | no switch pulse shorter than the steady Gen5 pulse with the 2.0 netlist's SS and FF delays (3,200 switches each way); steady low phase 496.997 ps at SS | no pulse under the steady one; low phase 496.991 ps at SS |
-| Scan chains, shift with every gate's test enable | at most 1,000 flops | 36 chains, longest 947, shift passed through every chain | the same |
+| Inserts on an idle stream | four pages a cycle | a 456-entry list read as one 57-beat completion passes (V2) | eight pages in three cycles; the same list dropped from beat 45 (V1) |
+| Standard cells, synthesized | 100,000, 1.5 times allowed | 110,069 by our synthesis; 110,062 as the sign-off size check counts them | 106,590 by our synthesis of 2.0's RTL (S3); 106,583 |
+| Outline, pins, pin order, macro places | frozen to 1.2's | frozen check 5 of 5; LEF and pin order byte for byte 2.0's | frozen check 5 of 5 |
+| Utilization, our floorplan check (specification: 54% at the freeze) | 62% routed (ours) | 57.3% at the floorplan, 59.1% placed, 63.5% routed (U2): missed, open | 55.9%, 57.7%, 61.8% |
+| Spare cells (ours) | about 1% | 58 groups of 24, 1.00% of the routed cells | 58 groups, 1.05% |
+| SLVT share | at most 25% | 10.29% | 9.49% (R19) |
+| core_clk insertion from either capture pin, SS | 350 ps; ours 330 ps | 343.7 ps (gen5), 342.8 ps (gen4); 393.2 ps from scan_clk, which has no limit | 336.5, 336.3; 358.2 ps |
+| core_clk skew, SS, gen5 / gen4 / shift | 80 ps; ours 60 ps | 56.6 / 56.9 / 54.5 ps | 65.1 / 65.5 / 63.4 ps |
+| Mode switch, no core_clk pulse under 500 ps | 500 ps | no switch pulse shorter than the steady Gen5 pulse with the 2.1 netlist's SS and FF delays (3,200 switches each way); steady low phase 497.023 ps at SS | steady low phase 496.997 ps at SS |
+| Scan chains, shift with every gate's test enable | at most 1,000 flops | 36 chains, longest 967, shift passed through every chain | 36 chains, longest 947 |
 | Four-state reset | outputs known | passed | passed |
-| Static IR drop | 3% | 1.46% (VSS), 0.94% (VDD) | 1.42% |
+| Static IR drop | 3% | 1.15% (VSS), 0.84% (VDD) | 1.46%, 0.94% |
 | DRC violations, the kit's deck | none | 0 (the deck checks 110 of 546 windows, its sampling) | 0 |
-| Mutants caught | 85% all, 70% control | 26 of 30 (86.7%); control 19 of 20 (95%), 1 proved equivalent (R20) | 28 of 30, 20 of 20 |
-| Bench runs (locked bench) | all pass | 12 of 12 (18 of 18 items) | 12 of 12 |
+| Mutants caught | 85% all, 70% control | 27 of 30 (90%); control 19 of 20 (95%) | 26 of 30; 19 of 20 |
+| Bench runs | all pass | 12 of 12 (18 of 18 items) | 12 of 12 |
 | Hand-off views, rebuilt and compared | equal | 11 of 11 | 11 of 11 |
-| `make signoff` from a clean checkout | exit 0, 8 GiB free | exit 0, 108 min, 14.0 GiB free (R20) | exit 0, 70 min (R17) |
+| `make signoff` from a clean checkout | exit 0, 8 GiB free | exit 2 by the floorplan check's utilization alone; 111 min, 13.5 GiB free | exit 0, 108 min, 14.0 GiB free |
 
 Clock skew is read as the own clock tree check measures it: the spread of
 one core_clk edge's arrivals at the registers in each mode at SS, without the
@@ -112,71 +113,70 @@ OCV derates, which the sign-off slack already applies to every path.
 
 ## Closed
 
-- Release 2.0: SIGNOFF PASS from a clean checkout with `--record` (R20)
-  and with the release bars (R21), make's exit 0 with 14.0 GiB free.
-- The mainline: ECO 1 and ECO 2 folded into `rtl/`, proved equal to release
-  1.2's patched RTL by the equivalence checker and the sign-off equiv check,
-  and the locked bench of release 1.2 passing on it.
+- Release 2.1's four mends, each in `rtl/` at its cause, with cases that
+  fail on release 2.0's RTL (V1) and pass on 2.1's (V2, 12 of 12 runs in
+  Verilator and in the simulator): inserts drain four pages a cycle, a
+  completion right after a `QUEUE_FULL` drop is no longer walked, every
+  lost fetch is flagged with its record, and every flag of a cycle enters
+  the log while it has room.
+- Release 2.1: SIGNOFF PASS from a clean checkout with `--record` (R24),
+  every own check but one passing and every bad input failing.
+- Our skew target of 60 ps: 56.6, 56.9 and 54.5 ps (R24).
 - Earlier releases rebuild from their commits (`make release-build`):
-  releases 1.0, 1.1 and 1.2 did, each with its recorded MD5 sums (B12 in
-  R19, B13 and B14 beside R21).
-- Power: 72.29 mW to 57.0 mW (34.02 mW of instances, the macros' Liberty
-  power among them, and the 23 mW that the specification adds for the
-  arrays), under the goal of 64.0 mW, by clock gates in the RTL alone; the
-  clock tree was not touched for power.
-- Spare cells for metal-only ECOs, checked by the floorplan check, which its
-  bad layout breaks.
-- Release 2.0's LEF pins, size and pin order equal release 1.2's.
-- `.ci/run` in a clean clone of `f03c6b0` with an empty HOME: `5 passed,
-  0 failed`, exit 0 in 18.5 min (bench and mutants by the sign-off
-  command, synthesis, placement with the floorplan check, the placed
-  netlist's equivalence proof, the early sign-off check).
+  1.0, 1.1 and 1.2 did in release 2.0's runs, and 2.0 did in B15, each with
+  its recorded MD5 sums.
+- Release 2.1's LEF and pin order equal release 2.0's, and so release 1.2's
+  pins and size.
+- `.ci/run` in a clean clone of `ec9f76b` with an empty HOME: `5 passed,
+  0 failed`, exit 0 in 27.7 min beside R24 (bench and mutants by the
+  sign-off command, synthesis, placement with the floorplan check, the
+  placed netlist's equivalence proof, the early sign-off check).
 
 ## Open
 
-- Our own insertion and skew targets, 330 ps and 60 ps (pending after three
-  attempts): 336.5 ps and 65.1 ps in R19 and R20, inside the
-  specification's 350 and 80 ps. Three layouts with the final settings
-  missed them (T7 332.6 / 57.4, T8 334.0 / 65.3, T9 336.5 / 65.1 ps); one
-  earlier layout met both (T6, 321.9 / 56.1 ps) with five south pins out of
-  place. The tree has a level more than release 1.2's under the gated
-  banks, and gate copies that drive their flops without a leaf buffer set
-  the early end (runs/R19_release_2.0.rst). In shift the insertion from
-  scan_clk is 358.2 ps; the specification sets it no limit.
-- The sign-off rtl check of the folded RTL against release 1.2's synthesis
-  was started and its result not read (the equivalence checker and the
-  equiv check passed); it was not run again.
+- Our floorplan check's bound of 62% utilization after routing, six points
+  over the 55.9% at which release 2.0's RTL starts the floorplan. Release
+  2.1's RTL starts it at 57.3% and its routed layout is at 63.5% (U2, R24),
+  with no route violation and timing met; this alone fails the check and
+  makes `make signoff` exit 2. The mends add about 1.7 points (the
+  eight-place insert window about 0.7 of them), which two layouts did not
+  recover (U1 64.3%, U2 63.5%); the rest of the growth after placement is
+  tree buffers, gate copies and hold padding that follow the clock tree.
+- Our own insertion target of 330 ps (pending after three attempts on
+  release 2.0): 343.7 ps (gen5) and 342.8 ps (gen4) in R24, inside the
+  specification's 350 ps but 7 ps nearer it than release 2.0's 336.5 ps. In
+  shift the insertion from scan_clk is 393.2 ps; the specification sets it
+  no limit.
 - Three differences between the model and the RTL that no case exercises
-  (*Woodrush-PSD specification*, ECO 2), since the bench is locked for
-  release 2.0.
+  (*Woodrush-PSD specification*, ECO 2).
 
 ## Known weaknesses
 
-- Five mutants of the draw survive, each listed with its reason in
-  runs/R20_release_2.0_signoff.rst, since the bench is locked: the list
-  tracker's address-valid gate enable held open (power only) or without
-  its reset and context-write term (the kept-address fault for every slot,
-  which no passing test can see), tag row 209's live flag also loaded by a
-  store in row 208 (the bench takes tags in rising order), bit 13 of an SQ
-  size (every size the bench writes is under 2^13), and bit 14 of the ring's
-  drop counter stuck at 1 (the bench reads the counter only as a
-  difference).
+- Mutants that no passing test sees: the list tracker's address-valid gate
+  enable held open (power only) and the same enable without its reset and
+  context-write term (the kept-address fault for every slot), both with
+  their reasons in runs/R20_release_2.0_signoff.rst. Two more of R24's draw, in the new flag log (its
+  push count with bit 2 held at 0, and place 13 taking every lost-fetch
+  flag), fail the case that 2194927 added after R24; no sign-off run has
+  drawn them since.
+- The reference model accepts either outcome for the loss of a list fetch
+  whose entry has been freed, renewed or made stale, so no case holds the
+  RTL to the rule that such a loss is neither flagged nor counted.
 - Against 500 ps taken absolutely, the steady Gen5 low phase at the mux
   output is about 3 ps short at SS, from the mux cells' rise and fall
   mismatch. No switch makes a shorter pulse.
-- The kept-address mutant (a slot's kept address held through a new
-  command) cannot be seen by a passing test, and interval way 1's write
-  data bit 62 is read by no output.
 - With a gap of two or three edges, the old command's next-page entry
   stands for one edge before the late free (ECO 2); no output shows it.
 - The record egress's first side stage still loads every cycle, because no
-  lookup valid reaches the unit; the record pipeline saved little power.
-- The ring pins' Liberty arcs moved by up to 627 ps and the west inputs' by
-  up to 166 ps against release 1.2, within their budgets
+  lookup valid reaches the unit.
+- The Liberty arcs moved against release 2.0's, the ring pins' most (a
+  `ring_in_data` setup constraint by 645 ps), all within their budgets
   (doc/integration.rst).
 - The three SPEF files of the hand-off set are equal, because the kit's
   extraction rules hold one model.
 - Figures through the fakeram macros rest on typical-only abstract views.
+- The simulator's workload run counts 11,602 cycles where Verilator counts
+  11,672, as in release 2.0.
 
 ## Using the repository
 
@@ -189,12 +189,12 @@ check.
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator (`tb/run.sh`) |
-| `make synth`, `make place`, `layout-cts`, `layout-route`, `layout-final`, `layout-gds` | release 2.0 from synthesis to GDS |
+| `make synth`, `make place`, `layout-cts`, `layout-route`, `layout-final`, `layout-gds` | the block from synthesis to GDS |
 | `make handoff` | the hand-off views of the layout into build/handoff; views/ holds the committed ones |
 | `make mode-switch`, `mode-switch-delays`, `xprop`, `scan-shift`, `slvt`, `clock-tree`, `macro-hold`, `own-checks-bad` | the project's own checks, and each on a bad input, where it must fail |
-| `make signoff` | release 2.0 from a clean checkout, its hand-off set, and its sign-off run beside the own checks (`SIGNOFF_JOBS`, 7 by default; `SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv) |
-| `make release-build RELEASE=1.0`, `1.1`, `1.2` | an earlier release rebuilt from its commit under build/releases, checked against runs/releases.md5 |
-| `make release-outline` | release 1.2 rebuilt and cut down to the frozen start of release 2.0 (signoff/woodrush_psd_1.2_outline.def) |
+| `make signoff` | the block from a clean checkout, its hand-off set, and its sign-off run beside the own checks (`SIGNOFF_JOBS`, 7 by default; `SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv) |
+| `make release-build RELEASE=1.0`, `1.1`, `1.2`, `2.0` | an earlier release rebuilt from its commit under build/releases, checked against runs/releases.md5 |
+| `make release-outline` | release 1.2 rebuilt and cut down to the frozen start of releases 2.0 and 2.1 (signoff/woodrush_psd_1.2_outline.def) |
 
 build/ is expected to be a link to a folder under /var/cache; every result
 rebuilds from the committed files.
@@ -208,9 +208,10 @@ versions and the step each runs.
 ## Documents
 
 - doc/specification.rst: the specification, with floorplan, clocking, sizes, margins, power and clock gating, spare cells, and ECO 1 and ECO 2 as history
-- doc/interface.rst: ports, registers, record and entry layouts, every outcome, and the errata of earlier releases
+- doc/interface.rst: ports, registers, record and entry layouts, every outcome, and the errata of earlier releases, release 2.0's among them
 - doc/integration.rst: notes for chip integration and the hand-off sets of each release
 - doc/design_review.rst, doc/model_checking.rst: the review table; the protocol models
-- runs/runs.rst: the run table; runs/R19_release_2.0.rst and runs/R20_release_2.0_signoff.rst the records of release 2.0 (layout and power; sign-off and release), and one record for each earlier run that decided something
-- views/: release 2.0's hand-off LEF, Liberty models and pin order; earlier releases' views stay in their commits
-- signoff/: the locked limits, the shared design settings (`woodrush_psd_block.toml`), release 2.0's configuration and its frozen start
+- runs/runs.rst: the run table; runs/R22_release_2.1.rst the record of release 2.1 (the mends and their cases, the layouts, sign-off); runs/R19_release_2.0.rst and runs/R20_release_2.0_signoff.rst those of release 2.0; and one record for each earlier run that decided something
+- views/: release 2.1's hand-off LEF, Liberty models and pin order; earlier releases' views stay in their commits
+- signoff/: the locked limits, the shared design settings (`woodrush_psd_block.toml`), the configuration of the current release and its frozen start
+- eco/: the ECO 1 and ECO 2 scripts and patches, which run at their release commits
