@@ -1505,7 +1505,11 @@ the testbench and in the sign-off command's bench check.
        untracked read on an aliasing tag, a reused list page under a stale
        entry, a chain pointer that finds the array full, a list fetch refused
        for ``BUFFER_FULL`` while eight completion lookups hold the tag
-       table's port
+       table's port, completions one and two edges behind a ``QUEUE_FULL``
+       drop (also of a segment's second page), list and SQ fetches lost
+       while completions read the tag SRAM in every cycle, ten losses of
+       one tag, a 456-entry list drained at four pages a cycle, and a
+       completion behind a drop on an idle stream
    * - errors
      - SQ fetches with error status or poisoned data, partial SQ entries, an
        untracked opcode, bad list completions, a misaligned segment, a stale
