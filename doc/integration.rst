@@ -336,7 +336,8 @@ eleven were equal, again in R11, the release run, and in R14, a clean
 checkout of release 1.1's commit. Release 2.0's views were equal to the
 rebuilt ones in R19, in R20 (a clean checkout) and in R21, its release run,
 and stay in its commit. Release 2.1's views in ``views/`` were equal to the
-rebuilt ones in R24, a clean checkout. The GDS, the
+rebuilt ones in R24, a clean checkout, and in R25, its release run. The
+GDS, the
 netlist, the SDC files and the SPEF stay in the build folder.
 
 .. list-table::

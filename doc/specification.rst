@@ -1920,7 +1920,9 @@ release commit is 8b5f2e0. R24 ran ``make signoff`` with ``--record`` from a
 clean checkout of ec9f76b and ended in SIGNOFF PASS with 30 checks passed,
 lock 3 of 3; every own check passed except the floorplan check's
 utilization (Open below), so make's exit was 2 after 111 minutes, with 13.5
-GiB of the machine free at the peak (*Runs*, record of release 2.1). Releases 1.0
+GiB of the machine free at the peak. R25 ran the release bars on that build
+at 8b5f2e0 and ended in SIGNOFF PASS with 31 checks passed, record 20 of 20
+and lock 3 of 3 (*Runs*, record of release 2.1). Releases 1.0
 (89f39cc), 1.1 (8215a27), 1.2 (8aae26c) and 2.0 (407dd83) stay as they were
 signed off and rebuild from their commits (``make release-build``).
 
@@ -1938,7 +1940,8 @@ On the release 2.1 layout (U2, and R23 and R24 byte for byte the same):
 * utilization 57.3% at the floorplan, 59.1% after placement and 63.5%
   after routing; SLVT 10.29%; 58 spare groups, 1.00% of the cells;
 * static drop 1.15% (VSS) and 0.84% (VDD), no DRC marker on the deck's 110
-  windows, mutants 27 of 30 (all draw) and 19 of 20 (control draw) in R24.
+  windows, mutants 28 of 30 (all draw) and 19 of 20 (control draw) in R25,
+  27 of 30 in R24 before the flag log case.
 
 Open:
 
@@ -1965,7 +1968,10 @@ Known weaknesses:
   command (ECO 2), and in the draw of R24 the address-valid gate enable of
   the list tracker held open (power only) or without its reset and
   context-write term (the kept-address fault in every slot). *Runs*,
-  sign-off of release 2.0, gives the reasons.
+  sign-off of release 2.0, gives the reasons. R25 also counts the queue
+  filter's read-valid reset term (control draw) as surviving, because its
+  equivalence proof did not finish there; R24 and ``.ci/run`` at the same
+  commit proved it equivalent.
 * The record egress's first side stage loads every cycle, since no lookup
   valid reaches it.
 * The protocol model reaches the generation wrap only at a depth bound of

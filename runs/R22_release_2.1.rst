@@ -306,3 +306,50 @@ an edge. Hand-made copies of the two mutants fail the case:
 
    mutant 6:  flag log wrap: FLAG_LOG gives 87060e70 87060f70 ... (12 words), expected ... 83060a70 83060c70 87060e70 84060b70
    mutant 90: flag log wrap: FLAG_LOG gives ... 83060a70 87060e70 87060e70 84060b70, expected ... 83060a70 83060c70 87060e70 84060b70
+
+R25: the release run
+--------------------
+
+With R24's rows committed (8b5f2e0, which also holds the flag log case and
+changes nothing that the layout or the hand-off set is built from), R25 ran
+
+.. code-block:: text
+
+   signoff run signoff/woodrush_psd.toml -j 7 --release --out build/signoff/R25_release
+
+in R24's clone, pulled to 8b5f2e0, with ``build`` linked to R24's build. It
+ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS woodrush_psd: 31 passed; not applicable: antenna, levels, faults
+
+with lock 3 of 3, rebuilt 11 of 11 and record 20 of 20 against R24's rows,
+after 6,962 s (116 min) at a peak of 34.6 GiB used on the machine, with a
+``.ci/run`` of 8b5f2e0 running beside it for 28 minutes. The report excerpt
+is runs/excerpts/R25_release.txt.
+
+Its mutant check drew the same mutants as R24 and caught 6 and 90 with the
+new case: 28 of 30 in the all draw. In the control draw it counted mutant
+104 (the core reset term of the queue filter's read valid stuck at 1) as a
+survivor, where R24 and the ``.ci/run`` beside R25, at the same commit,
+proved 104 equivalent (in 25 s) and drew one more control mutant, 110,
+which was caught. In
+R25 the proof's log for 104 is empty, so we take it as a proof that did not
+finish on the loaded machine, and report R25's figure as measured: 19 of 20
+(95%).
+
+What was not run or not met
+---------------------------
+
+* Our floorplan check's utilization bound (62% routed): 63.5% in U2, R23
+  and R24. make signoff exits 2 on it alone. It stays open, in the README
+  and the specification's Status, because the sign-off command keeps one
+  list of open items and that list is the locked tb/pending.
+* Our insertion target of 330 ps: 343.7 ps (gen5) and 342.8 ps (gen4) at
+  SS. No new attempt was made for release 2.1.
+* The model-against-RTL differences of ECO 2 other than the one mended here
+  are still unexercised, and the model accepts either outcome for the loss
+  of a list fetch whose entry has been freed, renewed or made stale.
+* The Murphi models (``make model``) were not run for this release; the
+  mends change no rule they model.

@@ -487,3 +487,12 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 110,062 cells (size check), 63.5% routed, power 57.4 mW
      - R22_release_2.1.rst
+   * - R25
+     - signoff run of the configuration with --release at -j 7 on R24's build at 8b5f2e0: SIGNOFF PASS, 31 passed, lock 3 of 3, record 20 of 20, mutants 28 of 30 and 19 of 20, 116 min, peak 34.6 GiB used on the machine (a .ci/run beside it)
+     - +26.8 (sign-off, gen5 SS)
+     - 0
+     - +5.8 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 63.5% routed, power 57.4 mW
+     - R22_release_2.1.rst

@@ -28,7 +28,7 @@ commit.
 | 1.1 | `8215a27` | R12 (`--record`), R15 (`--release`) | ECO 1 on 1.0's routed database: a stale list beat no longer reads the next-address table |
 | 1.2 | `8aae26c` | R17 (`make signoff` with `--record`, clean checkout), R18 (`--release`) | ECO 2 on 1.1's routed database: a new command's slot take frees the entries that an old command's list beat takes just before it, and a walked segment is tracked whole or not at all |
 | 2.0 | `407dd83` | R20 (`make signoff` with `--record`, clean checkout), R21 (`--release`) | both ECOs in the RTL, clock gating, spare cells; a new layout inside 1.2's outline, pins and macro places |
-| 2.1 | `8b5f2e0` | R24 (`make signoff` with `--record`, clean checkout) | four RTL mends: inserts drain four pages a cycle, no walk right after a `QUEUE_FULL` drop, every lost fetch flagged with its command, every flag of a cycle logged; a new layout inside the same outline, pins and macro places |
+| 2.1 | `8b5f2e0` | R24 (`make signoff` with `--record`, clean checkout), R25 (`--release`) | four RTL mends: inserts drain four pages a cycle, no walk right after a `QUEUE_FULL` drop, every lost fetch flagged with its command, every flag of a cycle logged; a new layout inside the same outline, pins and macro places |
 
 Each earlier release rebuilds from its own commit: `make release-build
 RELEASE=2.0` (or 1.0, 1.1, 1.2) clones this repository into build/releases/,
@@ -73,16 +73,24 @@ failed their checks, except the floorplan check, which reports the routed
 utilization of 63.5% against our bound of 62% (Open). make's exit was
 therefore 2, after 111 min, at a peak of 33.7 GiB used on the machine (13.5
 GiB of 47.2 GiB free; sampled every 20 s). Record wrote the 18 figures into
-runs/signoff.csv (`8b5f2e0`). The verdicts and check lines are in
-runs/excerpts/R24_signoff.txt, the own checks' result lines in
-R24_own_checks.txt. The sign-off command keeps one list of open items, and
+runs/signoff.csv (`8b5f2e0`). R25 then ran the release bars on R24's build
+with the repository at `8b5f2e0`, which adds the flag log case to the bench
+and changes nothing that the layout or the hand-off set is built from:
+
+    SIGNOFF PASS woodrush_psd: 31 passed; not applicable: antenna, levels, faults
+
+with lock 3 of 3 and record 20 of 20 against R24's rows, after 116 min at
+seven checks side by side (peak 34.6 GiB used on the machine, with a
+`.ci/run` beside it). The verdicts and check lines are in
+runs/excerpts/R24_signoff.txt and R25_release.txt, the own checks' result
+lines in R24_own_checks.txt. The sign-off command keeps one list of open items, and
 that list is tb/pending, the specification's locked file, which allows any
 row and lists none; the floorplan check's miss therefore stands under Open
 below and in the specification's Status.
 
 | Target (the specification's, or ours where marked) | Limit | Release 2.1 (R24) | Release 2.0 (R20, R21) |
 |---|---|---|---|
-| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 passed with lock 3 of 3 (R24) | SIGNOFF PASS, 31 passed with the release bars (R21) |
+| Sign-off, all checks, three modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 30 passed with lock 3 of 3 (R24); 31 passed with the release bars, record 20 of 20 (R25) | SIGNOFF PASS, 31 passed with the release bars (R21) |
 | Setup, sign-off, worst | met | +26.8 ps (gen5 SS, insert queue head to block registers); shift SS +51.9 ps | +32.8 ps (gen5 SS); shift SS +81.6 ps |
 | Hold, sign-off, worst | met | +5.8 ps (FF, a scan shift path); +28.3 ps at SS | +7.6 ps (FF); +27.2 ps at SS |
 | Hold at every SRAM input, SS and FF, every mode (ours) | 10 ps | +15.5 ps at FF, +88.2 ps at SS (addr_in of interval way 0) | +14.6 ps at FF, +105.5 ps at SS |
@@ -102,7 +110,7 @@ below and in the specification's Status.
 | Four-state reset | outputs known | passed | passed |
 | Static IR drop | 3% | 1.15% (VSS), 0.84% (VDD) | 1.46%, 0.94% |
 | DRC violations, the kit's deck | none | 0 (the deck checks 110 of 546 windows, its sampling) | 0 |
-| Mutants caught | 85% all, 70% control | 27 of 30 (90%); control 19 of 20 (95%) | 26 of 30; 19 of 20 |
+| Mutants caught | 85% all, 70% control | R25: 28 of 30 (93.3%); control 19 of 20 (95%). R24, before the flag log case: 27 of 30; 19 of 20 | 26 of 30; 19 of 20 |
 | Bench runs | all pass | 12 of 12 (18 of 18 items) | 12 of 12 |
 | Hand-off views, rebuilt and compared | equal | 11 of 11 | 11 of 11 |
 | `make signoff` from a clean checkout | exit 0, 8 GiB free | exit 2 by the floorplan check's utilization alone; 111 min, 13.5 GiB free | exit 0, 108 min, 14.0 GiB free |
@@ -120,17 +128,20 @@ OCV derates, which the sign-off slack already applies to every path.
   lost fetch is flagged with its record, and every flag of a cycle enters
   the log while it has room.
 - Release 2.1: SIGNOFF PASS from a clean checkout with `--record` (R24),
-  every own check but one passing and every bad input failing.
+  every own check but one passing and every bad input failing, and with
+  the release bars (R25).
 - Our skew target of 60 ps: 56.6, 56.9 and 54.5 ps (R24).
 - Earlier releases rebuild from their commits (`make release-build`):
   1.0, 1.1 and 1.2 did in release 2.0's runs, and 2.0 did in B15, each with
   its recorded MD5 sums.
 - Release 2.1's LEF and pin order equal release 2.0's, and so release 1.2's
   pins and size.
-- `.ci/run` in a clean clone of `ec9f76b` with an empty HOME: `5 passed,
-  0 failed`, exit 0 in 27.7 min beside R24 (bench and mutants by the
-  sign-off command, synthesis, placement with the floorplan check, the
-  placed netlist's equivalence proof, the early sign-off check).
+- `.ci/run` in clean clones with an empty HOME: `5 passed, 0 failed`, exit
+  0, at `ec9f76b` in 27.7 min beside R24 and at `8b5f2e0` in 28.2 min beside
+  R25 (bench and mutants by the sign-off command, synthesis, placement with
+  the floorplan check, the placed netlist's equivalence proof, the early
+  sign-off check). At `8b5f2e0` the mutant check caught 28 of 30 and 20 of
+  20 of R24's draw.
 
 ## Open
 
@@ -155,10 +166,12 @@ OCV derates, which the sign-off slack already applies to every path.
 - Mutants that no passing test sees: the list tracker's address-valid gate
   enable held open (power only) and the same enable without its reset and
   context-write term (the kept-address fault for every slot), both with
-  their reasons in runs/R20_release_2.0_signoff.rst. Two more of R24's draw, in the new flag log (its
-  push count with bit 2 held at 0, and place 13 taking every lost-fetch
-  flag), fail the case that 2194927 added after R24; no sign-off run has
-  drawn them since.
+  their reasons in runs/R20_release_2.0_signoff.rst. Two more of R24's
+  draw, in the new flag log, are caught since the case of 2194927 (R25, and
+  the mutant check of `.ci/run` at `8b5f2e0`). R25 counts a third, a reset
+  term of the queue filter's read valid (104, control draw), as surviving
+  because its equivalence proof did not finish there; R24 and `.ci/run` at
+  the same commit proved it equivalent.
 - The reference model accepts either outcome for the loss of a list fetch
   whose entry has been freed, renewed or made stale, so no case holds the
   RTL to the rule that such a loss is neither flagged nor counted.
