@@ -56,7 +56,10 @@ module list_tracker
   logic                       lookup_sgl;
   logic [12:0]                lookup_end_offset;
   logic                       lookup_double;
-  logic [4:0]                 lookup_second_entry;
+  logic [3:0]                 lookup_queue;
+  logic [15:0]                lookup_command_id;
+  logic [3:0]                 lookup_second_queue;
+  logic [15:0]                lookup_second_command_id;
   logic                       alloc_valid;
   list_pointer_t              alloc;
   logic                       alloc_granted;
@@ -90,7 +93,10 @@ module list_tracker
     .lookup_sgl          (lookup_sgl),
     .lookup_end_offset   (lookup_end_offset),
     .lookup_double       (lookup_double),
-    .lookup_second_entry (lookup_second_entry),
+    .lookup_queue             (lookup_queue),
+    .lookup_command_id        (lookup_command_id),
+    .lookup_second_queue      (lookup_second_queue),
+    .lookup_second_command_id (lookup_second_command_id),
     .alloc_valid         (alloc_valid),
     .alloc               (alloc),
     .release_mask        (release_mask),
@@ -549,15 +555,17 @@ module list_tracker
 
   // REFUSED LIST FETCHES
   // The tag table reports an alias or a full write buffer one edge after the
-  // read, so the command of the read's entry is kept for that edge.
+  // read, so the command of the read's entry is kept for that edge. It is the
+  // command the lookup registered with the entry and its generation, not a
+  // command that takes the entry at that edge.
   logic        refused_list;
   logic [3:0]  refused_queue;
   logic [15:0] refused_command_id;
 
   always_ff @(posedge clock) begin
     refused_list       <= ~sq_hit;
-    refused_queue      <= entries[lookup_entry].queue;
-    refused_command_id <= entries[lookup_entry].command_id;
+    refused_queue      <= lookup_queue;
+    refused_command_id <= lookup_command_id;
   end
 
   // SLOT REUSE FLAG
@@ -579,13 +587,14 @@ module list_tracker
   always_comb begin
     flag_source = '0;
 
+    // The commands of the two entries as the lookup saw them.
     flag_source[0].valid      = read_valid & ~sq_hit & lookup_hit & lookup_double;
     flag_source[0].reason     = REASON_DOUBLE_HIT;
-    flag_source[0].queue      = entries[lookup_entry].queue;
-    flag_source[0].command_id = entries[lookup_entry].command_id;
+    flag_source[0].queue      = lookup_queue;
+    flag_source[0].command_id = lookup_command_id;
     flag_source[1]            = flag_source[0];
-    flag_source[1].queue      = entries[lookup_second_entry].queue;
-    flag_source[1].command_id = entries[lookup_second_entry].command_id;
+    flag_source[1].queue      = lookup_second_queue;
+    flag_source[1].command_id = lookup_second_command_id;
 
     // A list record whose entry has a new generation, or that is stale, no
     // longer names its command and is ignored.

@@ -17,7 +17,11 @@ module match_array
   output logic                       lookup_sgl,
   output logic [12:0]                lookup_end_offset,
   output logic                       lookup_double,
-  output logic [4:0]                 lookup_second_entry,
+  // commands of the lowest two hits, from the same view as the generation
+  output logic [3:0]                 lookup_queue,
+  output logic [15:0]                lookup_command_id,
+  output logic [3:0]                 lookup_second_queue,
+  output logic [15:0]                lookup_second_command_id,
 
   // ALLOCATION
   input  logic                       alloc_valid,
@@ -131,10 +135,13 @@ module match_array
       lookup_double <= |rest_vector;
     end
     lookup_entry        <= first_index;
-    lookup_second_entry <= second_index;
     lookup_generation   <= entries[first_index].generation;
     lookup_sgl          <= entries[first_index].sgl;
     lookup_end_offset   <= hit_end_offset;
+    lookup_queue             <= entries[first_index].queue;
+    lookup_command_id        <= entries[first_index].command_id;
+    lookup_second_queue      <= entries[second_index].queue;
+    lookup_second_command_id <= entries[second_index].command_id;
   end
 
   // The generation of an entry changes with each allocation and new span.
