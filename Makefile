@@ -68,13 +68,14 @@ signoff-run:
 # Each release rebuilds from its own commit, in a clone of this repository
 # under build/releases, by the layout steps of that commit's Makefile. The
 # MD5 sums of its final DEF, netlist and parasitics must equal the ones in
-# runs/releases.md5. For example: make release-build RELEASE=2.0
-RELEASE ?= 2.0
+# runs/releases.md5. For example: make release-build RELEASE=2.1
+RELEASE ?= 2.1
 RELEASE_DIR = build/releases/$(RELEASE)
 RELEASE_COMMIT_1.0 = 89f39cc4ecfc5b00d5da70a734dc923617baecd0
 RELEASE_COMMIT_1.1 = 8215a273ae23e0050162d743fd42daf32f46caf0
 RELEASE_COMMIT_1.2 = 8aae26cf3cbe9fb16d101cdfd64a00775f9e60fb
 RELEASE_COMMIT_2.0 = 407dd8380b036431ebe962f55034a333f83c2d89
+RELEASE_COMMIT_2.1 = 8b5f2e0c8899f1d576864701b6e7f5c71433d7fc
 RELEASE_STEPS_1.0 = place "layout-cts layout-route layout-final layout-gds"
 RELEASE_STEPS_1.1 = $(RELEASE_STEPS_1.0) "eco1-source eco1-synth" eco1-layout
 RELEASE_STEPS_1.2 = $(RELEASE_STEPS_1.1) "eco2-source eco2-synth" eco2-layout
@@ -83,6 +84,8 @@ RELEASE_RESULTS_1.1 = build/eco1/pnr/results/asap7/woodrush_psd/eco1
 RELEASE_RESULTS_1.2 = build/eco2/pnr/results/asap7/woodrush_psd/eco2
 RELEASE_STEPS_2.0 = place "layout-cts layout-route layout-final layout-gds"
 RELEASE_RESULTS_2.0 = build/pnr/results/asap7/woodrush_psd/base
+RELEASE_STEPS_2.1 = $(RELEASE_STEPS_2.0)
+RELEASE_RESULTS_2.1 = $(RELEASE_RESULTS_2.0)
 
 .PHONY: release-build
 release-build:
@@ -101,7 +104,7 @@ release-build:
 	grep -F ' $(RELEASE)/' runs/releases.md5 | diff - $(RELEASE_DIR).md5 \
 	  && echo "release-build: release $(RELEASE) rebuilt with the recorded MD5 sums"
 
-# The frozen start of releases 2.0 and 2.1: release 1.2's routed DEF, rebuilt
+# The frozen start of releases 2.0 to 2.2: release 1.2's routed DEF, rebuilt
 # from its commit, cut down to die area, rows, tracks, macros and pins
 .PHONY: release-outline
 release-outline:

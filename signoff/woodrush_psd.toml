@@ -28,7 +28,7 @@ built = "build/handoff/views/woodrush_psd_pins.csv"
 [frozen]
 start = "signoff/woodrush_psd_1.2_outline.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Releases 2.0 and 2.1 are placed and clocked anew inside release 1.2's outline, pins and macro places"
+reason = "Releases 2.0 to 2.2 are placed and clocked anew inside release 1.2's outline, pins and macro places"
 
 # POWER
 # Release 1.2 read 72.29 mW, of which the macros take 42.75 mW. Clock gating
