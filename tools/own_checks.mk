@@ -1,4 +1,7 @@
 # PROJECT CHECKS BEYOND SIGN-OFF
+# The checks' scripts find the kit under FLOW_HOME, so it goes to them from
+# here and not from the caller's environment.
+export FLOW_HOME
 CHECKS_DIR ?= build/checks
 CHECKS_THREADS ?= 4
 MUX_NETLIST ?= build/synth/woodrush_psd.v
