@@ -3,20 +3,20 @@ woodrush_psd,bench_cycles,11672
 woodrush_psd,bench_latency_gen4_cycles,6
 woodrush_psd,bench_latency_gen5_cycles,6
 woodrush_psd,bench_record_rate,1
-woodrush_psd,cell_area_um2,23802.5
+woodrush_psd,cell_area_um2,23819.2
 woodrush_psd,core_area_um2,50177.8
 woodrush_psd,die_area_um2,52148.5
 woodrush_psd,excepted_endpoints,13098
 woodrush_psd,exceptions,28
-woodrush_psd,hold_slack_ns,0.00581
+woodrush_psd,hold_slack_ns,0.007284
 woodrush_psd,latency_mode_difference,0
 woodrush_psd,max_delays_ns,1
 woodrush_psd,period_ns,1
-woodrush_psd,power_mw,57.3726
-woodrush_psd,setup_slack_ns,0.026763
-woodrush_psd,synth_cells,110062
-woodrush_psd,timed_endpoints,213293
-woodrush_psd,wire_length_um,1.58128e+06
+woodrush_psd,power_mw,56.9323
+woodrush_psd,setup_slack_ns,0.056583
+woodrush_psd,synth_cells,109909
+woodrush_psd,timed_endpoints,213509
+woodrush_psd,wire_length_um,1.57558e+06
 woodrush_psd_eco1,bench_cycles,11672
 woodrush_psd_eco1,bench_latency_gen4_cycles,6
 woodrush_psd_eco1,bench_latency_gen5_cycles,6
