@@ -9,10 +9,12 @@ north edge reaches its registers. This note gives what is seen at the ports and
 in the registers, exactly enough to build a testbench and a reference model
 from it.
 
-The note describes the RTL in ``rtl/``, which is release 2.0's. It behaves as
-release 1.2 does at every port, since ECO 1 and ECO 2 are part of it, so the
-outcomes given for release 1.2 hold for release 2.0 as well. The errata of
-the earlier releases stay for their users.
+The note describes the RTL in ``rtl/``, which is release 2.2's. It behaves as
+release 1.2 does at every port, since ECO 1 and ECO 2 are part of it, except
+where the errata of release 2.0 and of releases 1.0 to 2.1 below say
+otherwise, so the outcomes given for release 1.2 hold for release 2.2 in
+every other case.
+The errata of the earlier releases stay for their users.
 
 Clocks, resets and modes
 ------------------------
@@ -487,7 +489,12 @@ below).
 List fetches. A device read (MRd) whose byte range overlaps an entry's bytes is
 a list fetch of that entry. If it overlaps two or more entries, the
 lowest-numbered entry is taken and the commands of the lowest two entries are flagged
-(``DOUBLE_HIT``). An SQ fetch never flags a double hit.
+(``DOUBLE_HIT``). An SQ fetch never flags a double hit. A read is compared
+with the entries as the first ``core_clk`` edge after its header leaves them:
+an entry freed at the second edge is still overlapped, and one taken or given
+a new span at the second edge is not. The flags of the read name the commands
+of the entries so compared, also when a new command takes an entry at the
+third edge.
 
 Tags. A tracked fetch records its 10-bit tag. Every device read, tracked or
 not, ends a recorded fetch with the same 10-bit tag, which is then flagged
@@ -833,3 +840,23 @@ flagged nor counted.
 Flags of one cycle. In release 2.0 the flag log took two flags a cycle. A
 third flag raised in the same cycle was counted in its ``EVENT_COUNT`` but
 not logged.
+
+
+Errata of releases 1.0 to 2.1
+-----------------------------
+
+Flags of a read whose entry is taken at its third edge. In releases 1.0 to
+2.1 the ``DOUBLE_HIT`` flags of a read, and the flag of a list fetch refused
+for ``TAG_ALIAS`` or ``BUFFER_FULL``, named the command that held the entry
+after the third ``core_clk`` edge from the read's header, not the one whose
+list the read overlapped. When the read's entry was freed at the second edge
+and a new command's list pointer took it at the third, the flag named the new
+command. With A's list in entry 0 and N's list pointer taking entry 0 at
+the read's third edge, a double hit of A's (CID 0100h) and C's lists logged
+83040103h for N (CID 0103h) before 83040101h for C, where 83040100h for A is
+due, and a refused fetch of A's list (CID 010Ch) logged 8904010Fh for N
+(CID 010Fh) where 8904010Ch is due. The read's tag record kept A's
+generation, so its elements were not attributed to N. The bench case ran
+on release 2.1's RTL; releases 1.0 to 2.0 have the same flag sources, read
+from their RTL. Release 2.2 names the commands of the entries that the read
+was compared with.
