@@ -320,12 +320,37 @@ of each table, gen5 SS):
   to 77 ps, against the 5 ns that each side has;
 * the scan inputs' constraints move by up to 333 ps, in shift at 10 ns.
 
+Release 2.2 is a new layout of release 2.1's block with one mend in the RTL
+(*Woodrush-PSD interface*, Errata of releases 1.0 to 2.1). The LEF and the
+pin order file are byte for byte those of release 2.1, and so of release
+2.0. The records are those of release 2.1; the flag log and
+``EVENT_COUNT`` differ only where a read's entry is taken by a new command
+at the read's third edge, where the ``DOUBLE_HIT`` flags and the flag of a
+refused list fetch now name the command whose list the read overlapped.
+
+The Liberty models are new with the layout and hold the same pin, bus and
+timing groups as release 2.1's; the cell area grows from 31,714.1 to
+31,730.9 um2. Compared table by table with release 2.1's models (first
+entry of each table, gen5 SS, and shift SS for the scan pins):
+
+* setup and hold constraints of the west inputs move by up to 181 ps
+  (``req_timestamp``), 145 ps (``req_header``) and 140 ps
+  (``cpl_header``), and the east outputs' clock to output by up to 66 ps,
+  within the port budgets of Port budgets, which the sign-off slack check
+  holds;
+* the ring pins, timed at 10 ns: a ``ring_in_valid`` setup constraint by
+  176 ps, ``ring_in_data`` by 126 ps and ``ring_out_data`` clock to output
+  by 76 ps, against the 5 ns that each side has;
+* the scan pins in shift: ``scan_out`` clock to output by 110 ps and the
+  ``scan_in`` constraints by 74 ps, at 10 ns.
+
 The block's power for the chip's budget is that of the sign-off power check
-on the workload (gen5, TT), given in the README for each release. Release 2.1
-draws 57.4 mW in R24 (goal 64 mW or less), against 57.0 mW for release
-2.0 in R20 (42.75 mW of it the macros' share, their Liberty power and the 23
-mW that the specification adds for the arrays) and 72.29 mW for release 1.2.
-The static drop is 1.15% of the supply.
+on the workload (gen5, TT), given in the README for each release. Release
+2.2 draws 56.9 mW in R27 (goal 64 mW or less), against 57.4 mW for release
+2.1 in R24 and 57.0 mW for release 2.0 in R20 (42.75 mW of it the macros'
+share, their Liberty power and the 23 mW that the specification adds for
+the arrays) and 72.29 mW for release 1.2. The static drop is 2.00% of the
+supply on VDD and 1.32% on VSS (R27).
 
 ``make handoff`` builds these views from the routed layout into
 ``build/handoff/``, and ``make signoff`` runs it before the sign-off run. The
@@ -335,10 +360,11 @@ the sign-off run compares them with the ones it has just built; in R10 all
 eleven were equal, again in R11, the release run, and in R14, a clean
 checkout of release 1.1's commit. Release 2.0's views were equal to the
 rebuilt ones in R19, in R20 (a clean checkout) and in R21, its release run,
-and stay in its commit. Release 2.1's views in ``views/`` were equal to the
-rebuilt ones in R24, a clean checkout, and in R25, its release run. The
-GDS, the
-netlist, the SDC files and the SPEF stay in the build folder.
+and stay in its commit. Release 2.1's views were equal to the rebuilt ones
+in R24, a clean checkout, and in R25, its release run, and stay in its
+commit. Release 2.2's views in ``views/`` were equal to the rebuilt ones in
+R27 and R28, clean checkouts, the second with the release bars. The GDS,
+the netlist, the SDC files and the SPEF stay in the build folder.
 
 .. list-table::
    :header-rows: 1

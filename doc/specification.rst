@@ -260,9 +260,12 @@ The outline stays the one fixed at the freeze.
 The mends of release 2.1 add 691 registers and 3,479 cells: the insert
 window's two further places, the nine registered flag sources and the log's
 write select, and each tag row's kind bit. Our synthesis gives 110,069
-cells, 34,005 of them registers, and 26,071 um2 for the current RTL, against
+cells, 34,005 of them registers, and 26,071 um2 for release 2.1's RTL, against
 106,590 cells, 33,314 registers and 25,460 um2 for release 2.0's RTL in the
-same build (U2 and S3, FLOW-040 of the synthesis log).
+same build (U2 and S3, FLOW-040 of the synthesis log). Release 2.2 registers
+the commands of a lookup's lowest two hits (40 flops) and drops the second
+hit's entry number and the refused fetch's entry mux: 109,916 cells, 34,041
+registers and 26,073 um2 (U3).
 
 Against the estimate, the excess lies in the list tracker. The insert queue
 alone took 38,344 cells in the frozen RTL's build by unit (37,038 now),
@@ -550,6 +553,14 @@ Walk state. These rules are internal and follow from the rules of
   So no record outlives eight changes of its entry, and a completion that
   comes back after any number of new owners is treated like one of an older
   generation: it is not walked, and its loss names no command.
+* A read's span compare registers its hit vector at the second edge after
+  the header, against the entries as the first edge left them, and leaves
+  out an entry renewed at the second edge. The third edge registers the
+  lowest hit's entry number and generation and, from the same entries, the
+  queue and command ID of the lowest two hits. The ``DOUBLE_HIT`` flags and
+  the flag of a fetch refused for ``TAG_ALIAS`` or ``BUFFER_FULL`` take the
+  commands from these registers, so a new command whose list pointer takes
+  the entry at the third edge is never named for a read of another list.
 * An entry of a command that the device ended without reading its list stays
   until the slot comes round again. If the host reuses that list page for a
   new command, the new list hits the old entry. When the new command is
@@ -953,9 +964,9 @@ Full scan with 36 chains of at most 1,000 flops. Chains 0 to 34 are on
 clock-leaf order, which cuts the hold buffers on shift paths.
 At the freeze the synthesized netlist had 32,027 registers, of which 32,019
 were scanned: 186 on the ring chain and 909 or 910 on each core chain
-(floorplan check on P7). The release 2.1 netlist has 34,005 registers, of
-which 33,997 are scanned, and its core chains hold 966 or 967 flops (U2),
-33 under the limit.
+(floorplan check on P7). The release 2.2 netlist has 34,041 registers, of
+which 34,033 are scanned, and its core chains hold 967 or 968 flops (U3),
+32 under the limit.
 
 The clock-mux and reset synchronizers (8 flops) are the only flops left out of
 the chains. The clock-mux synchronizers run on falling edges of the capture
@@ -1184,7 +1195,7 @@ Summary.
      - 54.0%, 1.30 at 196.452 x 255.42 um (``scripts/outline.py``), 55.3%
        after placement (P7); 55.9% at the floorplan with the live list
        records (L4); release 2.1 57.3% at the floorplan, 59.1% placed and
-       63.5% routed (U2)
+       63.5% routed (U2); release 2.2 57.2%, 59.0% and 63.6% (U3)
    * - setup, gen5, slow corner
      - met
      - WNS 0 ps, TNS 0 after placement (P7), +39.7 ps after routing with the
@@ -1515,7 +1526,10 @@ the testbench and in the sign-off command's bench check.
        untracked opcode, bad list completions, a misaligned segment, a stale
        list fetch after its entry changed owner, three flags in one cycle,
        and after a core reset four flags in one cycle behind twelve unread
-       flag log entries, then a full flag log that drops a loss
+       flag log entries, then a full flag log that drops a loss; after core
+       resets, a double hit and a list fetch refused for ``TAG_ALIAS`` whose
+       entry is freed at the lookup's second edge, with the next command's
+       list pointer taking it at the third, fourth and fifth edge
    * - core_reset
      - core reset in Gen4 in mid-traffic, with an access in the first cycle
        after
@@ -1591,6 +1605,16 @@ owner counts. With the stale check taken out of the chain walker it fails
 again. The protocol model has the same live flag and no longer assumes that
 a completion returns before its generation wraps (*Woodrush-PSD model
 checking*).
+
+The reference model compares a read sampled at edge *h* with each match
+entry as the block's span compare sees it: as the entry stood after edge
+*h* + 1, before the first change that the model made and the block writes
+later, and without an entry renewed at *h* + 2. The flags and the tag record
+of the read take the command and generation of that view. Release 2.2's case
+``case_flag_names_lookup_view`` (``errors``) reads a list whose entry is
+freed at *h* + 2 and taken by a new command at *h* + 3 to *h* + 5; on
+release 2.1's RTL it fails at *h* + 3, with the new command in the flag log,
+and on 2.2's it passes at all three.
 
 Release 1.0 had a second weakness, which its bench accepted rather than
 failed. A stale list beat whose match entry, or its old slot, already
@@ -1913,47 +1937,53 @@ plan's 38), none moved, removed or resized, and at most 120 nets rerouted
 Status
 ------
 
-Release 2.1 is the mainline of ``rtl/``: release 2.0's block with four mends
-(*Woodrush-PSD interface*, Errata of release 2.0), laid out anew inside
-release 1.2's outline, pins and macro places. Its
-release commit is 8b5f2e0. R24 ran ``make signoff`` with ``--record`` from a
-clean checkout of ec9f76b and ended in SIGNOFF PASS with 30 checks passed,
-lock 3 of 3; every own check passed except the floorplan check's
-utilization (Open below), so make's exit was 2 after 111 minutes, with 13.5
-GiB of the machine free at the peak. R25 ran the release bars on that build
-at 8b5f2e0 and ended in SIGNOFF PASS with 31 checks passed, record 20 of 20
-and lock 3 of 3 (*Runs*, record of release 2.1). Releases 1.0
-(89f39cc), 1.1 (8215a27), 1.2 (8aae26c) and 2.0 (407dd83) stay as they were
-signed off and rebuild from their commits (``make release-build``).
+Release 2.2 is the mainline of ``rtl/``: release 2.1's block with one mend
+(*Woodrush-PSD interface*, Errata of releases 1.0 to 2.1), laid out anew
+inside release 1.2's outline, pins and macro places. Its release commit is
+c6a5e7b. R27 ran ``make signoff`` with ``--record`` from a clean checkout of
+f6ac374 in an empty environment and its sign-off run ended in SIGNOFF PASS
+with 30 checks passed, lock 3 of 3; the own checks that read FLOW_HOME
+could not run there, which d7c3f15 mends. R28 ran ``make signoff`` with
+``--release`` from a clean checkout of c6a5e7b: SIGNOFF PASS with 31 checks passed, lock
+3 of 3 and record 20 of 20; every own check passed except the floorplan
+check's utilization (Open below), so make's exit was 2 after 83 minutes,
+with 13.6 GiB of the machine free at the peak (*Runs*, record
+of release 2.2). Releases 1.0 (89f39cc), 1.1 (8215a27), 1.2 (8aae26c), 2.0
+(407dd83) and 2.1 (8b5f2e0) stay as they were signed off and rebuild from
+their commits (``make release-build``).
 
-On the release 2.1 layout (U2, and R23 and R24 byte for byte the same):
+On the release 2.2 layout (U3, and R26, R27 and R28 byte for byte the
+same):
 
-* setup +26.8 ps (gen5 SS), +51.9 ps in shift at SS, hold +5.8 ps (FF);
-  SRAM input hold +15.5 ps at FF and +88.2 ps at SS in every mode;
-* the mode switch with the SS and FF delays of the 2.1 netlist makes no
-  pulse shorter than the steady Gen5 pulse (502.977 ps high, 497.023 ps
+* setup +56.6 ps (gen5 SS), +108.1 ps in shift at SS, hold +7.3 ps (FF);
+  SRAM input hold +18.3 ps at FF and +81.8 ps at SS in every mode;
+* the mode switch with the SS and FF delays of the 2.2 netlist makes no
+  pulse shorter than the steady Gen5 pulse (502.812 ps high, 497.188 ps
   low at SS);
-* power 57.4 mW on the workload, of which cells and clock take 14.62 mW
+* power 56.9 mW on the workload, of which cells and clock take 14.18 mW
   (Power and clock gating);
-* core_clk insertion 343.7 ps (gen5) and 342.8 ps (gen4) at SS against 350
-  ps, skew 56.6, 56.9 and 54.5 ps (gen5, gen4, shift) against 80 ps;
-* utilization 57.3% at the floorplan, 59.1% after placement and 63.5%
-  after routing; SLVT 10.29%; 58 spare groups, 1.00% of the cells;
-* static drop 1.15% (VSS) and 0.84% (VDD), no DRC marker on the deck's 110
-  windows, mutants 28 of 30 (all draw) and 19 of 20 (control draw) in R25,
-  27 of 30 in R24 before the flag log case.
+* core_clk insertion 334.6 ps (gen5) and 334.0 ps (gen4) at SS against
+  350 ps, skew 67.7, 68.1 and 67.2 ps (gen5, gen4, shift) against 80 ps;
+* utilization 57.2% at the floorplan, 59.0% after placement and 63.6%
+  after routing; SLVT 10.85%; 58 spare groups, 1.01% of the cells;
+* static drop 2.00% (VDD) and 1.32% (VSS), no DRC marker on the deck's 110
+  windows, mutants 28 of 30 (all draw) and 20 of 20 (control draw) in R27.
 
 Open:
 
 * Our floorplan check's bound of 62% utilization after routing, six points
   over the 55.9% at which release 2.0's RTL starts the floorplan. The
-  release 2.1 RTL starts it at 57.3% and its routed layout is at 63.5%
-  (U2), with no route violation. The mends add about 1.7 points, which two
-  layouts did not recover (U1 64.3%, U2 63.5%).
-* Our own insertion target of 330 ps: 343.7 ps (gen5) and 342.8 ps (gen4)
+  release 2.2 RTL starts it at 57.2% and its routed layout is at 63.6%
+  (U3), with no route violation. Release 2.1's mends added about 1.7
+  points, which three layouts did not recover (U1 64.3%, U2 63.5%, U3
+  63.6%).
+* Our own skew target of 60 ps: 67.7, 68.1 and 67.2 ps in R28, inside the
+  specification's 80 ps; release 2.1's layout met it (56.6 ps) and release
+  2.0's missed it (65.1 ps). Release 2.2's clock tree was not tried
+  again.
+* Our own insertion target of 330 ps: 334.6 ps (gen5) and 334.0 ps (gen4)
   at SS, inside the specification's 350 ps; it was missed by three layouts
-  of release 2.0 as well. Our skew target of 60 ps is met (56.6, 56.9 and
-  54.5 ps).
+  of release 2.0 as well.
 * Three model-against-RTL differences that no case exercises (ECO 2).
 
 Known weaknesses:
@@ -1965,13 +1995,10 @@ Known weaknesses:
   SS (Clocks and modes, Mode switch); no switch makes a shorter pulse.
 * Mutants that no passing test sees: write data bit 62 of interval way 1
   (no output reads it), the kept address of a slot held through a new
-  command (ECO 2), and in the draw of R24 the address-valid gate enable of
-  the list tracker held open (power only) or without its reset and
-  context-write term (the kept-address fault in every slot). *Runs*,
-  sign-off of release 2.0, gives the reasons. R25 also counts the queue
-  filter's read-valid reset term (control draw) as surviving, because its
-  equivalence proof did not finish there; R24 and ``.ci/run`` at the same
-  commit proved it equivalent.
+  command (ECO 2), and in the draws of R24 and R27 the address-valid gate
+  enable of the list tracker held open (power only) or without its reset
+  and context-write term (the kept-address fault in every slot). *Runs*,
+  sign-off of release 2.0, gives the reasons.
 * The record egress's first side stage loads every cycle, since no lookup
   valid reaches it.
 * The protocol model reaches the generation wrap only at a depth bound of
@@ -1979,6 +2006,10 @@ Known weaknesses:
 * The reference model accepts either outcome for the loss of a list fetch
   whose entry has been freed, renewed or made stale, so no case holds the
   RTL to the rule that such a loss is neither flagged nor counted.
+* The reference model's lookup view takes each entry as it was before the
+  first change that the model made and the block writes after the compare,
+  which is the block's view only when the model makes an entry's changes
+  in the order the block writes them; the model does not check that order.
 
 Revision notes
 --------------
