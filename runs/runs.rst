@@ -496,3 +496,57 @@ worst slack over its modes, with its own parasitics.
      - 0 (deck, 110 of 546 windows)
      - 63.5% routed, power 57.4 mW
      - R22_release_2.1.rst
+   * - V3, V4
+     - the release 2.2 bench on release 2.1's RTL (V3: errors fails with the new case at N's SQ beat 21 only, eleven runs pass) and on release 2.2's RTL (V4: 12 of 12 in Verilator and in the simulator)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R26_release_2.2.rst
+   * - U3
+     - release 2.2's RTL to GDS and hand-off views in a working folder, the flow's own timing
+     - +47.9
+     - 0
+     - +5.3 ps (FF)
+     - 37 tracks after repair at global route, on edges with free tracks; 0 after detailed routing
+     - 0
+     - 109,916 cells synthesized, 34,041 registers, 26,073 um2; 57.2% at the floorplan, 59.0% placed, 63.6% routed
+     - R26_release_2.2.rst
+   * - B16
+     - make release-build RELEASE=2.1 at f6ac374: release 2.1 rebuilt from 8b5f2e0 in a clone in 4.1 min, MD5 sums of DEF, netlist and SPEF equal to runs/releases.md5 (U2's, R23's and R24's)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 2.1's layout
+     - R26_release_2.2.rst
+   * - R26
+     - make signoff SIGNOFF_FLAGS=--record in a clean checkout of f6ac374 in a folder with no locked limits beside it: layout and hand-off views byte for byte U3's; stopped 26 min into the sign-off run (lock not applicable, 11 checks passed by then) to run it again where the lock is compared (R27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 63.6% routed
+     - R26_release_2.2.rst
+   * - R27
+     - make signoff SIGNOFF_FLAGS=--record in a clean checkout of f6ac374 beside the working folder, under env -i with a new HOME: layout and views byte for byte U3's, SIGNOFF PASS, 30 passed with lock 3 of 3; the own checks that read FLOW_HOME could not run there (mended in d7c3f15), so make's exit was 2 in 90 min, peak 35.5 GiB used on the machine
+     - +56.6 (sign-off, gen5 SS)
+     - 0
+     - +7.3 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 109,909 cells (size check), 63.6% routed, power 56.9 mW
+     - R26_release_2.2.rst
+   * - R28
+     - make signoff SIGNOFF_FLAGS=--release in a clean checkout of c6a5e7b beside the working folder, under env -i with a new HOME: layout and views byte for byte U3's, SIGNOFF PASS, 31 passed with lock 3 of 3 and record 20 of 20, mutants 28 of 30 and 20 of 20, own checks pass but the floorplan check's utilization (63.6% against our 62%), 32 bad inputs fail, make's exit 2 in 83 min, peak 33.6 GiB used on the machine (13.6 GiB free)
+     - +56.6 (sign-off, gen5 SS)
+     - 0
+     - +7.3 ps (sign-off, FF)
+     - 
+     - 0 (deck, 110 of 546 windows)
+     - 63.6% routed, power 56.9 mW, skew 67.7 ps, insertion 334.6 ps
+     - R26_release_2.2.rst
