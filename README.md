@@ -151,11 +151,11 @@ OCV derates, which the sign-off slack already applies to every path.
   pins and size.
 - The own checks run in an empty environment (`d7c3f15`); under `env -i`
   they had stopped on an unset FLOW_HOME in R27.
-- `.ci/run` in a clean clone of `f6ac374` with an empty HOME: `5 passed, 0
-  failed`, exit 0, in 19.7 min beside R26 (bench and mutants by the sign-off
-  command, synthesis, placement with the floorplan check, the placed
-  netlist's equivalence proof, the early sign-off check); its mutant check
-  caught 28 of 30 and 20 of 20.
+- `.ci/run` in clean clones with an empty HOME: `5 passed, 0 failed`, exit
+  0, at `f6ac374` in 19.7 min beside R26 and at `6efddad` in 17.5 min
+  (bench and mutants by the sign-off command, synthesis, placement with the
+  floorplan check, the placed netlist's equivalence proof, the early
+  sign-off check); both mutant checks caught 28 of 30 and 20 of 20.
 
 ## Open
 
